@@ -547,10 +547,22 @@ die follows from the row of slices.
 
 Inside a slice the retry macros stand in a column against the west edge,
 flipped (MY) so that their pins face east, and the landing macros in a column
-against the east edge (R0), pins facing west, both at y = 20 um. The transmit
-path occupies the west half of the core between the columns and the receive
-path the east half. The slot bus enters over the west half of the north edge
-and the merge leaves over the east half. RDI pins lie on the south edge.
+against the east edge (R0), pins facing west. Both columns stand on the
+south edge of the core (y = 2.16 um, the first point of the 2.16 um grid on
+which rows and the macros' M4 pin tracks meet). The transmit path occupies
+the west half of the core between the columns and the receive path the east
+half. The slot bus enters over the west half of the north edge and the merge
+leaves over the east half. RDI pins lie on the south edge between the
+columns, transmit (``rdi_lp_``) over x 37 to 79 um and receive (``rdi_pl_``)
+over 81 to 123 um, spaced evenly in bit order on M3 and M5.
+
+The plan put the columns at y = 20 um. Global routing then found the strip
+north of the columns, where the slot, merge and replay wires reach their
+pins, full on every layer, while the strip under the columns was a third
+used, and setup fell from -21 ps after the tree to -316 ps at global route
+through detours of up to three times a net's length. With the columns on the
+south edge the northern strip is 60 um deep instead of 43 um, and global
+routing has no overflow (runs/slice_route.rst).
 
 The north edge of the slice holds, from west to east, the slot pins over
 x 35 to 79.5 um, the clock pin at x = 80 um, the replay pins over 81 to 92 um,

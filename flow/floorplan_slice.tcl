@@ -10,7 +10,7 @@ set die_width     160
 set die_height    160
 set core_margin   1.08
 
-set column_south  20
+set column_south  2.16
 set column_grid   2.16
 set macro_halo    2
 set tap_distance  25
@@ -23,8 +23,8 @@ set status_pins   {96 99.5}
 set merge_pins    {100 159}
 
 # South edge
-set rdi_lp_pins   {1 79}
-set rdi_pl_pins   {81 159}
+set rdi_lp_pins   {37 79}
+set rdi_pl_pins   {81 123}
 
 # ----------------------------------------------------------------------
 # Libraries and netlist
@@ -114,8 +114,7 @@ tapcell -distance $tap_distance \
 # out here at an even pitch, alternating between M3 and M5 in bit order.
 # The slot bus starts east of the retry column. Over the column, its wires
 # had to leave eastwards through the strip above the macros and overflowed it.
-proc spread_pins {pattern span} {
-    global die_height
+proc spread_pins {pattern span y} {
     lassign $span west east
     set names {}
     foreach port [get_ports $pattern] {
@@ -132,22 +131,23 @@ proc spread_pins {pattern span} {
         }
         set x [expr {$west + ($index + 0.5) * $step}]
         set x [expr {$offset + round(($x - $offset) / $pitch) * $pitch}]
-        place_pin -pin_name $name -layer $layer -location [list $x $die_height] -pin_size $size \
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size \
             -force_to_die_boundary
         incr index
     }
 }
 
-spread_pins slot_*  $slot_pins
-spread_pins merge_* $merge_pins
+spread_pins slot_*  $slot_pins  $die_height
+spread_pins merge_* $merge_pins $die_height
 
 set_io_pin_constraint -region top:[join $replay_pins -]  -pin_names [get_ports replay_*]
 set_io_pin_constraint -region top:[join $control_pins -] -pin_names [get_ports {ctl_* rst_n scan_*}]
 set_io_pin_constraint -region top:[join $status_pins -]  -pin_names [get_ports sts_*]
 
-# South edge: RDI transmit under the transmit half, receive under the receive half
-set_io_pin_constraint -region bottom:[join $rdi_lp_pins -] -pin_names [get_ports rdi_lp_*]
-set_io_pin_constraint -region bottom:[join $rdi_pl_pins -] -pin_names [get_ports rdi_pl_*]
+# South edge: RDI transmit under the transmit half, receive under the receive half.
+# The columns stand on the south edge, so the pins keep between them.
+spread_pins rdi_lp_* $rdi_lp_pins 0
+spread_pins rdi_pl_* $rdi_pl_pins 0
 
 # The clock pin stands at the middle of the north edge, where the top's tree has its tap.
 place_pin -pin_name clk -layer M5 -location [list [expr {$die_width / 2.0}] $die_height] -pin_size {0.024 0.4} \

@@ -3,9 +3,12 @@
 # Global route, repair, detailed route and antenna check
 # ======================================================================
 # ROUTE_FROM_GLOBAL=1 starts from the global-route checkpoint and goes
-# straight to detailed route, past the gate.
+# straight to detailed route, past the gate. ROUTE_FROM_FIRST=1 starts from
+# the first global route, before any repair (grt0.odb), so that a change to
+# the repairs costs no new global route.
 set resume [expr {[info exists ::env(ROUTE_FROM_GLOBAL)] && $::env(ROUTE_FROM_GLOBAL)}]
-read_db $env(BUILD_DIR)/[expr {$resume ? "grt.odb" : "cts.odb"}]
+set first  [expr {[info exists ::env(ROUTE_FROM_FIRST)] && $::env(ROUTE_FROM_FIRST)}]
+read_db $env(BUILD_DIR)/[expr {$resume ? "grt.odb" : ($first ? "grt0.odb" : "cts.odb")}]
 source flow/corners.tcl
 source $kit/setRC.tcl
 
@@ -54,10 +57,19 @@ if {!$resume} {
     set allow_overflow [expr {[info exists ::env(ROUTE_ALLOW_OVERFLOW)] && $::env(ROUTE_ALLOW_OVERFLOW)}]
     set iterations [expr {$allow_overflow ? 5 : 20}]
 
-    pin_access
-    global_route -allow_congestion -congestion_iterations $iterations \
-        -congestion_report_file $build/route_congestion.rpt -verbose
+    if {!$first} {
+        pin_access
+        global_route -allow_congestion -congestion_iterations $iterations \
+            -congestion_report_file $build/route_congestion.rpt -verbose
+        write_guides $build/route0.guide
+        write_db $build/grt0.odb
+    } else {
+        read_guides $build/route0.guide
+    }
     estimate_parasitics -global_routing
+    report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+        -fields {slew cap input_pins fanout} -format full_clock_expanded -digits 1 \
+        > $build/route_paths_first.rpt
 
     set handle [open $report w]
     puts $handle "global route, before repair"
