@@ -81,17 +81,30 @@ foreach inst $macros {
     } else {
         fail "$name belongs to neither buffer"
     }
-    if {$south < 17.0 || $south > 70.0} {
-        fail "$name stands at y = $south um, columns start at y = 20 um"
+    if {$south < $core_south || $south > $core_south + 50.0} {
+        fail "$name stands at y = $south um, columns start on the core's south edge"
+    }
+    set column [expr {[string match *retry* $name] ? "retry" : "landing"}]
+    if {![info exists lowest($column)] || $south < $lowest($column)} {
+        set lowest($column) $south
     }
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
         fail "$name is not fixed ([$inst getPlacementStatus])"
     }
 }
 
+foreach column [array names lowest] {
+    if {$lowest($column) - $core_south > 1.1} {
+        fail "the $column column starts [expr {$lowest($column) - $core_south}] um above the core's south edge"
+    }
+}
+
 # ----------------------------------------------------------------------
 # Pin sides and layers
 # ----------------------------------------------------------------------
+# RDI pins keep between the columns, whose macros stand on the south edge.
+set columns_west 36.0
+set columns_east 124.0
 set middle [expr {$die_width / 2.0}]
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -114,6 +127,7 @@ foreach bterm [$block getBTerms] {
     set south [expr {$y < 1.0}]
     if {[string match rdi_* $name]} {
         if {!$south} { fail "$name is not on the south edge" }
+        if {$x < $columns_west || $x > $columns_east} { fail "$name stands under a memory column" }
     } elseif {!$north} {
         fail "$name is not on the north edge"
     } elseif {[string match slot_* $name] && $x > $middle} {

@@ -6,7 +6,7 @@
 # each corner and mode and writes build/flat/. FLAT_SOURCE = signoff takes the
 # netlists and SPEF from signoff's runs under build/signoff/, and FLAT_SLICE_V,
 # FLAT_TOP_V, FLAT_SLICE_SPEF and FLAT_TOP_SPEF name other files, where {corner}
-# stands for SS or FF. FLAT_PARASITICS = none times without parasitics, which
+# stands for SS or FF and {view} for ss or ff. FLAT_PARASITICS = none times without parasitics, which
 # serves only to develop this script and never passes.
 proc setting {name default} {
     return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
@@ -26,8 +26,8 @@ if {$source eq "signoff"} {
 } elseif {$source eq "flow"} {
     set slice_v    [setting FLAT_SLICE_V build/d2d_slice/final.v]
     set top_v      [setting FLAT_TOP_V build/d2d_adapter/final.v]
-    set slice_spef [setting FLAT_SLICE_SPEF build/d2d_slice/final.spef]
-    set top_spef   [setting FLAT_TOP_SPEF build/d2d_adapter/final.spef]
+    set slice_spef [setting FLAT_SLICE_SPEF build/d2d_slice/final_{view}.spef]
+    set top_spef   [setting FLAT_TOP_SPEF build/d2d_adapter/final_{view}.spef]
 } else {
     puts "FLAT FAIL: FLAT_SOURCE is $source, not flow or signoff"
     exit 1
@@ -99,8 +99,9 @@ foreach {mode corner side} $sessions {
         break
     }
 }
-set slice_spef [string map [list \{corner\} $corner] $slice_spef]
-set top_spef   [string map [list \{corner\} $corner] $top_spef]
+set names      [list \{corner\} $corner \{view\} [string tolower $corner]]
+set slice_spef [string map $names $slice_spef]
+set top_spef   [string map $names $top_spef]
 
 set inputs [list $slice_v $top_v constraints/d2d_adapter.$mode.sdc $kit/lib/NLDM/fakeram7_64x256.lib]
 if {$parasitics eq "spef"} {

@@ -10,7 +10,8 @@ cd "$(dirname "$0")/../.."
 scratch=build/d2d_slice/targets_bad
 mkdir -p "$scratch"
 
-# One retry macro turned R0 and one slot pin moved to the south edge
+# One retry macro turned R0, one slot pin moved to the south edge, the
+# landing column raised and one RDI pin moved under the retry column
 openroad -no_splash -exit tests/cases/damage_slice.tcl > "$scratch/damage.log" 2>&1 || {
     tail -5 "$scratch/damage.log"
     exit 1
@@ -23,6 +24,6 @@ if [ "$status" -eq 0 ]; then
     echo "the target check passed a damaged slice"
     exit 1
 fi
-for expected in "retry macros are MY" "is not on the north edge"; do
+for expected in "retry macros are MY" "is not on the north edge" "landing column starts" "stands under a memory column"; do
     grep -q "$expected" "$scratch/check.log" || { echo "missed: $expected"; exit 1; }
 done
