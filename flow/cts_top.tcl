@@ -11,66 +11,34 @@ set start [clock seconds]
 read_db $build/place.odb
 
 # ----------------------------------------------------------------------
-# Slice views
+# Slice views and clock arrival
 # ----------------------------------------------------------------------
-# A routed slice's view carries its own tree as the clock pin's
-# max_clock_tree_path arc, which then gives the slice latency.
-proc clock_tree_arc {view} {
-    set handle [open $view]
-    set in_clock 0
-    set in_arc   0
-    set value    ""
-    while {[gets $handle line] >= 0} {
-        if {[regexp {^\s*pin\s*\(\s*"?clk"?\s*\)} $line]} {
-            set in_clock 1
-        } elseif {$in_clock && [regexp {^\s*pin\s*\(} $line]} {
-            break
-        } elseif {$in_clock && [string match *max_clock_tree_path* $line]} {
-            set in_arc 1
-        } elseif {$in_arc && [regexp {values\s*\(\s*"\s*([0-9.eE+-]+)} $line -> value]} {
-            break
+# The slice's Liberty view keeps no clock tree arc, so its flops' clock
+# arrival behind the clk pin comes from the file written beside the view.
+set views [dict create]
+set slice_clock [dict create]
+foreach corner {SS FF} {
+    set view build/d2d_slice/views/d2d_slice_[string tolower $corner]
+    if {![file readable $view.lib] || ![file readable $view.clock]} {
+        error "no slice view $view.lib with its clock file $view.clock"
+    }
+    dict set views $corner $view.lib
+    set handle [open $view.clock]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^(\w+)\s+([0-9.]+)$} $line -> key value]} {
+            dict set slice_clock $corner $key $value
         }
     }
     close $handle
-    return $value
-}
-
-set slice_latency        215.0
-set slice_latency_source "budget"
-set tap_stage            30.0
-set views [dict create]
-foreach corner {SS FF} {
-    dict set views $corner build/d2d_slice/views/d2d_slice_[string tolower $corner].lib
-}
-set arc [clock_tree_arc [dict get $views SS]]
-if {$arc ne ""} {
-    set slice_latency        $arc
-    set slice_latency_source "slice view"
-}
-
-# The placed slice's view puts its whole untreed clock net (about 1.4 pF) on
-# the clk pin, which shifts the slice's registers by some 340 ps in repair.
-# Until a routed view exists, a copy is read whose clk pin carries the load
-# that puts the pin's arrival at SS near tap + 30 + 215 ps, where the treed
-# slice's registers are expected.
-set clock_pin_stand_in 510.0
-if {$slice_latency_source eq "budget"} {
-    foreach corner {SS FF} {
-        set source [dict get $views $corner]
-        set copy   $build/d2d_slice_[string tolower $corner]_cts.lib
-        set handle [open $source]
-        set text   [read $handle]
-        close $handle
-        if {![regsub {(pin\s*\(\s*"?clk"?\s*\)\s*\{[^\}]*capacitance\s*:\s*)[0-9.]+} $text \
-                  "\\1$clock_pin_stand_in" text]} {
-            error "no clk capacitance in $source"
+    foreach key {earliest mean latest} {
+        if {![dict exists $slice_clock $corner $key]} {
+            error "$view.clock gives no $key arrival"
         }
-        set handle [open $copy w]
-        puts -nonewline $handle $text
-        close $handle
-        dict set views $corner $copy
     }
 }
+set slice_earliest [dict get $slice_clock SS earliest]
+set slice_mean     [dict get $slice_clock SS mean]
+set slice_latest   [dict get $slice_clock SS latest]
 
 # ----------------------------------------------------------------------
 # Libraries at SS and FF
@@ -111,12 +79,15 @@ source flow/htree.tcl
 # Each link's branch feeds its clock gates and one root for the ungated
 # registers, so that every group can be delayed on its own. Flops keep their
 # names through the tree builder, so groups are kept as instance names.
+# Ungated registers near the root, such as the reset synchronizer by the
+# rst_n pin, are 340 um from either link's branch. They get a root of their
+# own on the root net, since the tree builder hung them on long nets.
+set centre_radius 60.0
 set groups   {}
 set cts_nets {}
+set centre   {}
 foreach link {a b} top_net $top_nets {
     set free {}
-    set sum_x 0.0
-    set sum_y 0.0
     foreach iterm [$top_net getITerms] {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
@@ -132,17 +103,36 @@ foreach link {a b} top_net $top_nets {
             }
             dict set groups [$inst getName] [list $iterm $members]
             lappend cts_nets [$gated_net getName]
+        } elseif {abs([um [lindex [$inst getLocation] 0]] - $root_x) < $centre_radius} {
+            lappend centre $iterm
         } else {
             lappend free $iterm
-            lassign [$inst getLocation] x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
         }
     }
+    dict set free_sinks $link $free
+}
+dict set free_sinks centre $centre
+
+foreach link {a b centre} {
+    set free [dict get $free_sinks $link]
+    if {![llength $free]} {
+        continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $free {
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
     set count [llength $free]
-    set root [place_buffer htree_free_$link BUFx16f_ASAP7_75t_L \
+    set root [place_buffer htree_free_$link BUFx16f_ASAP7_75t_SL \
                   [um [expr {$sum_x / $count}]] [um [expr {$sum_y / $count}]]]
-    connect_input $root $top_net
+    if {$link eq "centre"} {
+        connect_input $root $root_net
+    } else {
+        connect_input $root [lindex $top_nets [lsearch {a b} $link]]
+    }
     set free_net [make_net clk_top_${link}_free]
     connect_output $root $free_net
     set members {}
@@ -153,6 +143,7 @@ foreach link {a b} top_net $top_nets {
     }
     dict set groups htree_free_$link [list [$root findITerm A] $members]
     lappend cts_nets [$free_net getName]
+    puts "cts: group htree_free_$link, $count registers"
 }
 
 global_connect
@@ -165,9 +156,13 @@ global_connect
 # under 60 ps at SS, which BUFx4 leaves missed (104 ps). The tree's own
 # non-default rule is left off because repair after it stops on it
 # (ODB-0445); the H-tree keeps its rule.
+# Every buffer below the H-tree is SLVT, as in the slice's own tree, so that
+# the top's registers stay among the slice's flops at FF too. With LVT here
+# they were balanced at SS but 76 ps early at FF, and the slices' RDI inputs
+# missed hold by 57 ps.
 clock_tree_synthesis -clk_nets $cts_nets \
-    -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-    -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_enable \
+    -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+    -root_buf BUFx16f_ASAP7_75t_SL -sink_clustering_enable \
     -sink_clustering_size 12 -sink_clustering_max_diameter 30 -apply_ndr none -dont_use_dummy_load
 
 set_propagated_clock [all_clocks]
@@ -177,29 +172,87 @@ puts "cts: tree built, [expr {[clock seconds] - $start}] s"
 # ----------------------------------------------------------------------
 # Clock slew at register pins
 # ----------------------------------------------------------------------
-# The tree builder can hang a lone register on a long upper-level net (the
-# reset synchronizer's first stage read 206 ps). Such a register gets a
-# leaf buffer of its own beside it.
+# A register left with a slow clock pin on an upper-level net moves to the
+# nearest leaf buffer of its own group. Where that leaf is more than 30 um
+# away, as for the per-slice reset flops, a leaf buffer of its own is placed
+# beside the register instead, fed from the same net, so that it keeps the
+# depth of the other leaves.
+set leaf_reach 30.0
+# Register names are taken from the groups, as the database spells them,
+# since the timer's names lose the escapes of bus brackets.
+set group_of [dict create]
 set slow_pins {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell ref_name] ne "d2d_slice" && [get_property $pin slew_max] > 50.0} {
-        lappend slow_pins [get_full_name $cell]
+dict for {group entry} $groups {
+    foreach name [lindex $entry 1] {
+        dict set group_of $name $group
+        set pin [sta::find_pin $name/CLK]
+        if {$pin ne "NULL" && $pin ne "" && [get_property $pin slew_max] > 50.0} {
+            lappend slow_pins $name
+        }
+    }
+}
+set leaves [dict create]
+if {[llength $slow_pins]} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set group  ""
+        foreach iterm [$net getITerms] {
+            set name [[$iterm getInst] getName]
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[dict exists $group_of $name]} {
+                set group [dict get $group_of $name]
+            }
+        }
+        if {$driver ne "" && $group ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+            dict lappend leaves $group $net
+        }
     }
 }
 foreach name $slow_pins {
+    set group [dict get $group_of $name]
+    if {![dict exists $leaves $group]} {
+        puts "cts: no leaf net for $name in $group"
+        continue
+    }
     set inst  [$block findInst $name]
     set iterm [$inst findITerm CLK]
-    set net   [$iterm getNet]
     lassign [$inst getLocation] x y
-    set index [lsearch -exact $slow_pins $name]
-    set buffer [place_buffer htree_leaf_$index BUFx8_ASAP7_75t_L [um $x] [expr {[um $y] + 0.3}]]
-    $iterm disconnect
-    connect_input $buffer $net
-    set leaf [make_net clk_htree_leaf_$index]
-    connect_output $buffer $leaf
-    $iterm connect $leaf
-    puts "cts: leaf buffer for $name"
+    set nearest ""
+    set distance 1e12
+    foreach net [dict get $leaves $group] {
+        if {$net eq [$iterm getNet]} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                lassign [[$other getInst] getLocation] bx by
+                set d [expr {abs($bx - $x) + abs($by - $y)}]
+                if {$d < $distance} {
+                    set distance $d
+                    set nearest $net
+                }
+            }
+        }
+    }
+    if {$nearest ne "" && [um $distance] <= $leaf_reach} {
+        $iterm disconnect
+        $iterm connect $nearest
+        puts [format "cts: %s moved to %s, %.1f um away" $name [$nearest getName] [um $distance]]
+    } else {
+        set index [lsearch -exact $slow_pins $name]
+        set net [$iterm getNet]
+        set buffer [place_buffer htree_leaf_$index BUFx8_ASAP7_75t_SL [um $x] [expr {[um $y] + 0.3}]]
+        $iterm disconnect
+        connect_input $buffer $net
+        set leaf [make_net clk_top_leaf_$index]
+        connect_output $buffer $leaf
+        $iterm connect $leaf
+        puts "cts: leaf buffer for $name"
+    }
 }
 if {[llength $slow_pins]} {
     global_connect
@@ -230,18 +283,8 @@ proc tap_arrivals {} {
     return $arrivals
 }
 
-# With the placed slice's view a tap is its buffer's input plus tap_stage,
-# the tap buffer's delay into a treed slice.
 proc tap_reference {} {
-    global slice_latency_source tap_stage
-    if {$slice_latency_source eq "slice view"} {
-        return [mean [tap_arrivals]]
-    }
-    set arrivals {}
-    foreach k {0 1 2 3 4 5 6 7} {
-        lappend arrivals [expr {[late_arrival [get_pins htree_tap_$k/A]] + $tap_stage}]
-    }
-    return [mean $arrivals]
+    return [mean [tap_arrivals]]
 }
 
 # Flop names hold bus brackets, which get_pins would read as a pattern, and a
@@ -263,7 +306,7 @@ proc group_arrival {members} {
 # ----------------------------------------------------------------------
 # A group's chain stands between its branch net and its input pin, the
 # newest stage next to the pin.
-set delay_cell BUFx4_ASAP7_75t_L
+set delay_cell BUFx4_ASAP7_75t_SL
 set chains [dict create]
 
 proc add_stage {group iterm} {
@@ -300,12 +343,14 @@ proc remove_stage {group iterm} {
 # ----------------------------------------------------------------------
 # Balance to the slices
 # ----------------------------------------------------------------------
-# Every group's mean arrival is brought to the slices' registers, tap plus
-# slice latency. Each round measures the groups afresh and adds or removes
-# whole stages at the stage delay measured on that group's own chain, and a
-# last pass picks the size of each chain's last stage for the final ps.
+# Every group's mean arrival is brought to the slices' mean flop arrival,
+# so that the top's registers stand amid the slices' flops and the port
+# budgets, which count from the top's mean, agree with the slice's own.
+# Each round measures the groups afresh and adds or removes whole stages at
+# the stage delay measured on that group's own chain, and a last pass picks
+# the size of each chain's last stage for the final ps.
 set balance_log {}
-set target [expr {[tap_reference] + $slice_latency}]
+set target [expr {[tap_reference] + $slice_mean}]
 dict for {group entry} $groups {
     dict set chains $group {}
 }
@@ -349,7 +394,7 @@ for {set round 1} {$round <= 5} {incr round} {
     }
     global_connect
     estimate_parasitics -placement
-    set target [expr {[tap_reference] + $slice_latency}]
+    set target [expr {[tap_reference] + $slice_mean}]
     if {!$moved} {
         break
     }
@@ -358,8 +403,8 @@ for {set round 1} {$round <= 5} {incr round} {
 # Fine step: each chain's last stage is tried at every size and the size
 # whose group lands nearest the target is kept. Each size needs a new
 # estimate, since a swap drops the parasitics of the nets on that cell.
-set fine_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
-                BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set fine_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+                BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 set best [dict create]
 foreach cell $fine_cells {
     set master [[ord::get_db] findMaster $cell]
@@ -395,6 +440,13 @@ puts "cts: balanced, [expr {[clock seconds] - $start}] s"
 # ----------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------
+# The fine step can widen a stage into its neighbour, so the stages are
+# legalized with the other cells.
+foreach chain [dict values $chains] {
+    foreach buffer $chain {
+        $buffer setPlacementStatus PLACED
+    }
+}
 detailed_placement
 check_placement
 global_connect
@@ -436,18 +488,18 @@ foreach k {0 1 2 3 4 5 6 7} arrival [tap_arrivals] {
 set spread [expr {[tcl::mathfunc::max {*}$inputs] - [tcl::mathfunc::min {*}$inputs]}]
 puts $handle [format "  tap buffer inputs %8.1f to %8.1f, spread %.1f (limit 15)" \
                   [tcl::mathfunc::min {*}$inputs] [tcl::mathfunc::max {*}$inputs] $spread]
-puts $handle [format "  tap reference     %8.1f (%s)" [tap_reference] $slice_latency_source]
-if {$slice_latency_source eq "budget"} {
-    puts $handle [format "  slice clk pins read with %.0f fF from a copy of the placed view" $clock_pin_stand_in]
-}
+set taps [tap_arrivals]
+puts $handle [format "  slice clk pins    %8.1f to %8.1f, mean %.1f" \
+                  [tcl::mathfunc::min {*}$taps] [tcl::mathfunc::max {*}$taps] [mean $taps]]
+puts $handle [format "  slice flops       clk + %.1f to %.1f, mean %.1f" $slice_earliest $slice_latest $slice_mean]
 
 puts $handle "\nBalancing (ps): round, group, arrival, early by, stage delay, stages"
 foreach line $balance_log {
     puts $handle "  $line"
 }
-puts $handle [format "  target %.1f = tap reference + slice latency %.1f (%s)" $target $slice_latency $slice_latency_source]
+puts $handle [format "  target %.1f = mean slice clk pin + mean slice flop %.1f" $target $slice_mean]
 
-# Top registers exactly, slices as tap plus latency
+# Top registers exactly, slices as clk pin plus their own arrival
 set latest   -1e9
 set earliest 1e9
 set worst_slew 0.0
@@ -466,12 +518,14 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 set top_latest   $latest
 set top_earliest $earliest
-set reference [expr {[tap_reference] + $slice_latency}]
-set latest    [expr {max($latest, $reference)}]
-set earliest  [expr {min($earliest, $reference)}]
+set slice_first [expr {[tcl::mathfunc::min {*}$taps] + $slice_earliest}]
+set slice_last  [expr {[tcl::mathfunc::max {*}$taps] + $slice_latest}]
+set latest      [expr {max($latest, $slice_last)}]
+set earliest    [expr {min($earliest, $slice_first)}]
 puts $handle "\nInsertion and skew at SS, late arrivals (ps)"
 puts $handle [format "  top registers      %6d pins  %8.1f to %8.1f, mean %.1f" $top_pins $top_earliest $top_latest [mean $arrivals]]
-puts $handle [format "  slice registers    tap + %.1f  %8.1f" $slice_latency $reference]
+puts $handle [format "  slice flops        %6d pins  %8.1f to %8.1f, mean %.1f" \
+                  [expr {8 * [dict get $slice_clock SS flops]}] $slice_first $slice_last [expr {[mean $taps] + $slice_mean}]]
 puts $handle [format "  insertion          %8.1f   (limit 595)" $latest]
 puts $handle [format "  skew               %8.1f   (limit 100)" [expr {$latest - $earliest}]]
 puts $handle [format "  top clock slew     %8.1f   (limit 60)" $worst_slew]
@@ -514,21 +568,40 @@ read_sdc constraints/$design.func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Setup is judged at SS and hold at FF.
+proc scene_slack {scene side} {
+    return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]
+}
+proc summary {label} {
+    return [format "%-16s setup SS %8.1f ps   TNS SS %10.1f ps   hold FF %8.1f ps" $label \
+                [scene_slack SS max] [sta::time_sta_ui [sta::total_negative_slack_scene [sta::find_scene SS] max]] \
+                [scene_slack FF min]]
+}
+
 set timing_report $build/cts_timing.rpt
 set handle [open $timing_report w]
-puts $handle "Before repair"
+puts $handle [summary "before repair"]
 close $handle
-report_worst_slack -max >> $timing_report
-report_worst_slack -min >> $timing_report
-report_tns >> $timing_report
+report_checks -path_delay max -scenes SS -format end -group_path_count 3 >> $timing_report
+report_checks -path_delay min -scenes FF -format end -group_path_count 3 >> $timing_report
+
+# The H-tree and the balancing stages stay as built.
+set_dont_touch [get_cells htree_*]
 
 set cells_before [llength [$block getInsts]]
-# Passes and iterations are bounded because one repair iteration takes about
-# two seconds with both corners loaded.
+# Setup passes and iterations are bounded, since with both corners loaded
+# an iteration takes about half a second and the first passes gain most.
 repair_timing -setup -repair_tns 20 -max_passes 2 -max_iterations 120
 puts "cts: setup repaired, [expr {[clock seconds] - $start}] s"
 set cells_setup [llength [$block getInsts]]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 8 -max_passes 2 -max_iterations 120
+
+# The RDI data inputs of the slices are setup-critical, and hold buffers on
+# them cost setup at SS. Their nets are kept out of hold repair, which must
+# also leave every other path 10 ps of setup.
+set rdi_nets [get_nets -of_objects [get_pins u_slice_*/rdi_pl_data*]]
+set_dont_touch $rdi_nets
+repair_timing -hold -setup_margin 10 -hold_margin 5 -max_buffer_percent 8 -max_passes 4
+unset_dont_touch $rdi_nets
 puts "cts: hold repaired, [expr {[clock seconds] - $start}] s"
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_setup}]
 
@@ -538,11 +611,9 @@ global_connect
 estimate_parasitics -placement
 
 set handle [open $timing_report a]
-puts $handle "\nAfter repair: [expr {$cells_setup - $cells_before}] cells from setup repair, $hold_buffers hold buffers"
+puts $handle [summary "after repair"]
+puts $handle "[expr {$cells_setup - $cells_before}] cells from setup repair, $hold_buffers hold buffers"
 close $handle
-report_worst_slack -max >> $timing_report
-report_worst_slack -min >> $timing_report
-report_tns >> $timing_report
 report_clock_skew -setup -scenes SS >> $timing_report
 report_clock_skew -hold -scenes FF >> $timing_report
 foreach scene {SS FF} {

@@ -18,12 +18,14 @@ set keep_out        {650 217 680 247}
 set keep_out_margin 3.0
 set slice_halo      2.0
 
-set root_cell  BUFx24_ASAP7_75t_L
-set arm_cell   BUFx16f_ASAP7_75t_L
-set link_cell  BUFx24_ASAP7_75t_L
-set pair_cell  BUFx16f_ASAP7_75t_L
-set tap_cell   BUFx24_ASAP7_75t_L
-set top_cell   BUFx16f_ASAP7_75t_L
+# Tree buffers are SLVT. In LVT the slices' clk pins were reached 50 ps
+# later at SS, which put their last flops past the insertion limit.
+set root_cell  BUFx24_ASAP7_75t_SL
+set arm_cell   BUFx16f_ASAP7_75t_SL
+set link_cell  BUFx24_ASAP7_75t_SL
+set pair_cell  BUFx16f_ASAP7_75t_SL
+set tap_cell   BUFx24_ASAP7_75t_SL
+set top_cell   BUFx16f_ASAP7_75t_SL
 
 set htree_layers M6-M7
 

@@ -21,6 +21,33 @@ set_propagated_clock [all_clocks]
 # read once more.
 read_spef $build/final_$view.spef
 
+# ----------------------------------------------------------------------
+# Register clock arrival
+# ----------------------------------------------------------------------
+# The view below keeps no clock tree arc, so the top's clock stage takes the
+# slice's insertion delay from this file. Late arrivals at the flops' clock
+# pins count from the clk port, derates included. The SRAMs are left out,
+# because they are clocked ahead of the flops on purpose.
+set arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
+    if {[$master isBlock]} {
+        continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival < 0 || $arrival > 1e6} {
+        error "[get_full_name $pin] has no clock arrival"
+    }
+    lappend arrivals $arrival
+}
+set handle [open $build/views/${design}_$view.clock w]
+puts $handle "# $design at $corner, late clock arrival at the flops from the clk port (ps)"
+puts $handle [format "%-10s %d" flops [llength $arrivals]]
+puts $handle [format "%-10s %.1f" earliest [tcl::mathfunc::min {*}$arrivals]]
+puts $handle [format "%-10s %.1f" mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+puts $handle [format "%-10s %.1f" latest [tcl::mathfunc::max {*}$arrivals]]
+close $handle
+
 set liberty $build/views/${design}_$view.lib
 write_timing_model -library_name ${design}_$view $liberty
 

@@ -58,6 +58,37 @@ read_verilog $slice_netlist
 read_verilog $top_netlist
 link_design d2d_adapter
 
+# ----------------------------------------------------------------------
+# Clock connection of every slice
+# ----------------------------------------------------------------------
+# A slice whose clk has no driver crashes OpenSTA once clocks propagate, so
+# the netlist is checked first and a bad one is rejected here.
+proc clock_driver {slice} {
+    set drivers {}
+    set nets [get_nets -quiet -of_objects [get_pins -quiet $slice/clk]]
+    if {[llength $nets]} {
+        foreach driver [get_pins -quiet -of_objects $nets -filter "direction == output"] {
+            if {![get_property $driver is_hierarchical]} {
+                lappend drivers $driver
+            }
+        }
+    }
+    return $drivers
+}
+
+set slices [lsort [lmap cell [get_cells -filter "ref_name == d2d_slice" *] {get_full_name $cell}]]
+if {[llength $slices] != 8} {
+    fail "[llength $slices] slice instances, planned 8"
+}
+foreach slice $slices {
+    if {[llength [clock_driver $slice]] != 1} {
+        fail "$slice/clk is not driven by one clock buffer"
+    }
+}
+if {$failures} {
+    exit 1
+}
+
 read_sdc constraints/d2d_adapter.func.sdc
 set_propagated_clock [all_clocks]
 
@@ -65,10 +96,6 @@ set_propagated_clock [all_clocks]
 # Parasitics, each slice copy under its own path
 # ----------------------------------------------------------------------
 read_spef $top_spef
-set slices [lsort [lmap cell [get_cells -filter "ref_name == d2d_slice" *] {get_full_name $cell}]]
-if {[llength $slices] != 8} {
-    fail "[llength $slices] slice instances, planned 8"
-}
 foreach slice $slices {
     read_spef -path $slice $slice_spef
 }
@@ -85,27 +112,18 @@ puts $handle "\nTaps"
 set taps {}
 # A slice's clk is a hierarchical pin, which has no arrival of its own, so
 # the tap is read at the leaf pin that drives it.
+# The slew is read ahead of the arrival, because OpenSTA crashed when an
+# arrival was the first timing query of the session.
 foreach slice $slices {
-    set pin {}
-    set nets [get_nets -quiet -of_objects [get_pins -quiet $slice/clk]]
-    if {[llength $nets]} {
-        foreach driver [get_pins -quiet -of_objects $nets -filter "direction == output"] {
-            if {![get_property $driver is_hierarchical]} {
-                lappend pin $driver
-            }
-        }
-    }
-    if {[llength $pin] != 1} {
-        fail "$slice/clk has no clock arrival"
-        continue
-    }
+    set pin [clock_driver $slice]
+    set slew [get_property $pin slew_max]
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival < 0 || $arrival > 1e6} {
         fail "$slice/clk has no clock arrival"
         continue
     }
     lappend taps $arrival
-    puts $handle [format "  %-12s %8.1f   slew %6.1f" $slice/clk $arrival [get_property $pin slew_max]]
+    puts $handle [format "  %-12s %8.1f   slew %6.1f" $slice/clk $arrival $slew]
 }
 
 # One level per slice instance and one for the top's own registers
