@@ -3,12 +3,9 @@
 # Global route, repair, detailed route and antenna check
 # ======================================================================
 # ROUTE_FROM_GLOBAL=1 starts from the global-route checkpoint and goes
-# straight to detailed route, past the gate. ROUTE_FROM_FIRST=1 starts from
-# the first global route, before any repair (grt0.odb), so that a change to
-# the repairs costs no new global route.
+# straight to detailed route, past the gate.
 set resume [expr {[info exists ::env(ROUTE_FROM_GLOBAL)] && $::env(ROUTE_FROM_GLOBAL)}]
-set first  [expr {[info exists ::env(ROUTE_FROM_FIRST)] && $::env(ROUTE_FROM_FIRST)}]
-read_db $env(BUILD_DIR)/[expr {$resume ? "grt.odb" : ($first ? "grt0.odb" : "cts.odb")}]
+read_db $env(BUILD_DIR)/[expr {$resume ? "grt.odb" : "cts.odb"}]
 source flow/corners.tcl
 source $kit/setRC.tcl
 
@@ -57,15 +54,12 @@ if {!$resume} {
     set allow_overflow [expr {[info exists ::env(ROUTE_ALLOW_OVERFLOW)] && $::env(ROUTE_ALLOW_OVERFLOW)}]
     set iterations [expr {$allow_overflow ? 5 : 20}]
 
-    if {!$first} {
-        pin_access
-        global_route -allow_congestion -congestion_iterations $iterations \
-            -congestion_report_file $build/route_congestion.rpt -verbose
-        write_guides $build/route0.guide
-        write_db $build/grt0.odb
-    } else {
-        read_guides $build/route0.guide
-    }
+    # The first global route is kept for study: its guides and the worst
+    # paths before any repair.
+    pin_access
+    global_route -allow_congestion -congestion_iterations $iterations \
+        -congestion_report_file $build/route_congestion.rpt -verbose
+    write_guides $build/route0.guide
     estimate_parasitics -global_routing
     report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
         -fields {slew cap input_pins fanout} -format full_clock_expanded -digits 1 \
@@ -83,7 +77,9 @@ if {!$resume} {
     # ----------------------------------------------------------------------
     # Repairs are routed incrementally and may leave overflow, which the gate
     # below reads from the last congestion report.
-    repair_design
+    # Nets are repaired to 70% of the slew limit, since a net near the limit
+    # (the slot select tree's 319 ps) costs a path some 100 ps of wire delay.
+    repair_design -slew_margin 30
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -allow_congestion
@@ -95,7 +91,7 @@ if {!$resume} {
     report_worst_slack -max >> $report
     report_tns >> $report
 
-    repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 8 -skip_buffer_removal
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 20 -skip_buffer_removal
 
     # The kit's delay cells (HB*xp67) are freed for hold alone. One of them
     # replaces two or three buffers on the slot bus, where wiring is tightest.
@@ -104,10 +100,10 @@ if {!$resume} {
 
     # A few slot-bus stage rows miss hold on the same pin whose setup path is
     # critical, and the first pass leaves them. They are repaired at the cost of
-    # setup, which the last pass then wins back by sizing.
+    # setup. A last sizing pass after this took setup from -56 ps to -288 ps on
+    # global-route parasitics, so there is none.
     repair_timing -hold -hold_margin 2 -allow_setup_violations -max_buffer_percent 20
     set_dont_use {HB*xp67_ASAP7*}
-    repair_timing -setup -setup_margin 2 -repair_tns 100 -max_passes 4 -skip_buffering -skip_buffer_removal
 
     set congestion $build/route_congestion_repair.rpt
     file delete $congestion
