@@ -2,7 +2,7 @@
 # finish.tcl
 # Fill, final checks, netlist and extracted parasitics
 # ======================================================================
-read_db $env(BUILD_DIR)/route.odb
+read_db $env(BUILD_DIR)/eco.odb
 source flow/corners.tcl
 source $kit/setRC.tcl
 

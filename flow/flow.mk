@@ -10,6 +10,8 @@ FLOW_HOME ?= /opt/orfs/flow
 DEPTH     ?= 16
 ROUTE_ALLOW_OVERFLOW ?= 0
 export ROUTE_ALLOW_OVERFLOW
+ROUTE_ALLOW_DRC ?= 0
+export ROUTE_ALLOW_DRC
 TIME      := /usr/bin/time -f "%e s elapsed, %M kB peak"
 
 SLICE_RTL := rtl/d2d_clock_gate.sv rtl/d2d_sram_64x256.sv rtl/d2d_crc32.sv \
@@ -26,6 +28,7 @@ TOP   := build/d2d_adapter
 SLICE_ENV := DESIGN=d2d_slice BUILD_DIR=$(SLICE) FLOW_HOME=$(FLOW_HOME)
 TOP_ENV   := DESIGN=d2d_adapter BUILD_DIR=$(TOP) FLOW_HOME=$(FLOW_HOME)
 OPENROAD  := openroad -no_splash -exit
+ROUTED    := sh flow/routed.sh
 
 # Stream-out with the kit's cell layouts. The SRAM has none and stays empty.
 KIT      := $(FLOW_HOME)/platforms/asap7
@@ -67,7 +70,7 @@ FORCE:
 # Slice
 # ----------------------------------------------------------------------
 .PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-check slice-cts \
-        slice-route slice-finish slice-gds slice-views slice-final
+        slice-route slice-eco slice-finish slice-gds slice-views slice-final
 slice-synth:     $(SLICE)/synth.hash
 slice-floorplan: $(SLICE)/floorplan.hash
 slice-pdn:       $(SLICE)/pdn.hash
@@ -75,6 +78,7 @@ slice-place:     $(SLICE)/place.hash
 slice-check:     $(SLICE)/check.hash
 slice-cts:       $(SLICE)/cts.hash
 slice-route:     $(SLICE)/route.hash
+slice-eco:       $(SLICE)/eco.hash
 slice-finish:    $(SLICE)/finish.hash
 slice-gds:       $(SLICE)/gds.hash
 slice-views:     $(SLICE)/views.hash
@@ -104,9 +108,13 @@ $(SLICE)/cts.hash: $(SLICE)/place.hash flow/cts.tcl flow/corners.tcl flow/stage_
 
 $(SLICE)/route.hash: $(SLICE)/cts.hash flow/route.tcl flow/corners.tcl flow/stage_report.tcl \
                      constraints/d2d_slice.func.sdc FORCE
-	$(call run_stage,route,ROUTE_ALLOW_OVERFLOW=$(ROUTE_ALLOW_OVERFLOW),$(SLICE_ENV) $(OPENROAD) flow/route.tcl)
+	$(call run_stage,route,ROUTE_ALLOW_OVERFLOW=$(ROUTE_ALLOW_OVERFLOW),$(SLICE_ENV) $(ROUTED) flow/route.tcl)
 
-$(SLICE)/finish.hash: $(SLICE)/route.hash flow/finish.tcl flow/corners.tcl flow/stage_report.tcl \
+$(SLICE)/eco.hash: $(SLICE)/route.hash flow/eco.tcl flow/corners.tcl flow/stage_report.tcl \
+                   constraints/d2d_slice.func.sdc FORCE
+	$(call run_stage,eco,,$(SLICE_ENV) $(ROUTED) flow/eco.tcl)
+
+$(SLICE)/finish.hash: $(SLICE)/eco.hash flow/finish.tcl flow/corners.tcl flow/stage_report.tcl \
                       constraints/d2d_slice.func.sdc FORCE
 	$(call run_stage,finish,,$(SLICE_ENV) $(OPENROAD) flow/finish.tcl)
 
@@ -122,7 +130,7 @@ $(SLICE)/views.hash: $(SLICE)/finish.hash flow/views.tcl flow/setup.tcl \
 # Top
 # ----------------------------------------------------------------------
 .PHONY: top-synth top-floorplan top-pdn top-place top-check top-cts top-route \
-        top-finish top-gds top-final
+        top-eco top-finish top-gds top-final
 top-synth:     $(TOP)/synth.hash
 top-floorplan: $(TOP)/floorplan.hash
 top-pdn:       $(TOP)/pdn.hash
@@ -130,6 +138,7 @@ top-place:     $(TOP)/place.hash
 top-check:     $(TOP)/check.hash
 top-cts:       $(TOP)/cts.hash
 top-route:     $(TOP)/route.hash
+top-eco:       $(TOP)/eco.hash
 top-finish:    $(TOP)/finish.hash
 top-gds:       $(TOP)/gds.hash
 top-final:     $(TOP)/gds.hash
@@ -158,9 +167,13 @@ $(TOP)/cts.hash: $(TOP)/place.hash flow/cts_top.tcl $(wildcard flow/htree.tcl) f
 
 $(TOP)/route.hash: $(TOP)/cts.hash flow/route.tcl flow/corners.tcl flow/stage_report.tcl \
                    constraints/d2d_adapter.func.sdc FORCE
-	$(call run_stage,route,ROUTE_ALLOW_OVERFLOW=$(ROUTE_ALLOW_OVERFLOW),$(TOP_ENV) $(OPENROAD) flow/route.tcl)
+	$(call run_stage,route,ROUTE_ALLOW_OVERFLOW=$(ROUTE_ALLOW_OVERFLOW),$(TOP_ENV) $(ROUTED) flow/route.tcl)
 
-$(TOP)/finish.hash: $(TOP)/route.hash flow/finish.tcl flow/corners.tcl flow/stage_report.tcl \
+$(TOP)/eco.hash: $(TOP)/route.hash flow/eco.tcl flow/corners.tcl flow/stage_report.tcl \
+                 constraints/d2d_adapter.func.sdc FORCE
+	$(call run_stage,eco,,$(TOP_ENV) $(ROUTED) flow/eco.tcl)
+
+$(TOP)/finish.hash: $(TOP)/eco.hash flow/finish.tcl flow/corners.tcl flow/stage_report.tcl \
                     constraints/d2d_adapter.func.sdc FORCE
 	$(call run_stage,finish,,$(TOP_ENV) $(OPENROAD) flow/finish.tcl)
 

@@ -1,0 +1,140 @@
+# ======================================================================
+# eco.tcl
+# Timing repair on the routed database, extracted
+# ======================================================================
+read_db $env(BUILD_DIR)/route.odb
+source flow/corners.tcl
+source $kit/setRC.tcl
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQNx1_* SDFL* DHL* DLL*}
+
+if {$design eq "d2d_slice"} {
+    set_routing_layers -signal M2-M5 -clock M4-M5
+} else {
+    set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
+set block [ord::get_db_block]
+set report $build/eco_timing.rpt
+
+# ----------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------
+# Cuts take the kit's resistance in ohms, as in the final stage.
+set cuts {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+set tech [ord::get_db_tech]
+dict for {layer ohms} $cuts {
+    [$tech findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $build/eco_before.spef
+
+proc read_extracted {} {
+    global build
+    foreach corner {SS FF} {
+        read_spef -corner $corner $build/eco_before.spef
+    }
+}
+
+# Nets that repair changes are estimated from placement, and the rest keep
+# their extraction, so the estimate comes first and the SPEF over it.
+estimate_parasitics -placement
+read_extracted
+set ::clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+read_extracted
+
+set handle [open $report w]
+puts $handle "routed, extracted, before repair"
+close $handle
+source flow/stage_report.tcl
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+# Every placed cell is locked, so detailed placement moves only the cells
+# that repair adds or resizes.
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+
+repair_timing -setup -setup_margin 2 -repair_tns 100 -max_passes 20 -skip_buffer_removal
+unset_dont_use {HB*xp67_ASAP7*}
+repair_timing -hold -hold_margin 2 -max_buffer_percent 2
+set_dont_use {HB*xp67_ASAP7*}
+
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# The wires of every net on a changed cell are taken up, and the router
+# lays them again from the incremental global route.
+set nets [dict create]
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        dict set nets [$net getName] $net
+    }
+}
+dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -allow_congestion
+global_connect
+check_placement
+
+set handle [open $report a]
+puts $handle [format "\n%-28s %10d" "cells added or resized" [llength $changed]]
+puts $handle [format "%-28s %10d" "nets routed again" [dict size $nets]]
+close $handle
+
+# ----------------------------------------------------------------------
+# Detailed route of the changed nets
+# ----------------------------------------------------------------------
+# Six passes keep the stage under half an hour; violations left over stand
+# in eco_drc.rpt and fail the stage.
+detailed_route \
+    -output_drc $build/eco_drc.rpt \
+    -droute_end_iter 6 \
+    -verbose 1
+
+write_db $build/eco.odb
+
+set violations 0
+if {[file exists $build/eco_drc.rpt]} {
+    set handle [open $build/eco_drc.rpt]
+    set violations [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+}
+set handle [open $report a]
+puts $handle [format "%-28s %10d" "router violations" $violations]
+close $handle
+if {$violations > 0} {
+    puts "eco: $violations violations left"
+    exit 1
+}

@@ -1,0 +1,18 @@
+#!/bin/sh
+# ======================================================================
+# routed.sh
+# Routing stage that may end with router violations
+# ======================================================================
+# With ROUTE_ALLOW_DRC=1 a stage whose only failure is violations left by
+# the detailed router passes, so that its layout reaches the decks, which
+# report each violation. The database is the same either way.
+log=$(mktemp)
+openroad -no_splash -exit "$1" > "$log" 2>&1
+status=$?
+cat "$log"
+if [ "$status" -ne 0 ] && [ "${ROUTE_ALLOW_DRC:-0}" = 1 ] && grep -q "violations left" "$log"; then
+    echo "router violations allowed (ROUTE_ALLOW_DRC=1)"
+    status=0
+fi
+rm -f "$log"
+exit "$status"
