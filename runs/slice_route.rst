@@ -11,11 +11,14 @@ Run record: the slice's tree and its routing
 ======
 
 The slice was taken through ``flow/cts.tcl`` and into ``flow/route.tcl``
-three times. Run 1 used the pins and placement of the placed slice of commit
+five times. Run 1 used the pins and placement of the placed slice of commit
 b5d80a8 with the placement density lowered from 0.70 to 0.55. Runs 2 and 3
-used the RTL of commit 6c5f689 with the pin and blockage changes below. None
-reached detailed routing with a clean global route, so there is no routed
-database, GDS, view or sign-off run of the slice yet.
+used the RTL of commit 6c5f689 with the pin and blockage changes below. Runs
+4 and 5 (commits 90aa5fb and 9fd5b1a) stand the memory columns on the
+south edge, and run 5 changes the repairs at global route. Run 5 is the first
+that reached detailed routing. Runs 4 and 5 share a placement of 45,819
+cells at 52% utilization with a WNS of -1.5 ps (TNS -3.6 ps) at SS with
+ideal clocks.
 
 2 Clock tree
 ============
@@ -37,6 +40,7 @@ Run   Setup WNS, TNS   Hold (FF) Insertion Spread SS/FF Slew   Hold buffers SLVT
 1     +2.5 ps, 0       +4.0 ps   227.6 ps  51.9/38.2 ps 34.7   3.4% of area 3.4%
 2     -4.2 ps, -4 ps   +4.0 ps   225 ps    37.8/31.8 ps 33.4   3.6%         3.7%
 3     -20.8, -454 ps   +4.0 ps   226 ps    36.1/29.3 ps 33.6   3.3%         4.3%
+4, 5  -6.8, -49 ps     +4.0 ps   222 ps    28.9/21.9 ps 33.4   3.1%         3.5%
 ===== ================ ========= ========= ============ ====== ============ =====
 
 3 Global route
@@ -58,36 +62,55 @@ Slot and merge pins spaced evenly in bit order        placement   3,095
 Slot pins east of the retry column, 30% blockage      placement   28
   above it (run 2)                                    tree        574
 40% blockages at each column's inner corner (run 3)   tree        181
+Columns on the south edge, RDI pins between them      tree        0
+(runs 4, 5)
 ===================================================== =========== ===============
 
 The remaining overflow of run 3 lies at the retry column's corner (41), the
-landing column's corner (78) and under the slot pins (about 40).
+landing column's corner (78) and under the slot pins (about 40). A map of
+run 3's first global route, demand against derated capacity in 4 um squares,
+showed why. The strip north of the columns, between y = 116 and 160 um, was
+full on every layer from x = 36 to 120 um, while the strip under the columns
+(y below 20 um) was used to between 20% and 50%. The macros block M1 to M4,
+so no horizontal wire crosses a column, and every slot, merge and replay wire
+has to reach its pin through the northern strip. Standing both columns on the
+south edge (y = 2.16 um) makes that strip 60 um deep instead of 43 um, and
+the RDI pins, which had spread under the columns, now lie between them.
 
 4 Timing at global route
 ========================
 
-Setup on global-route parasitics is far below its figure after the tree.
+The following table gives setup at SS and hold at FF through the route
+stage.
 
-=============================== =================== ==================
-Point in the route stage        Run 2               Run 3
-=============================== =================== ==================
-Before repair, setup WNS, TNS   -362 ps, -45.6 ns   -316 ps, -13.7 ns
-Before repair, hold             -22.8 ps            -39.9 ps
-After design repair             -293 ps, -39.9 ns   -227 ps, -9.5 ns
-After setup repair              -179 ps             stopped
-=============================== =================== ==================
+=============================== ================== ================= =================== ===================
+Point in the route stage        Run 2              Run 3             Run 4               Run 5
+=============================== ================== ================= =================== ===================
+Before repair, setup WNS, TNS   -362 ps, -45.6 ns  -316 ps, -13.7 ns -93.4 ps, -19.5 ns  -93.4 ps, -19.5 ns
+Before repair, hold             -22.8 ps           -39.9 ps          -20.9 ps            -20.9 ps
+After design repair             -293 ps, -39.9 ns  -227 ps, -9.5 ns  -72.4 ps, -18.4 ns  -88.9 ps, -25.8 ns
+After setup repair              -179 ps            stopped           -56.2 ps            -19.3 ps, -0.07 ns
+After the last sizing pass                                           -288 ps             none
+After incremental global route                                       -290 ps             -185 ps, -9.9 ns
+=============================== ================== ================= =================== ===================
 
-In run 2 the worst endpoint after design repair was the write data of a
-retry SRAM (``u_retry_engine.g_macro[1]...u_macro/wd_in[231]``), whose pins
-face the congested corner. Detours there are the likely cause, which is not
-yet shown. The first global route took about 16 minutes on 8 threads and the
-repair at global route about 10 minutes more.
+In run 3 the worst paths ended at ``merge_data`` registers. A one-load net
+from its multiplexer to ``merge_data[850]`` had an HPWL of 99.7 um and 340
+um of guides, and carried 52 fF against 17.7 fF estimated at placement, so
+the net's wire alone took 223 ps. Such detours went away with the columns on
+the south edge.
 
-5 Next
-======
+Run 4 ended with a sizing pass after hold repair, which took setup from
+-56 ps to -288 ps on global-route parasitics. Run 5 leaves that pass out,
+repairs nets to 70% of the slew limit and gives setup repair 20 passes a
+path, which reached -19.3 ps. The incremental global route after the repairs
+then read -185 ps. The worst paths run from ``slot_select`` through the
+stage-row enable tree, whose nets each reach ten stage-row bits spread over
+the 67 um width of the slot pins (net ``_17137_``: 381 um of guides, mostly on
+M2, and 200 ps of wire delay to its far load). The repair judged the nets it
+made on placement estimates, and their routes came out longer and on M2.
 
-Clear the last overflow at the column corners and under the slot pins, find
-where setup loses about 300 ps between the tree and global route (detours
-at the corner, the clock wires' resistance setting), and only then route in
-detail. Nothing after global route, the decks, IR drop and the sign-off
-command's full run, was run.
+Run 5 went to detailed routing from that global route, so that the last
+misses are repaired by the ECO stage on extracted parasitics
+(``flow/eco.tcl``). The first global route takes about 12 minutes on 8
+threads and the repairs at global route about 20 minutes.

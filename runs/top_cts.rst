@@ -71,13 +71,49 @@ made setup worse (``u_slice_7/rdi_pl_data[206]``), and stopped with RSZ-0064.
 The clock-gating checks lose about 228 ps, because the delay chains stand in
 front of the clock gates, whose own trees are about 200 ps deep.
 
-4 Next
+4 Runs on the treed slice
+=========================
+
+The stage was reworked and run twice more on slice views that carry the
+slice's tree. The views now also give the slice's flop arrival per corner
+(``views/d2d_slice_ss.clock``), which the stage balances to in place of the
+215 ps budget. Every top clock buffer is SLVT, each group of top registers is
+brought to the mean slice clk pin arrival plus the slice's mean flop arrival,
+the reset synchronizer has a root of its own, and a slow clock pin moves to a
+nearby leaf or gets one. Run ``topclk`` used the views of the slice's tree
+stage on the earlier slice floorplan, and run ``topearly`` the views of the
+slice's global route (run 5 of ``runs/slice_route.rst``, memory columns on
+the south edge), both with placement parasitics at the top.
+
+The following table gives the clock and timing figures at SS (hold at FF).
+
+=============================== ============== ============== ============
+Figure                          topclk         topearly       Limit
+=============================== ============== ============== ============
+Tap buffer inputs, spread       5.5 ps         5.4 ps         15 ps
+Slice flops behind the clk pin  187 to 227 ps  191 to 250 ps
+Top registers                   535 to 583 ps  550 to 590 ps
+Insertion                       582.5 ps       603.7 ps       595 ps
+Skew over both levels           47.8 ps        63.7 ps        100 ps
+Top clock slew                  33.2 ps        28.0 ps        60 ps
+Setup WNS before, after repair  -70.6, -61.6   -122.3, -53.4
+Hold WNS before, after repair   -66.9, -53.7   -58.5, -45.9
+Hold buffers                    2,687          2,821
+=============================== ============== ============== ============
+
+On the routed slice's global-route tree the slice's latest flop stands 250
+ps behind its clk pin, against 227 ps after its tree stage, and the
+insertion over both levels misses by 8.7 ps. The balancing chains stay in
+front of the clock gates: a chain below a gate would cost the enable's
+gating check the chain's delay. The worst setup paths after repair are the
+FDI ready and slot bus paths, and the worst hold misses the FDI data inputs
+into ``slot_data`` registers, where hold repair stopped (RSZ-0064). Run
+``topclk`` passed ``scripts/flat_clock.tcl`` with insertion 584.5 ps and skew
+53.0 ps, both levels on estimated parasitics.
+
+5 Next
 ======
 
-The tree must be balanced again on the routed slice's views, with the
-chains moved below the clock gates and about 40 ps taken out of the H-tree
-to meet the insertion limit. The flat clock report (``scripts/flat_clock.tcl``)
-ran only on the placed, untreed slice, where 168 slice bus ports did not
-connect, and its figures are not valid. Its bad-input case
-(``tests/cases/flat_clock_bad.sh``) fails, because OpenSTA crashes on the
-unclocked slice. Routing of the top was not run.
+The slice's tree must come in 9 ps earlier at its latest flop, or the
+H-tree faster, to meet the insertion limit; hold at the FDI inputs needs the
+route stage's delay cells. The top is routed in ``runs/top_route.rst``.

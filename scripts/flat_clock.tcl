@@ -10,9 +10,9 @@ proc setting {name default} {
 }
 
 set top_netlist   [setting TOP_NETLIST   build/d2d_adapter/final.v]
-set top_spef      [setting TOP_SPEF      build/d2d_adapter/final.spef]
+set top_spef      [setting TOP_SPEF      build/d2d_adapter/final_ss.spef]
 set slice_netlist [setting SLICE_NETLIST build/d2d_slice/final.v]
-set slice_spef    [setting SLICE_SPEF    build/d2d_slice/final.spef]
+set slice_spef    [setting SLICE_SPEF    build/d2d_slice/final_ss.spef]
 set report        [setting FLAT_REPORT   build/d2d_adapter/flat_clock.rpt]
 
 set tap_spread_limit 15.0

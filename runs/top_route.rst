@@ -1,0 +1,71 @@
+.. ======================================================================
+.. top_route.rst
+.. First global routes of the top
+.. ======================================================================
+
+=====================================
+Run record: the top's global route
+=====================================
+
+1 Runs
+======
+
+The top's clock database of the clock stage in ``runs/top_cts.rst`` (run
+``topclk``, slice views of the tree stage of the earlier slice floorplan,
+whose north pins are unchanged) was routed globally with a copy of
+``flow/route.tcl`` set to signals on M2 to M7, clock on M6 and M7, and
+adjustments of 0.35 on M2 and 0.25 above. No run reached detailed routing,
+so the top has no routed database, GDS or sign-off run.
+
+2 Router abort
+==============
+
+With 20 congestion iterations the global router stops in its second extra
+iteration with ``GRT-0229 Vertical edge usage exceeds the maximum allowed``
+at gcell (1203, 297), that is x = 685.7 um and y = 169.3 um, just above
+slice 4, with a usage of 65535. Only two M4 wires cross that gcell in the
+guides of a one-iteration run, so the figure is a 16-bit counter run below
+zero during rip-up, not demand. The same database routes through its second
+iteration once the non-default rule (double width and spacing) is taken off
+the 17 ``clk_htree_*`` nets, which then still lie on M6 and M7 (2,218 um of
+M6 and 823 um of M7 guides). The rule is needed only by the detailed
+router, so it is to be taken off around each global route and put back
+before detailed routing. That sequence has not been run through detailed
+routing.
+
+3 Congestion
+============
+
+The following table gives the overflow per layer.
+
+============================== ========== ========= ========= ========= ========== =========
+Run                            Iterations M2        M4        M6        Total      Setup SS
+============================== ========== ========= ========= ========= ========== =========
+Rule on                        1          896,208   1,030,966 1,066,046 3,093,125  -
+Rule off for global routing    2          696,388   822,111   906,486   2,551,111  -284.7 ps
+============================== ========== ========= ========= ========= ========== =========
+
+Overall usage is only 29.5%. The demand is packed against the slices'
+north edge: 42,000 of the top's 67,000 cells stand between y = 160 and
+180 um, and only 1,200 to 3,200 in each 10 um band above 190 um. There the
+horizontal demand is 96% to 133% of the derated capacity on M2, 133% to 141%
+on M4 and 103% to 130% on M6, while above y = 195 um no horizontal layer is
+more than a quarter used. The band is where the slot, merge and replay
+buses reach the slices' pins, but the cells in it were not counted by
+function. Over the slices the router counts M6 at half its
+tracks, since the default M5-M6 via's M6 cap (0.054 um) against the 0.064 um
+pitch is taken as a fat via next to the slices' M5 obstruction.
+
+Two placement trials did not serve. A density of 0.40 with the first band
+held to 15% halved the cells in the band, but placed setup fell from -140
+to -221 ps and a clock delay buffer landed in the monitor keep-out. A hard
+blockage over the first 2.7 um above the slices failed legalization checks,
+because the floorplan's tap cells stand there.
+
+4 Next
+======
+
+Spread the top's bus logic over the strip (partial blockages by band in the
+floorplan, which the top alone reads), route globally with the H-tree rule
+off, and judge overflow and setup at global route before the top is routed
+in detail.

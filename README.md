@@ -16,17 +16,23 @@ re-stripe logic of both links.
 The design is **not signed off**. RTL freeze is declared at commit 6c5f689:
 from there on an RTL change needs a reason from a report, a review or a
 failing test. Both levels are synthesized at full size (8 slices, 32 macros,
-DEPTH 16) and placed on the floorplan of the specification, and both meet
-timing at placement with ideal clocks. The slice's clock tree is built, and
-the top's scripted H-tree and clock stage run, but neither level is routed
-yet: the slice's global route still overflows at its macro columns, so
-there is no GDS and no full sign-off run of either level. Every miss of the
-checks run so far is listed in `signoff/pending`.
+DEPTH 16) and placed on the floorplan of the specification. The slice's
+memory columns now stand on the south edge of its core, which cleared its
+global route, and the slice has reached detailed routing for the first time,
+but the detailed router has not converged (7,509 violations after 8 of its
+20 passes), so neither level has a GDS or a full sign-off run. The top's
+clock stage meets its tap, skew and slew targets on views of the slice's
+global route and misses insertion by 8.7 ps; its global route aborts in the router unless the
+H-tree's non-default rule is taken off for it, and then overflows by 2.55
+million where the top's cells pack against the slices' north edge. Every
+miss of the checks run so far is listed in `signoff/pending`.
 
 The following table sets the specification's targets against the measured
-figures. Bench, coverage and mutant figures come from the RTL and bench of
-commit d44a1f9 (`make bench`, `signoff run --only mutants,coverage`),
-synthesis and placement figures from the runs recorded in `runs/`.
+figures. Bench, coverage and mutant figures of the adapter come from the RTL
+and bench of commit d44a1f9 (`make bench`, `signoff run --only
+mutants,coverage`), the slice-level mutant figure from the sign-off
+command's slice configuration on the same RTL and bench, and the implementation
+figures from the runs recorded in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -35,24 +41,27 @@ synthesis and placement figures from the runs recorded in `runs/`.
 | Latency FDI to RDI | at most 6 cycles | 5 | bench `latency` |
 | Latency RDI to FDI | at most 8 cycles | 4 | bench `latency` |
 | Coverage, lines and branches | at least 90% | 99.4%, 99.3% | `signoff --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff --only mutants` |
-| Slice cells at synthesis | 22,000 planned, 66,000 limit | 44,138 | slice synthesis of commit 6c5f689 |
+| Mutants caught, adapter | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff --only mutants` |
+| Mutants caught, slice | 26 of 30, 14 of 20 | 23 of 30, 16 of 20 | `signoff run signoff/d2d_slice.toml --only mutants` |
+| Slice cells at synthesis | 22,000 planned, 66,000 limit | 44,134 | slice synthesis of commit 6c5f689 |
 | Top cells at synthesis (own logic) | 18,000 planned, 54,000 limit | 24,306 | top synthesis of commit 6c5f689 |
-| Slice utilization at placement | 52% | 51.9% (160 x 160 um) | slice placement, commit b5d80a8 |
-| Slice WNS at placement (SS, 5% OCV, ideal clock) | at least -44 ps | -3.1 ps | slice placement, commit b5d80a8 |
-| Top WNS at placement | at least -44 ps | +5.1 ps | top placement of commit 34bd2b2, `runs/top_place_gated.rst` |
+| Slice utilization at placement | 52% | 52% (160 x 160 um) | `runs/slice_route.rst`, run 5 |
+| Slice WNS at placement (SS, 5% OCV, ideal clock) | at least -44 ps | -1.5 ps | `runs/slice_route.rst`, run 5 |
+| Top WNS at placement | at least -44 ps | +5.1 ps (earlier slice views), -120.9 ps (routed slice's views) | `runs/top_place_gated.rst`, `runs/top_cts.rst` run topearly |
 | Channels between slices | at most 10 um | 9.776 um | `scripts/check_layout.tcl` on the placed top |
-| SLVT share of cells | at most 28% | 0.9% at placement | `scripts/check_layout.tcl` |
-| H-tree tap arrivals | within 15 ps | 5.6 ps (estimate) | `runs/top_cts.rst` |
-| Insertion delay | at most 595 ps | 648.1 ps (estimate) | `runs/top_cts.rst` |
-| Skew at registers, both levels | at most 100 ps | 66.0 ps (estimate) | `runs/top_cts.rst` |
-| Slice clock tree (SS) | slice budget 215 ps | 226 ps insertion, 36 ps spread, 33.6 ps slew | `runs/slice_route.rst`, run 3 |
-| Hold buffers | under 10% of cell area | 3.3% (slice) | `runs/slice_route.rst`, run 3 |
-| Slice global route | no overflow | 181 overflow, setup -227 ps | `runs/slice_route.rst`, run 3 |
-| Detailed routing, IR drop, DRC, LVS, flat timing | specification | not yet run | |
+| SLVT share of cells | at most 28% | 4.4% (slice at global route) | `runs/slice_route.rst`, run 5 |
+| H-tree tap arrivals | within 15 ps | 5.4 ps (estimate) | `runs/top_cts.rst`, run topearly |
+| Insertion delay | at most 595 ps | 603.7 ps (estimate) | `runs/top_cts.rst`, run topearly |
+| Skew at registers, both levels | at most 100 ps | 63.7 ps (estimate) | `runs/top_cts.rst`, run topearly |
+| Clock slew | at most 60 ps | 28.0 ps (top), 35.4 ps (slice) | `runs/top_cts.rst`, `runs/slice_route.rst` |
+| Hold buffers | under 10% of cell area | 4.0% (slice at global route) | `runs/slice_route.rst`, run 5 |
+| Slice global route | no overflow | 0, setup -185 ps | `runs/slice_route.rst`, run 5 |
+| Slice detailed route | no violation | not converged | `runs/slice_route.rst`, run 5 |
+| Top global route | no overflow | 2,551,111 | `runs/top_route.rst` |
+| GDS, IR drop, DRC, LVS, flat timing | specification | not yet run | |
 
-Figures marked as estimates rest on placement parasitics and on the slice's
-views with a 215 ps budget in place of its tree. The SRAM has a typical
+Figures marked as estimates rest on placement parasitics at the top and on
+the slice's views written from its global route. The SRAM has a typical
 timing view only.
 
 The slice holds about twice the planned cells (`runs/depth_trial.rst`), so
