@@ -10,6 +10,7 @@ module d2d_adapter_tb;
   localparam int LONG_WAIT = 3000;
   localparam int RESEND_STALL = 96;
   localparam int BACKLOG_WAIT = 60;
+  localparam int TX_LATENCY_LIMIT = 6;
 
   // ====================================================================
   // Clock, reset and ports
@@ -588,6 +589,118 @@ module d2d_adapter_tb;
     drain("workload");
   endtask
 
+  // Single flits in a PHY stall. Latency counts to the presentation of
+  // row 0, which does not wait for trdy.
+  task automatic latency_in_phy_stall();
+    int samples_a;
+    int samples_b;
+    samples_a = env_a.fdi_to_rdi_samples;
+    samples_b = env_b.fdi_to_rdi_samples;
+    for (int i = 0; i < 8; i++) begin
+      for (int m = 0; m < 4; m++) begin
+        env_a.hold_tx[m] = 16;
+        env_b.hold_tx[m] = 16;
+      end
+      env_a.dut_burst = 1;
+      env_b.dut_burst = 1;
+      wait_cycles(30);
+    end
+    drain("latency in a PHY stall");
+
+    if (env_a.fdi_to_rdi_samples - samples_a < 8 || env_b.fdi_to_rdi_samples - samples_b < 8) begin
+      fail("latency in a PHY stall measured on too few flits");
+    end
+    if (env_a.fdi_to_rdi_worst > TX_LATENCY_LIMIT || env_b.fdi_to_rdi_worst > TX_LATENCY_LIMIT) begin
+      fail($sformatf("FDI to RDI latency %0d and %0d cycles in a PHY stall, over the limit of %0d",
+                     env_a.fdi_to_rdi_worst, env_b.fdi_to_rdi_worst, TX_LATENCY_LIMIT));
+    end
+  endtask
+
+  // Single flits after a clear of the transmit direction
+  task automatic latency_after_clear();
+    int samples_a;
+    int samples_b;
+    env_a.measure_latency = 1'b0;
+    env_b.measure_latency = 1'b0;
+    env_a.dut_burst = 112;
+    env_b.dut_burst = 112;
+    drain("latency before the remote reset");
+
+    // Over a hundred flits go first, which leaves each retry buffer well
+    // into its second lap when the clear empties it.
+    env_a.reset_remote(12);
+    env_b.reset_remote(12);
+    wait_cycles(30);
+    wait_active(LONG_WAIT, "reset of the remote");
+    samples_a = env_a.fdi_to_rdi_samples;
+    samples_b = env_b.fdi_to_rdi_samples;
+    env_a.measure_latency = 1'b1;
+    env_b.measure_latency = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      env_a.dut_burst = 1;
+      env_b.dut_burst = 1;
+      wait_cycles(24);
+    end
+    drain("latency after the remote reset");
+
+    if (env_a.fdi_to_rdi_samples - samples_a < 8 || env_b.fdi_to_rdi_samples - samples_b < 8) begin
+      fail("latency after a clear measured on too few flits");
+    end
+    if (env_a.fdi_to_rdi_worst > TX_LATENCY_LIMIT || env_b.fdi_to_rdi_worst > TX_LATENCY_LIMIT) begin
+      fail($sformatf("FDI to RDI latency %0d and %0d cycles after a clear, over the limit of %0d",
+                     env_a.fdi_to_rdi_worst, env_b.fdi_to_rdi_worst, TX_LATENCY_LIMIT));
+    end
+  endtask
+
+  // Single flits after a replay whose flits are still unacknowledged
+  task automatic latency_after_replay();
+    int samples;
+    int waited;
+    env_a.measure_latency = 1'b0;
+    env_b.measure_latency = 1'b0;
+    env_a.deliver_hold = 1'b1;
+    env_a.hold_tx[0] = LONG_WAIT;
+    env_a.dut_burst = 12;
+    wait_cycles(BACKLOG_WAIT);
+
+    // Module 0 enters the freeze with unsent flits, which the re-stripe
+    // hands to the replay. The remote holds its deliveries, so they stay
+    // in the retry buffer of slice 0 while new flits are sent there.
+    env_a.set_module(1, 1'b0);
+    waited = 0;
+    while (fdi_a_pl_state_sts != STATE_RETRAIN) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 100) begin
+        fail("no freeze after a failure with a backlog on module 0");
+      end
+    end
+    env_a.hold_tx[0] = 0;
+    wait_active(LONG_WAIT, "freeze with a backlog on module 0");
+    wait_cycles(40);
+
+    samples = env_a.fdi_to_rdi_samples;
+    env_a.fdi_to_rdi_worst = 0;
+    env_a.measure_latency = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      env_a.dut_burst = 1;
+      wait_cycles(24);
+    end
+    if (env_a.fdi_to_rdi_samples - samples < 6) begin
+      fail($sformatf("%0d of 6 flits reached RDI while the replayed flits were unacknowledged",
+                     env_a.fdi_to_rdi_samples - samples));
+    end
+    if (env_a.fdi_to_rdi_worst > TX_LATENCY_LIMIT) begin
+      fail($sformatf("FDI to RDI latency %0d cycles after a replay, over the limit of %0d",
+                     env_a.fdi_to_rdi_worst, TX_LATENCY_LIMIT));
+    end
+
+    env_a.deliver_hold = 1'b0;
+    env_a.set_module(1, 1'b1);
+    wait_restripe("return after a replay with a backlog");
+    drain("latency after a replay");
+  endtask
+
   task automatic run_latency();
     int worst_fdi_to_rdi;
     int worst_rdi_to_fdi;
@@ -603,6 +716,14 @@ module d2d_adapter_tb;
       wait_cycles(45 + (4 * i) % 9);
     end
     drain("latency");
+    worst_fdi_to_rdi = (env_a.fdi_to_rdi_worst > env_b.fdi_to_rdi_worst) ? env_a.fdi_to_rdi_worst
+                                                                         : env_b.fdi_to_rdi_worst;
+    latency_in_phy_stall();
+    latency_after_clear();
+    latency_after_replay();
+    if (worst_fdi_to_rdi > env_a.fdi_to_rdi_worst) begin
+      env_a.fdi_to_rdi_worst = worst_fdi_to_rdi;
+    end
 
     if (env_a.fdi_to_rdi_samples < 12 || env_b.fdi_to_rdi_samples < 12
         || env_a.rdi_to_fdi_samples < 12 || env_b.rdi_to_fdi_samples < 12) begin

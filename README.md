@@ -30,9 +30,10 @@ miss of the checks run so far is listed in `signoff/pending`.
 The following table sets the specification's targets against the measured
 figures. Bench, coverage and mutant figures of the adapter come from the RTL
 and bench of commit d44a1f9 (`make bench`, `signoff run --only
-mutants,coverage`), the slice-level mutant figure from the sign-off
-command's slice configuration on the same RTL and bench, and the implementation
-figures from the runs recorded in `runs/`.
+mutants,coverage`); the bench's three latency checks added later keep the
+adapter at 28 of 30 and 18 of 20 and give the slice-level figure (the
+sign-off command's slice configuration). Implementation figures come from
+the runs recorded in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -42,7 +43,7 @@ figures from the runs recorded in `runs/`.
 | Latency RDI to FDI | at most 8 cycles | 4 | bench `latency` |
 | Coverage, lines and branches | at least 90% | 99.4%, 99.3% | `signoff --only coverage` |
 | Mutants caught, adapter | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff --only mutants` |
-| Mutants caught, slice | 26 of 30, 14 of 20 | 23 of 30, 16 of 20 | `signoff run signoff/d2d_slice.toml --only mutants` |
+| Mutants caught, slice | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 | `signoff run signoff/d2d_slice.toml --only mutants` |
 | Slice cells at synthesis | 22,000 planned, 66,000 limit | 44,134 | slice synthesis of commit 6c5f689 |
 | Top cells at synthesis (own logic) | 18,000 planned, 54,000 limit | 24,306 | top synthesis of commit 6c5f689 |
 | Slice utilization at placement | 52% | 52% (160 x 160 um) | `runs/slice_route.rst`, run 5 |
