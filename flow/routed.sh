@@ -7,12 +7,12 @@
 # the detailed router passes, so that its layout reaches the decks, which
 # report each violation. The database is the same either way.
 log=$(mktemp)
-openroad -no_splash -exit "$1" > "$log" 2>&1
-status=$?
-cat "$log"
+result=$(mktemp)
+{ openroad -no_splash -exit "$1" 2>&1; echo $? > "$result"; } | tee "$log"
+status=$(cat "$result")
 if [ "$status" -ne 0 ] && [ "${ROUTE_ALLOW_DRC:-0}" = 1 ] && grep -q "violations left" "$log"; then
     echo "router violations allowed (ROUTE_ALLOW_DRC=1)"
     status=0
 fi
-rm -f "$log"
+rm -f "$log" "$result"
 exit "$status"
