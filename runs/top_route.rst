@@ -56,16 +56,42 @@ function. Over the slices the router counts M6 at half its
 tracks, since the default M5-M6 via's M6 cap (0.054 um) against the 0.064 um
 pitch is taken as a fat via next to the slices' M5 obstruction.
 
-Two placement trials did not serve. A density of 0.40 with the first band
+Earlier placement trials did not serve either. A density of 0.40 with the first band
 held to 15% halved the cells in the band, but placed setup fell from -140
 to -221 ps and a clock delay buffer landed in the monitor keep-out. A hard
 blockage over the first 2.7 um above the slices failed legalization checks,
 because the floorplan's tap cells stand there.
 
-4 Next
+4 Density bands above the slices
+================================
+
+Soft partial blockages in bands above the slices' north edge (set up in the
+floorplan and honoured by global placement alone) were tried on the
+placement of run ``topearly``. Each placement was routed globally as placed,
+with two congestion iterations.
+
+The following table gives the cells per 10 um band above y = 160 um, placed
+setup at SS with ideal clocks in ps, and the overflow (M for millions).
+
+====== ======================== ======== ======== ======== ======== ======== ============ =========
+Run    Density, band above      160-170  170-180  180-190  190+     Setup    Overflow     On M6
+====== ======================== ======== ======== ======== ======== ======== ============ =========
+base   none                     25,500   14,023   3,304    7,730    -120.9   2.52 M       905,000
+c2     30% to 15 um, 45% to 30  16,755   11,911   6,006    16,671   -170.4   1.78 M       620,000
+c3     45% to 15 um, 55% to 30  19,681   12,316   5,810    12,842   -162.4   unfinished
+====== ======================== ======== ======== ======== ======== ======== ============ =========
+
+Spreading alone took about 30% off the overflow and cost about 50 ps of
+placed setup, mostly on the merge and replay paths from the slices' pins,
+which have no register to spare. A band of 15% stopped in timing repair. The
+horizontal layers are about half used over the whole die, so only a nearly
+even spread over the strip would fit, and placement alone does not close the
+gap. The derating on M3 to M7, M6 over the slices and the buffering of the
+buses were not tried.
+
+5 Next
 ======
 
-Spread the top's bus logic over the strip (partial blockages by band in the
-floorplan, which the top alone reads), route globally with the H-tree rule
-off, and judge overflow and setup at global route before the top is routed
-in detail.
+Route the top globally with the H-tree rule off and judge the route's
+settings (derating of M3 to M7, M6's capacity over the slices) together with
+a band limit, before the top is routed in detail.
