@@ -111,6 +111,40 @@ M2, and 200 ps of wire delay to its far load). The repair judged the nets it
 made on placement estimates, and their routes came out longer and on M2.
 
 Run 5 went to detailed routing from that global route, so that the last
-misses are repaired by the ECO stage on extracted parasitics
+misses could be repaired by the ECO stage on extracted parasitics
 (``flow/eco.tcl``). The first global route takes about 12 minutes on 8
 threads and the repairs at global route about 20 minutes.
+
+5 Detailed route
+================
+
+The detailed router did not converge on run 5. The following table gives
+the violations after each pass (8 threads, 16 minutes for each of the first
+three passes and 8 to 12 minutes for the later ones). The run was stopped in
+its eleventh pass, when the violations were falling by about 5% a pass and
+would have left some 4,000 after the twentieth.
+
+==== ========== ==== ========== ==== ==========
+Pass Violations Pass Violations Pass Violations
+==== ========== ==== ========== ==== ==========
+0    38,923     4    9,546      8    6,854
+1    22,496     5    8,474      9    6,516
+2    22,460     6    7,861
+3    12,148     7    7,509
+==== ========== ==== ========== ==== ==========
+
+A repeat of the first two passes wrote the router's markers. Of the 22,496
+violations after pass 1, 9,822 are end-of-line keep-outs, 5,033 shorts and
+3,329 spacing violations, on M3 (7,482), M4 (5,966), M2 (5,943) and M5
+(1,364). 17,000 of them lie between x = 32 and 72 um and north of y = 96 um,
+10,484 in the 16 um under the north edge: that is, under the slot pins,
+which stand 23 to the um (1,040 pins over 44.5 um on M3 and M5). The east
+half and the receive path hold few. The global-route map agreed: with the
+platform's derating of a quarter on M3 to M5, the same placement overflows
+by 2,534, all of it in the slot region.
+
+Run 6 spread the slot pins over x 5 to 79.5 um, over the retry column as
+well, and dropped the 30% limit above that column. Global routing then
+overflowed by 1,161 (M2 483, M4 471) and setup before repair fell to
+-284.6 ps: the wires of the pins over the column have to turn east in the
+strip, whose horizontal layers filled. The run was stopped at global route.
