@@ -523,6 +523,13 @@ RDI to FDI             RDI register, verdict and stage, report, 4      8
                        grant, FDI register
 ====================== ======================================== ====== =====
 
+The FDI to RDI limit also holds for a single flit on an otherwise idle link
+while the PHY holds ``rdi_pl_trdy`` low (the first row is presented without
+waiting for it), for the first flits after a clear of the transmit
+direction, and on a slice whose retry buffer still holds unacknowledged
+entries of a replay. A slice starts a NOP only when an acknowledge, a
+receive epoch or a NAK has not yet been carried on its module.
+
 11 Floorplan
 ============
 

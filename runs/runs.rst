@@ -12,29 +12,39 @@ reached. Slack is at the slow corner with 5% OCV and 27 ps setup uncertainty,
 with ideal clocks before the clock tree. Hold, overflow and DRC are given once
 the stage that measures them has run, and a dash means it has not.
 
-=========== ===== ========= ======== ======== ========= ======== === =================
-Run         Level Stage     WNS (ps) TNS (ns) Hold (ps) Overflow DRC Area (um2)
-=========== ===== ========= ======== ======== ========= ======== === =================
-depth_trial slice synthesis -        -        -         -        -   11,900 (DEPTH 16)
-trial_place slice placement -345.7   -413.6   -         -        -   12,516 (65%)
-trial_place top   placement -925     -150.2   -         -        -   see record
-outline     slice placement -3.9     -0.05    -         -        -   12,949 (51.8%)
-rx_spacing  slice placement -3.1     -0.007   -         -        -   12,978 (51.9%)
-slice_cts   slice clock     -20.8    -0.45    +4.0      -        -   7,560 (cells)
-slice_route slice route     -227     -9.5     -39.9     181      -   see record
-top_place   top   placement -792.6   -22.2    -         -        -   213,080 (62%)
-top_gated   top   placement -44.6    -0.21    -         -        -   213,259 (62%)
-top_34bd2b2 top   placement +5.1     0        -         -        -   213,141 (62%)
-top_cts     top   clock     -112.5   -10.7    -70.7     -        -   see record
-=========== ===== ========= ======== ======== ========= ======== === =================
+=========== ===== ========= ======== ======== ========= ======== ===== =================
+Run         Level Stage     WNS (ps) TNS (ns) Hold (ps) Overflow DRC   Area (um2)
+=========== ===== ========= ======== ======== ========= ======== ===== =================
+depth_trial slice synthesis -        -        -         -        -     11,900 (DEPTH 16)
+trial_place slice placement -345.7   -413.6   -         -        -     12,516 (65%)
+trial_place top   placement -925     -150.2   -         -        -     see record
+outline     slice placement -3.9     -0.05    -         -        -     12,949 (51.8%)
+rx_spacing  slice placement -3.1     -0.007   -         -        -     12,978 (51.9%)
+slice_cts   slice clock     -20.8    -0.45    +4.0      -        -     7,560 (cells)
+slice_route slice route     -227     -9.5     -39.9     181      -     see record
+slice_run5  slice det. rt.  -185     -9.9     -0.9      0        6,516 7,800 (cells)
+slice_run6  slice glob. rt. -284.6   -22.6    -19.4     1,161    -     see record
+slice_run7  slice glob. rt. -89.8    -31.3    -32.8     0        -     see record
+top_place   top   placement -792.6   -22.2    -         -        -     213,080 (62%)
+top_gated   top   placement -44.6    -0.21    -         -        -     213,259 (62%)
+top_34bd2b2 top   placement +5.1     0        -         -        -     213,141 (62%)
+top_cts     top   clock     -112.5   -10.7    -70.7     -        -     see record
+topclk      top   clock     -61.6    -0.34    -53.7     -        -     see record
+topearly    top   clock     -53.4    -0.26    -45.9     -        -     see record
+top_grt     top   glob. rt. -284.7   -153.1   -82.5     2.55 M   -     see record
+=========== ===== ========= ======== ======== ========= ======== ===== =================
 
 The records are ``depth_trial.rst``, ``trial_place.rst``,
-``outline_place.rst``, ``top_place.rst``, ``top_place_gated.rst`` and
-``top_cts.rst`` and
-``slice_route.rst``.
+``outline_place.rst``, ``top_place.rst``, ``top_place_gated.rst``,
+``top_cts.rst``, ``slice_route.rst`` and ``top_route.rst``.
 
-The row ``slice_route`` is taken at global route, after design repair, since
-no slice has been routed in detail yet. The row ``rx_spacing`` is the slice of commit b5d80a8 placed by ``make
+The row ``slice_route`` is taken at global route, after design repair. The
+row ``slice_run5`` gives its setup and hold at global route after every
+repair and the router's violations after ten detailed passes, when the run
+was stopped; ``slice_run6`` and ``slice_run7`` are taken at their first
+global route, before repair (``slice_route.rst``). The rows ``topclk``,
+``topearly`` and ``top_grt`` are recorded in ``top_cts.rst`` and
+``top_route.rst``. The row ``rx_spacing`` is the slice of commit b5d80a8 placed by ``make
 slice-place`` with the settings of ``outline_place.rst``, and the row
 ``top_34bd2b2`` is the top of commit 34bd2b2, recorded in
 ``top_place_gated.rst``.

@@ -148,3 +148,20 @@ well, and dropped the 30% limit above that column. Global routing then
 overflowed by 1,161 (M2 483, M4 471) and setup before repair fell to
 -284.6 ps: the wires of the pins over the column have to turn east in the
 strip, whose horizontal layers filled. The run was stopped at global route.
+
+Run 7 kept run 5's pins and held the cells under the slot pins (x 36 to 80
+um, north of the columns) to 40% during global placement. Global routing
+had no overflow, and the slot region, which had read 90% to over 100% of its
+derated tracks, read 60% to 80%; the landing column's inner corner became
+the fullest place. The spread costs timing: placed WNS -96.5 ps (run 5:
+-1.5 ps), -54.5 ps after the tree (run 5: -6.8 ps) and -89.8 ps at the
+first global route (run 5: -93.4 ps).
+
+6 Next
+======
+
+Route in detail only a placement whose slot region leaves the router room,
+as in run 7, once its timing after the tree is back near run 5's; the pins
+and stage rows of the slot bus are where to look. The ECO stage, the final
+stage, the views and the sign-off command's full run of the slice have not
+run yet, since no routed database exists.
