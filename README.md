@@ -83,8 +83,8 @@ input.
 | Utilization, channels, keep-out, SLVT, hold buffers, layers | `scripts/check_layout.tcl` | `check_layout_bad.sh` | placed databases only: channels fixed, routed checks not yet run |
 | Scan shift through every chain, both levels | `scripts/scan_shift.py` | `scan_shift_bad.sh` | pass on the placed databases (36 chains) |
 | No unknown control output after reset | `scripts/xprop_reset.sh` | `xprop_reset_bad.sh` | pass |
-| Flat timing across both levels | `scripts/flat_timing.tcl` | | not run on routed data |
-| Flat clock arrival, insertion and skew | `scripts/flat_clock.tcl` | `flat_clock_bad.sh` | not valid yet; the bad case fails (open item `flat_clock_bad`) |
+| Flat timing across both levels | `scripts/flat_timing.tcl` | | not run: no level is routed |
+| Flat clock arrival, insertion and skew | `scripts/flat_clock.tcl` | `flat_clock_bad.sh` | pass on estimated parasitics of the top's clock stage (run topclk: insertion 584.5 ps, skew 53.0 ps); not yet on routed data |
 
 ## Tools
 
@@ -109,6 +109,7 @@ constraint checks of both levels, and the floorplan and scan target check
 | Target | What it does |
 |---|---|
 | `make slice-place`, `make top-place` | flow of one level up to placement |
+| `make slice-cts`, `slice-route`, `slice-eco`, `slice-final` (`top-` alike) | the stages after placement: clock tree, route, ECO on the routed database, fill and extraction, GDS; `ROUTE_ALLOW_OVERFLOW=1` and `ROUTE_ALLOW_DRC=1` let a route go on past overflow or router violations |
 | `make slice-synth DEPTH=8` | trial synthesis at another buffer depth |
 | `make model` | the protocol models (outside CI) |
 | `make bench` | the testbench through the sign-off command |
