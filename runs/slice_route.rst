@@ -155,7 +155,13 @@ had no overflow, and the slot region, which had read 90% to over 100% of its
 derated tracks, read 60% to 80%; the landing column's inner corner became
 the fullest place. The spread costs timing: placed WNS -96.5 ps (run 5:
 -1.5 ps), -54.5 ps after the tree (run 5: -6.8 ps) and -89.8 ps at the
-first global route (run 5: -93.4 ps).
+first global route (run 5: -93.4 ps). After the repairs and their
+incremental route, setup reads -68.5 ps (TNS -36.7 ns) against run 5's
+-185 ps (TNS -9.9 ns), hold +3.1 ps, with 3.95% of the cell area in hold
+buffers and 6.2% of the cells SLVT, and global routing still has no
+overflow. Run 7 went on to detailed routing as well, whose first pass left
+26,799 violations against run 5's 38,923. Its later passes were not awaited
+for this record.
 
 6 Next
 ======

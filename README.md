@@ -20,8 +20,9 @@ DEPTH 16) and placed on the floorplan of the specification. The slice's
 memory columns now stand on the south edge of its core, which cleared its
 global route, and the slice has reached detailed routing for the first time,
 but the detailed router has not converged (6,516 violations after 10 of its
-20 passes, most under the slot pins), so neither level has a GDS or a full
-sign-off run. The top's
+20 passes, most under the slot pins; holding the cells under those pins to
+40% leaves 31% fewer after the first pass), so neither level has a GDS or a
+full sign-off run. The top's
 clock stage meets its tap, skew and slew targets on views of the slice's
 global route and misses insertion by 8.7 ps; its global route aborts in the router unless the
 H-tree's non-default rule is taken off for it, and then overflows by 2.55
