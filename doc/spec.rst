@@ -575,9 +575,12 @@ The north edge of the slice holds, from west to east, the slot pins over
 x 35 to 79.5 um, the clock pin at x = 80 um, the replay pins over 81 to 92 um,
 the control pins (``ctl_``, ``rst_n``, ``scan_``) over 92 to 96 um, the
 status pins over 96 to 99.5 um and the merge pins over 100 to 159 um. The
-slot and merge pins are spaced evenly in bit order and alternate between M3
-and M5, and no slot pin stands over the retry column, whose top corner the
-slot wires would otherwise have to cross. During global placement the cell
+slot and merge pins are spaced evenly and alternate between M3 and M5, and no
+slot pin stands over the retry column, whose top corner the slot wires would
+otherwise have to cross. Both buses are laid out bit by bit across their four
+256-bit rows (bits k, 256 + k, 512 + k and 768 + k side by side), because bit
+k of every stage row is written from or read onto exactly those four pins. The
+slot bus's 14 control pins stand at its middle. During global placement the cell
 density is held to 30% above the retry column and to 40% at the inner top
 corner of each column, where the wires from the pins turn into the core.
 

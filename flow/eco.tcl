@@ -20,15 +20,22 @@ set report $build/eco_timing.rpt
 # ----------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------
-# Cuts take the kit's resistance in ohms, as in the final stage.
-set cuts {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
-set tech [ord::get_db_tech]
-dict for {layer ohms} $cuts {
-    [$tech findLayer $layer] setResistance $ohms
+# The extractor drops the router's patches, and this session writes the
+# database, so route.odb is extracted in a second session of its own.
+if {[info exists env(ECO_EXTRACT)]} {
+    # Cuts take the kit's resistance in ohms, as in the final stage.
+    set cuts {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+    set tech [ord::get_db_tech]
+    dict for {layer ohms} $cuts {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+    write_spef $build/eco_before.spef
+    exit
 }
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $build/eco_before.spef
+file delete $build/eco_before.spef
+exec env ECO_EXTRACT=1 openroad -no_splash -exit [info script] >@ stdout 2>@ stderr
 
 proc read_extracted {} {
     global build
@@ -118,10 +125,37 @@ close $handle
 # ----------------------------------------------------------------------
 # Six passes keep the stage under half an hour; violations left over stand
 # in eco_drc.rpt and fail the stage.
-detailed_route \
-    -output_drc $build/eco_drc.rpt \
-    -droute_end_iter 6 \
-    -verbose 1
+# The router can stop with DRT-1231 on a pin of a net that repair did not
+# touch. That net's wires are taken up too, and the route is run again.
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route \
+            -output_drc $build/eco_drc.rpt \
+            -droute_end_iter 6 \
+            -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt == 3} {
+        error $message
+    }
+    foreach {match pin} $pins {
+        if {[string match PIN/* $pin]} {
+            set net [[$block findBTerm [string range $pin 4 end]] getNet]
+        } else {
+            set net [[$block findITerm $pin] getNet]
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        puts "eco: wires of [$net getName] taken up for $pin"
+    }
+}
 
 write_db $build/eco.odb
 

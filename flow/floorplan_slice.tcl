@@ -111,16 +111,19 @@ tapcell -distance $tap_distance \
 # place_pins packs each group at one track, which put the slot bus into 28 um
 # above the retry column's corner and the merge into 27 um. Global routing
 # overflowed where those wires turned into the core, so both buses are laid
-# out here at an even pitch, alternating between M3 and M5 in bit order.
+# out here at an even pitch, alternating between M3 and M5.
 # The slot bus starts east of the retry column. Over the column, its wires
 # had to leave eastwards through the strip above the macros and overflowed it.
-proc spread_pins {pattern span y} {
+#
+# Both stages hold eight rows of 256 bits, and bit k of every row meets bits
+# k, 256+k, 512+k and 768+k of its bus (the slot beats and the merge rows).
+# In bit order those four pins stood a quarter of the span apart, 11 um on
+# the slot bus, and each bit's wires ran along the edge under the pins, where
+# the detailed router left most of its violations. The buses are therefore
+# laid out bit by bit: k, 256+k, 512+k, 768+k, then k+1. The slot bus's
+# control pins stand at its middle, since they reach every row.
+proc spread_pins {names span y} {
     lassign $span west east
-    set names {}
-    foreach port [get_ports $pattern] {
-        lappend names [get_full_name $port]
-    }
-    set names [lsort -dictionary $names]
     set step [expr {double($east - $west) / [llength $names]}]
     set index 0
     foreach name $names {
@@ -137,8 +140,49 @@ proc spread_pins {pattern span y} {
     }
 }
 
-spread_pins slot_*  $slot_pins  $die_height
-spread_pins merge_* $merge_pins $die_height
+# Port names matching a pattern, in bit order
+proc port_names {pattern} {
+    set names {}
+    foreach port [get_ports $pattern] {
+        lappend names [get_full_name $port]
+    }
+    return [lsort -dictionary $names]
+}
+
+# A 1024-bit bus in row-bit order: bit k of the four 256-bit rows together
+proc row_bit_order {bus} {
+    set bits [dict create]
+    foreach name [port_names ${bus}*] {
+        if {![regexp "^${bus}\\\[(\[0-9\]+)\\\]\$" $name -> bit]} {
+            error "$name is not a bit of $bus"
+        }
+        dict set bits $bit $name
+    }
+    if {[dict size $bits] != 1024} {
+        error "$bus has [dict size $bits] bits, not 1024"
+    }
+    set names {}
+    for {set k 0} {$k < 256} {incr k} {
+        foreach row {0 1 2 3} {
+            lappend names [dict get $bits [expr {256 * $row + $k}]]
+        }
+    }
+    return $names
+}
+
+set slot_data    [row_bit_order slot_data]
+set slot_control {}
+foreach name [port_names slot_*] {
+    if {![string match {slot_data*} $name]} {
+        lappend slot_control $name
+    }
+}
+set slot_order [concat [lrange $slot_data 0 511] $slot_control [lrange $slot_data 512 end]]
+if {[llength $slot_order] != [llength [get_ports slot_*]]} {
+    error "slot pins: [llength $slot_order] ordered, [llength [get_ports slot_*]] ports"
+}
+spread_pins $slot_order $slot_pins $die_height
+spread_pins [row_bit_order merge_data] $merge_pins $die_height
 
 set_io_pin_constraint -region top:[join $replay_pins -]  -pin_names [get_ports replay_*]
 set_io_pin_constraint -region top:[join $control_pins -] -pin_names [get_ports {ctl_* rst_n scan_*}]
@@ -146,8 +190,8 @@ set_io_pin_constraint -region top:[join $status_pins -]  -pin_names [get_ports s
 
 # South edge: RDI transmit under the transmit half, receive under the receive half.
 # The columns stand on the south edge, so the pins keep between them.
-spread_pins rdi_lp_* $rdi_lp_pins 0
-spread_pins rdi_pl_* $rdi_pl_pins 0
+spread_pins [port_names rdi_lp_*] $rdi_lp_pins 0
+spread_pins [port_names rdi_pl_*] $rdi_pl_pins 0
 
 # The clock pin stands at the middle of the north edge, where the top's tree has its tap.
 place_pin -pin_name clk -layer M5 -location [list [expr {$die_width / 2.0}] $die_height] -pin_size {0.024 0.4} \

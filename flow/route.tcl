@@ -17,9 +17,12 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQNx1_* SDFL* DHL*
 # The slice keeps M6 and up free for the top's straps and tree. The top
 # routes signals up to M7, and M8 and M9 carry only its grid.
 if {$design eq "d2d_slice"} {
+    # The platform's derating of a quarter on every layer: with a tenth on M3
+    # to M5 (runs 1 to 7) global routing reported no overflow where the
+    # detailed router then left 17,000 violations (the slot region of run 5,
+    # which overflows by 2,534 with a quarter).
     set_routing_layers -signal M2-M5 -clock M4-M5
-    set_global_routing_layer_adjustment M2 0.25
-    set_global_routing_layer_adjustment M3-M5 0.10
+    set_global_routing_layer_adjustment M2-M5 0.25
 } else {
     set_routing_layers -signal M2-M7 -clock M4-M7
     set_global_routing_layer_adjustment M2 0.35
@@ -40,13 +43,25 @@ unset_case_analysis [get_ports scan_mode]
 
 set report $build/route_timing.rpt
 
+# The global router stops with GRT-0229 (a usage counter below zero) on the
+# top's H-tree nets while they carry their non-default rule, which only the
+# detailed router needs. The rule is taken off for global routing and put
+# back before the checkpoint.
+set ndr_nets {}
+if {!$resume} {
+    foreach net [[ord::get_db_block] getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL"} {
+            lappend ndr_nets $net $rule
+            $net setNonDefaultRule NULL
+        }
+    }
+}
+
 if {!$resume} {
     # ----------------------------------------------------------------------
     # Global route
     # ----------------------------------------------------------------------
-    # M3 to M5 are derated by a tenth only. With a quarter, as the platform has
-    # it, the slice's 160 um overflowed under the slot bus even where detailed
-    # routing has tracks to spare.
     # Overflow left by the first pass is judged at the gate below, after the
     # repairs have been routed incrementally, so the first pass always goes on.
     # ROUTE_ALLOW_OVERFLOW=1 lets a run with overflow on to detailed route, so
@@ -120,6 +135,9 @@ if {!$resume} {
     source flow/stage_report.tcl
 
     write_guides $build/route.guide
+    foreach {net rule} $ndr_nets {
+        $net setNonDefaultRule $rule
+    }
     write_db $build/grt.odb
 
     # ----------------------------------------------------------------------
@@ -149,10 +167,13 @@ if {!$resume} {
 # ----------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------
+# Ten passes at most: on the slice the later passes took 10 minutes each and
+# removed about 5% of the violations each (run 5). What is left goes to the
+# ECO stage's router and to the decks.
 detailed_route \
     -output_drc $build/route_drc.rpt \
     -output_maze $build/route_maze.log \
-    -droute_end_iter 20 \
+    -droute_end_iter 10 \
     -verbose 1
 
 # The technology LEF states no antenna rules and the kit has no diode cell,
