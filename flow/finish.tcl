@@ -27,6 +27,19 @@ write_db $build/final.odb
 write_def $build/final.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $build/final.v
 
+# Layout picture
+set lefs [list $kit/lef/asap7_tech_1x_201209.lef $kit/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+              $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef $kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+              $kit/lef/fakeram7_64x256.lef]
+if {$design eq "d2d_adapter"} {
+    lappend lefs build/d2d_slice/views/d2d_slice.lef
+}
+lassign [ord::get_die_area] x0 y0 x1 y1
+set width 1200
+set height [expr {int($width * ($y1 - $y0) / ($x1 - $x0))}]
+exec klayout -zz -rd design=$build/final.def -rd image=$build/final.png -rd width=$width -rd height=$height \
+    -rd lefs=$lefs -r flow/layout_image.py
+
 # ----------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------

@@ -114,7 +114,7 @@ $(SLICE)/eco.hash: $(SLICE)/route.hash flow/eco.tcl flow/corners.tcl flow/stage_
                    constraints/d2d_slice.func.sdc FORCE
 	$(call run_stage,eco,,$(SLICE_ENV) $(ROUTED) flow/eco.tcl)
 
-$(SLICE)/finish.hash: $(SLICE)/eco.hash flow/finish.tcl flow/corners.tcl flow/stage_report.tcl \
+$(SLICE)/finish.hash: $(SLICE)/eco.hash flow/finish.tcl flow/corners.tcl flow/stage_report.tcl flow/layout_image.py \
                       constraints/d2d_slice.func.sdc FORCE
 	$(call run_stage,finish,,$(SLICE_ENV) $(OPENROAD) flow/finish.tcl)
 
@@ -173,7 +173,7 @@ $(TOP)/eco.hash: $(TOP)/route.hash flow/eco.tcl flow/corners.tcl flow/stage_repo
                  constraints/d2d_adapter.func.sdc FORCE
 	$(call run_stage,eco,,$(TOP_ENV) $(ROUTED) flow/eco.tcl)
 
-$(TOP)/finish.hash: $(TOP)/eco.hash flow/finish.tcl flow/corners.tcl flow/stage_report.tcl \
+$(TOP)/finish.hash: $(TOP)/eco.hash flow/finish.tcl flow/corners.tcl flow/stage_report.tcl flow/layout_image.py \
                     constraints/d2d_adapter.func.sdc FORCE
 	$(call run_stage,finish,,$(TOP_ENV) $(OPENROAD) flow/finish.tcl)
 
