@@ -72,7 +72,11 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-repair_timing -setup -setup_margin 2 -repair_tns 100 -max_passes 20 -skip_buffer_removal
+# Rebuffering asks the global router for a net's tree, which a routed
+# database read afresh does not hold (RSZ-0074 on the slice), so setup is
+# repaired by sizing, Vt swaps, pin swaps and cloning only.
+repair_timing -setup -setup_margin 2 -repair_tns 100 -max_passes 20 -skip_buffer_removal \
+    -skip_buffering
 unset_dont_use {HB*xp67_ASAP7*}
 repair_timing -hold -hold_margin 2 -max_buffer_percent 2
 set_dont_use {HB*xp67_ASAP7*}
