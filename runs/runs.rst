@@ -25,6 +25,10 @@ slice_route slice route     -227     -9.5     -39.9     181      -     see recor
 slice_run5  slice det. rt.  -185     -9.9     -0.9      0        6,516 7,800 (cells)
 slice_run6  slice glob. rt. -284.6   -22.6    -19.4     1,161    -     see record
 slice_run7  slice glob. rt. -89.8    -31.3    -32.8     0        -     see record
+slice_run8  slice det. rt.  -154.4   -160.7   +6.0      0        1,472 7,875 (cells)
+slice_run8  slice final     -168.1   -219.3   -35.4     -        5,418 7,913 (56.8%)
+slice_run8b slice glob. rt. -443.7   -207.8   -39.4     753      -     see record
+slice_run8c slice glob. rt. -570.5   -195.5   -41.7     25,305   -     see record
 top_place   top   placement -792.6   -22.2    -         -        -     213,080 (62%)
 top_gated   top   placement -44.6    -0.21    -         -        -     213,259 (62%)
 top_34bd2b2 top   placement +5.1     0        -         -        -     213,141 (62%)
@@ -42,7 +46,11 @@ The row ``slice_route`` is taken at global route, after design repair. The
 row ``slice_run5`` gives its setup and hold at global route after every
 repair and the router's violations after ten detailed passes, when the run
 was stopped; ``slice_run6`` and ``slice_run7`` are taken at their first
-global route, before repair (``slice_route.rst``). The rows ``topclk``,
+global route, before repair (``slice_route.rst``). The row ``slice_run8``
+gives setup and hold at global route after every repair and the router's
+violations after its last pass, and its final row the extracted final
+database after the ECO stage (``runs/d2d_slice_route.txt``); ``slice_run8b`` and ``slice_run8c`` are taken
+at their first global route, before repair. The rows ``topclk``,
 ``topearly`` and ``top_grt`` are recorded in ``top_cts.rst`` and
 ``top_route.rst``. The row ``rx_spacing`` is the slice of commit b5d80a8 placed by ``make
 slice-place`` with the settings of ``outline_place.rst``, and the row

@@ -11,14 +11,17 @@ Run record: the slice's tree and its routing
 ======
 
 The slice was taken through ``flow/cts.tcl`` and into ``flow/route.tcl``
-five times. Run 1 used the pins and placement of the placed slice of commit
+ten times. Run 1 used the pins and placement of the placed slice of commit
 b5d80a8 with the placement density lowered from 0.70 to 0.55. Runs 2 and 3
 used the RTL of commit 6c5f689 with the pin and blockage changes below. Runs
 4 and 5 (commits 90aa5fb and 9fd5b1a) stand the memory columns on the
 south edge, and run 5 changes the repairs at global route. Run 5 is the first
 that reached detailed routing. Runs 4 and 5 share a placement of 45,819
 cells at 52% utilization with a WNS of -1.5 ps (TNS -3.6 ps) at SS with
-ideal clocks.
+ideal clocks. Runs 6 and 7 changed the slot pins and the placement density
+under them. Run 8 (commit e6d40d7, RTL of commit 6c5f689) lays the slot and
+merge pins out in row-bit order and is the first with a routed database; its
+placement has 45,267 cells at 52% and a WNS of -7.1 ps (TNS -9.6 ps).
 
 2 Clock tree
 ============
@@ -160,14 +163,136 @@ incremental route, setup reads -68.5 ps (TNS -36.7 ns) against run 5's
 -185 ps (TNS -9.9 ns), hold +3.1 ps, with 3.95% of the cell area in hold
 buffers and 6.2% of the cells SLVT, and global routing still has no
 overflow. Run 7 went on to detailed routing as well, whose first pass left
-26,799 violations against run 5's 38,923. Its later passes were not awaited
-for this record.
+26,799 violations against run 5's 38,923. The session ended in its second
+pass, so run 7 has no routed database.
 
-6 Next
+6 Pins in row-bit order
+=======================
+
+Both stages hold eight rows of 256 bits, and bit k of every row is written
+from, or read onto, bits k, 256 + k, 512 + k and 768 + k of its bus. With the
+pins in bit order those four pins stood a quarter of the bus apart (11 um on
+the slot bus), so the wires of every bit ran along the north edge under the
+pins, where run 5's router left most of its violations. Run 8 lays both buses
+out bit by bit across their rows and puts the slot bus's 14 control pins at
+its middle (commit e6d40d7). It also routes globally with the platform's
+derating of a quarter on M2 to M5 in place of a tenth on M3 to M5, since
+with a tenth run 5 read no overflow where its detailed router then failed.
+
+The following table compares run 8 with run 5 and two variants of it.
+Setup is at SS, in ps, with TNS in ns.
+
+======================= ============ ============ ============ ============
+Point                   Run 5        Run 8        Run 8b       Run 8c
+======================= ============ ============ ============ ============
+Placed setup            -1.5         -7.1         -            -
+Setup after the tree    -6.8, -0.05  -4.5, -0.02  -125.6, -142 -4.1, -0.04
+First global route      0 (a tenth)  743          753          25,305
+overflow
+Setup at first global   -93.4, -19.5 -338.8, -520 -443.7, -208 -570.5, -196
+route
+After design repair     -88.9, -25.8 -196.4, -175 stopped      stopped
+After setup repair      -19.3        -167.5
+After hold repair and   -185, -9.9   -154.4, -161
+incremental route
+First detailed pass     38,923       31,789
+======================= ============ ============ ============ ============
+
+Run 8b added run 7's 40% limit under the slot pins to run 8, and run 8c
+derated M2 by a half, M3 by 40% and M4 and M5 by a fifth (with the RTL of
+the retire fix). Both were stopped at global route. Derating M2 and M3 more
+moved demand onto M4 and M5 (demand there rose from 230,000 and 245,000 to
+324,000 and 329,000) but left the region without the tracks it needs, so
+the overflow rose thirtyfold.
+
+Global routing of run 8 at a quarter shows where the slice is short of
+tracks. In 4 um squares, demand is at or above the derated capacity on both
+directions over x = 36 to 80 um north of the columns, and on the horizontal
+layers in the 8 um strip beside the retry column's pins (x = 36 to 44 um)
+over the column's full height. The receive half is 80% to 95% used. The
+cost is timing: the router detoured nets around the full squares, so setup
+at the first global route fell to -338.8 ps (run 5: -93.4 ps), led by the
+slot controls' enable trees (a 550 ps slew on the ``slot_replay`` buffer's
+net), and ended at -154.4 ps after every repair, with 3,424 hold buffers
+(4.4% of the area), 4.2% SLVT cells and 57% utilization.
+
+Run 8 went to detailed routing from that global route (``ROUTE_FROM_GLOBAL=1
+ROUTE_ALLOW_DRC=1``, 13 threads; every earlier stage of run 8 used 7). The
+router now stops after pass 10, and its eleven passes took 75 minutes. The
+following table gives the violations after each pass.
+
+==== ========== ==== ========== ==== ==========
+Pass Violations Pass Violations Pass Violations
+==== ========== ==== ========== ==== ==========
+0    31,789     4    3,632      8    2,281
+1    12,486     5    3,246      9    1,997
+2    11,955     6    2,876      10   1,472
+3    4,716      7    2,633
+==== ========== ==== ========== ==== ==========
+
+All 1,472 violations left lie within 16 um of the north edge between x = 32
+and 72 um, that is, at the slot pins themselves (661 end-of-line keep-outs,
+348 shorts, 152 end-of-line spacings and 134 cut spacings, on M2 to M5).
+The rest of the slice, the merge pins included, routed without a violation.
+The merge pins stand 17.4 to the um and the slot pins 23.3 to the um, so the
+slot bus needs about 60 um of edge instead of 44.5 um.
+
+7 ECO, final stage and sign-off
+===============================
+
+The ECO stage (commit 5648f17) read run 8's routed database, extracted it in
+a session of its own and repaired on the extracted parasitics. Its first
+attempt stopped in setup repair with RSZ-0074, since rebuffering asks the
+global router for a net's tree and a routed database read afresh holds
+none; the stage now repairs setup by sizing, Vt swaps, pin swaps and cloning.
+It changed 636 cells and re-laid the 1,133 nets on them, and its router (seven
+passes, 47 minutes) left 5,418 violations, all in the slot region again
+(5,100 of them within 16 um of the north edge). The nets it re-laid cross
+that region, so the ECO route added more violations than it removed.
+
+The following table gives the slice's timing through the last stages, at
+SS for setup and FF for hold, on extracted parasitics from the ECO on.
+
+============================ ================== =========== ==============
+Point                        Setup WNS, TNS     Hold (FF)   Router markers
+============================ ================== =========== ==============
+Global route, after repair   -154.4 ps, -161 ns +6.0 ps     -
+Routed, extracted            -178.3 ps, -236 ns -1.3 ps     1,472
+After ECO repair (estimate)  -131.3 ps, -203 ns +2.2 ps     -
+Final, extracted             -168.1 ps, -219 ns -35.4 ps    5,418
+============================ ================== =========== ==============
+
+The final database has 54,728 cells, 56.8% utilization with the macros
+(``scripts/check_layout.tcl`` holds it to 50% to 56%, so it fails), 5.0% SLVT
+cells and 4.4% of the cell area in hold buffers. The scan shift simulation
+passes on the final netlist through all four chains (1,766 and 1,767 flops).
+Fill, GDS and the views of both corners were written (``make slice-final
+slice-views``: 7, 0.3 and 4 minutes). The layout picture is
+``d2d_slice_route.png`` and the report excerpts ``d2d_slice_route.txt``.
+
+The sign-off command's full run of this slice (``signoff run
+signoff/d2d_slice.toml -j 12 --record``, 25 minutes) gives SIGNOFF FAIL. It
+passes lock, size, structure, placement, grid, design, crossings, bench,
+equiv, coverage, macros, parasitics, corners, rtl, gatesim, power, ir
+(static, supplies at the slice's M5 pins), exceptions, constrained and sdc,
+and the routing trace finds no open net. It fails routing (5,430 router
+markers, 1,639 shorts), drc (80 markers in five rules on 52 of 256 windows),
+lvs (86 shorts), slack, clocks (port skew 57 ps against 44.4 ps) and
+electrical (18 pins over the slew limit), every one of them in the slot
+region. Mutants stood open under their pending row (25 of 30 on this RTL).
+Its figures are in ``runs/signoff.csv`` (setup -167.9 ps, hold -35.4 ps,
+56.9 mW, 751,211 um of wire).
+
+8 Next
 ======
 
-Route in detail only a placement whose slot region leaves the router room,
-as in run 7, once its timing after the tree is back near run 5's; the pins
-and stage rows of the slot bus are where to look. The ECO stage, the final
-stage, the views and the sign-off command's full run of the slice have not
-run yet, since no routed database exists.
+Give the slot pins the density of the merge pins. The north edge holds about
+2,420 pins, which at 17 to the um need 140 um; the span east of the retry
+column is 124 um. The replay pins (257) can stand over the retry column,
+whose wires then turn east in the strip above it as the slot wires did in
+run 6, but eight times fewer of them. That leaves the slot bus about 62 um
+and the merge its present 59 um. The detours of run 8's global route are
+what cost its timing, so the same change is expected to return setup at
+global route towards run 5's. The ECO stage should take up the wires only of
+nets whose cells changed their footprint, since a Vt swap keeps it; the
+ECO's setup repair reported 635 of its 1,288 resizes as Vt swaps.
