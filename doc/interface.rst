@@ -180,7 +180,7 @@ Port                   Dir   Width Meaning
 ``ctl_rx_load``        in    1     discard undelivered flits, load expected
 ``ctl_rx_exp_seq``     in    8     expected number to load
 ``ctl_retire_seq``     in    8     remote's acknowledge
-``ctl_retire_valid``   in    1     retire entries at or before it
+``ctl_retire_valid``   in    1     the acknowledge advanced: retire entries at or before it
 ``ctl_freeze``         in    1     end the current flit, then send no entry
 ``ctl_own_replay``     in    1     make every valid entry replay-owned
 ``ctl_clear``          in    1     empty the retry buffer, stop the sender

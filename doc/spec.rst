@@ -324,7 +324,12 @@ otherwise ignored.
 
 The retry timer of a slice runs while it holds a sent local entry, and
 restarts whenever the acknowledge advances. When it reaches the programmed
-TIMEOUT, the sender rewinds to its oldest local entry.
+TIMEOUT, the sender rewinds to its oldest local entry. A clear of the
+transmit direction sets the acknowledge to 255 (section 6.6), so its first
+step after the clear is an advance, even when it lands on the value that the
+acknowledge had before the clear. The link raises ``ctl_retire_valid`` only
+in a cycle in which the acknowledge advances, and the slice restarts its
+timer on it.
 
 6.3 Failure and rejoin
 ----------------------

@@ -15,7 +15,6 @@ module d2d_retry_engine #(
     input  logic        own_replay,
     input  logic        freeze,
     input  logic        active,
-    input  logic [7:0]  retire_seq,
     input  logic        retire_valid,
     input  logic [15:0] timeout,
     input  logic        replay_read,
@@ -146,15 +145,16 @@ module d2d_retry_engine #(
 
     logic [15:0] timer_left;
     logic        timer_zero;
-    logic [7:0]  last_retire_seq;
     logic        ack_advanced;
     logic        holds_sent;
     logic        timer_restart;
     logic        timer_step;
     logic        timer_expired;
 
-    // Down counter and zero flag
-    assign ack_advanced  = retire_valid & (retire_seq != last_retire_seq);
+    // Down counter and zero flag. The link raises retire_valid only in a cycle
+    // in which the acknowledge advances, so it restarts the timer directly. A
+    // copy of the last acknowledge would go stale across a clear.
+    assign ack_advanced  = retire_valid;
     assign holds_sent    = |(entry_valid & entry_local & entry_sent);
     assign timer_expired = holds_sent & active & ~freeze & timer_zero;
     assign timer_restart = clear | ~holds_sent | ack_advanced | timer_expired;
@@ -164,14 +164,9 @@ module d2d_retry_engine #(
         if (!rst_n) begin
             timer_left      <= 16'd512;
             timer_zero      <= 1'b0;
-            last_retire_seq <= 8'hFF;
             sts_timeout     <= 1'b0;
         end
         else begin
-            if (retire_valid) begin
-                last_retire_seq <= retire_seq;
-            end
-
             if (timer_restart) begin
                 timer_left <= timeout;
                 timer_zero <= timeout == 16'd0;

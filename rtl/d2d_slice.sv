@@ -86,7 +86,6 @@ module d2d_slice #(
     logic [2:0]  rx_stride;
     logic        rx_load;
     logic [7:0]  rx_exp_seq;
-    logic [7:0]  retire_seq;
     logic        retire_valid;
     logic        freeze;
     logic        own_replay;
@@ -110,7 +109,6 @@ module d2d_slice #(
             rx_stride    <= 3'd0;
             rx_load      <= 1'b0;
             rx_exp_seq   <= '0;
-            retire_seq   <= 8'hFF;
             retire_valid <= 1'b0;
             freeze       <= 1'b0;
             own_replay   <= 1'b0;
@@ -130,7 +128,6 @@ module d2d_slice #(
             rx_stride    <= ctl_rx_stride;
             rx_load      <= ctl_rx_load;
             rx_exp_seq   <= ctl_rx_exp_seq;
-            retire_seq   <= ctl_retire_seq;
             retire_valid <= ctl_retire_valid;
             freeze       <= ctl_freeze;
             own_replay   <= ctl_own_replay;
@@ -237,7 +234,6 @@ module d2d_slice #(
         .own_replay        (own_replay),
         .freeze            (freeze),
         .active            (active),
-        .retire_seq        (retire_seq),
         .retire_valid      (retire_valid),
         .retire_seq_port   (ctl_retire_seq),
         .retire_valid_port (ctl_retire_valid),

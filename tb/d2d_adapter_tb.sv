@@ -11,6 +11,7 @@ module d2d_adapter_tb;
   localparam int RESEND_STALL = 96;
   localparam int BACKLOG_WAIT = 60;
   localparam int TX_LATENCY_LIMIT = 6;
+  localparam int STEP_TIMEOUT = 200;
 
   // ====================================================================
   // Clock, reset and ports
@@ -1472,6 +1473,77 @@ module d2d_adapter_tb;
     wait_cycles(200);
     expect_full_rate("after reset of the remote");
     drain("reset_remote");
+    ack_step_after_clear();
+  endtask
+
+  // The first acknowledge step after a clear must restart the slice
+  // timers even when it lands on the value held before the clear. After
+  // the first reset of the remote one flit leaves the acknowledge at 0.
+  // After the second the remote holds its deliveries while the slices
+  // fill, then delivers flit 0 alone and nothing more.
+  task automatic ack_step_after_clear();
+    int waited;
+    env_a.mgmt_write(REG_TIMEOUT, 32'(STEP_TIMEOUT));
+    env_b.mgmt_write(REG_TIMEOUT, 32'(STEP_TIMEOUT));
+    mgmt_wait("timeout before the clears");
+
+    // first clear, acknowledge 0
+    env_a.reset_remote(12);
+    env_b.reset_remote(12);
+    wait_cycles(30);
+    wait_active(LONG_WAIT, "first reset of both remotes");
+    wait_cycles(60);
+    env_a.dut_burst = 1;
+    env_b.dut_burst = 1;
+    wait_remote_bound("one flit after the first clear", LONG_WAIT);
+    wait_cycles(60);
+    if (env_a.ack_to_dut != 8'd0 || env_b.ack_to_dut != 8'd0) begin
+      fail($sformatf("acknowledges %0d and %0d after one flit, 0 expected", env_a.ack_to_dut, env_b.ack_to_dut));
+    end
+
+    // second clear, deliveries held
+    env_a.deliver_upto = 8'hFF;
+    env_b.deliver_upto = 8'hFF;
+    env_a.deliver_limited = 1'b1;
+    env_b.deliver_limited = 1'b1;
+    env_a.reset_remote(12);
+    env_b.reset_remote(12);
+    wait_cycles(30);
+    wait_active(LONG_WAIT, "second reset of both remotes");
+    env_a.timer_watch = 1'b1;
+    env_b.timer_watch = 1'b1;
+    env_a.dut_traffic = 1'b1;
+    env_b.dut_traffic = 1'b1;
+    wait_cycles(120);
+
+    // flit 0 alone, then no acknowledge
+    env_a.timer_resends = '{default: 0};
+    env_b.timer_resends = '{default: 0};
+    env_a.deliver_upto = 8'd0;
+    env_b.deliver_upto = 8'd0;
+    waited = 0;
+    while (env_a.ack_to_dut != 8'd0 || env_b.ack_to_dut != 8'd0) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 100) begin
+        fail($sformatf("acknowledges %0d and %0d after flit 0 was delivered", env_a.ack_to_dut, env_b.ack_to_dut));
+      end
+    end
+    wait_cycles(STEP_TIMEOUT + 100);
+    $display("resends after the acknowledge stepped to 0 at cycles %0d and %0d: A %0d %0d %0d %0d, B %0d %0d %0d %0d",
+             env_a.ack_step_cycle, env_b.ack_step_cycle, env_a.timer_resends[0], env_a.timer_resends[1],
+             env_a.timer_resends[2], env_a.timer_resends[3], env_b.timer_resends[0], env_b.timer_resends[1],
+             env_b.timer_resends[2], env_b.timer_resends[3]);
+    for (int m = 0; m < 4; m++) begin
+      if (env_a.timer_resends[m] == 0 || env_b.timer_resends[m] == 0) begin
+        fail($sformatf("module %0d resent nothing while the acknowledge stood still", m));
+      end
+    end
+    env_a.timer_watch = 1'b0;
+    env_b.timer_watch = 1'b0;
+    env_a.deliver_limited = 1'b0;
+    env_b.deliver_limited = 1'b0;
+    drain("timer restart after a clear");
   endtask
 
   task automatic run_credits();

@@ -82,6 +82,8 @@ module d2d_link_env
   int          remote_burst;
   int          deliver_period;
   bit          deliver_hold;
+  bit          deliver_limited;
+  seq_t        deliver_upto;
   int          remote_reset_cycles;
   bit          measure_latency;
   int          corrupt_to_remote [4];
@@ -234,6 +236,11 @@ module d2d_link_env
   seq_t        wire_seq     [4];
   flit_t       arrive_flit  [4];
   int          sent_while_acked [4];
+
+  // timer restart after each acknowledge step
+  bit          timer_watch;
+  int          ack_step_cycle;
+  int          timer_resends [4];
 
   // PHY stall taken by the next resend on each armed module once its
   // row 0 is taken
@@ -493,6 +500,8 @@ module d2d_link_env
     remote_burst = 0;
     deliver_period = 2;
     deliver_hold = 1'b0;
+    deliver_limited = 1'b0;
+    deliver_upto = '0;
     remote_reset_cycles = 0;
     measure_latency = 1'b0;
     seq_fault_kind = FAULT_NONE;
@@ -571,6 +580,9 @@ module d2d_link_env
     ack_to_dut = 8'hFF;
     ack_record_from = NEVER;
     sent_while_acked = '{default: 0};
+    timer_watch = 1'b0;
+    ack_step_cycle = 0;
+    timer_resends = '{default: 0};
     violations = 0;
     foreach (wire_busy[m]) begin
       wire_busy[m] = 1'b0;
@@ -670,6 +682,7 @@ module d2d_link_env
     sends_of_seq.delete();
     numbering_uncertain = 1'b0;
     ack_to_dut = 8'hFF;
+    ack_step_cycle = cycle;
   endfunction
 
   // ====================================================================
@@ -891,6 +904,17 @@ module d2d_link_env
           resend_stalled_seq[m] = s;
           resend_stall_cycle[m] = cycle;
         end
+        // With no NAK and no re-stripe a resend is a slice timeout, which
+        // needs TIMEOUT cycles from the clear or the last acknowledge step,
+        // whatever value the acknowledge had before the clear.
+        if (timer_watch && sends_of_seq[int'(s)] >= 2) begin
+          timer_resends[m]++;
+          if (cycle - ack_step_cycle < int'(timeout_model)) begin
+            violation("timer restarts on every acknowledge step",
+                      $sformatf("module %0d resent flit %0d %0d cycles after the acknowledge stepped to %0d, TIMEOUT %0d",
+                                m, s, cycle - ack_step_cycle, ack_to_dut, timeout_model));
+          end
+        end
         if (covered_at.exists(int'(s))) begin
           if (cycle - covered_at[int'(s)] > ACK_GRACE) begin
             fail($sformatf("module %0d started flit %0d %0d cycles after its acknowledge reached the adapter",
@@ -932,6 +956,7 @@ module d2d_link_env
       return;
     end
     ack_to_dut = header.ack;
+    ack_step_cycle = cycle;
     for (seq_t s = seq_t'(previous + 8'd1); s != seq_t'(header.ack + 8'd1); s++) begin
       covered_at[int'(s)] = cycle;
     end
@@ -964,7 +989,8 @@ module d2d_link_env
     remote.sb_credit_in = sb_up_credit[SB_LATENCY-1];
     remote.sb_credit_hold = in_reset_window();
     remote.deliver_period = deliver_period;
-    remote.deliver_allowed = !deliver_hold;
+    remote.deliver_allowed = !deliver_hold
+                             && !(deliver_limited && remote.expected_link == seq_t'(deliver_upto + 8'd1));
 
     if (remote_reset_cycles > 0) begin
       remote_reset_cycles--;
