@@ -15,19 +15,25 @@ re-stripe logic of both links.
 
 The design is **not signed off**. RTL freeze is declared at commit 6c5f689:
 from there on an RTL change needs a reason from a report, a review or a
-failing test. Both levels are synthesized at full size (8 slices, 32 macros,
-DEPTH 16) and placed on the floorplan of the specification. The slice's
-memory columns now stand on the south edge of its core, which cleared its
-global route, and the slice has reached detailed routing for the first time,
-but the detailed router has not converged (6,516 violations after 10 of its
-20 passes, most under the slot pins; holding the cells under those pins to
-40% leaves 31% fewer after the first pass), so neither level has a GDS or a
-full sign-off run. The top's
-clock stage meets its tap, skew and slew targets on views of the slice's
-global route and misses insertion by 8.7 ps; its global route aborts in the router unless the
-H-tree's non-default rule is taken off for it, and then overflows by 2.55
-million where the top's cells pack against the slices' north edge. Every
-miss of the checks run so far is listed in `signoff/pending`.
+failing test. Commit 768e19a changes the retry engine after the freeze, with
+a failing bench check as its reason (specification section 6.2: the first
+acknowledge step after a clear must restart the slice's retry timer). Both
+levels are synthesized at full size (8 slices, 32 macros, DEPTH 16) and
+placed on the floorplan of the specification.
+
+The slice has been taken to GDS, views and a full sign-off run for the first
+time (run 8: RTL of commit 6c5f689, flow of commit 5648f17, before the retry
+engine change). Its slot and merge pins now stand in row-bit order. Detailed
+routing left 1,472 violations and the ECO stage 5,418, all in the slot
+region, where the slot pins stand 23 to the um while the merge pins at 17 to
+the um routed clean; setup misses by 168 ps and hold by 35 ps there. The
+sign-off command's run fails routing, drc, lvs, slack, clocks and electrical,
+each in the slot region, and passes every other check it ran
+(`runs/slice_route.rst`, `runs/signoff.csv`). The top has not been rebuilt
+on these views: its clock stage meets its tap, skew and slew targets on
+views of an earlier slice and misses insertion by 8.7 ps, and its global
+route overflows by 2.55 million where the top's cells pack against the
+slices' north edge. Every miss is listed in `signoff/pending`.
 
 The following table sets the specification's targets against the measured
 figures. Bench, coverage and mutant figures of the adapter come from the RTL
@@ -45,23 +51,26 @@ the runs recorded in `runs/`.
 | Latency RDI to FDI | at most 8 cycles | 4 | bench `latency` |
 | Coverage, lines and branches | at least 90% | 99.4%, 99.3% | `signoff --only coverage` |
 | Mutants caught, adapter | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff --only mutants` |
-| Mutants caught, slice | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 | `signoff run signoff/d2d_slice.toml --only mutants` |
+| Mutants caught, slice | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | `signoff run signoff/d2d_slice.toml --only mutants` on the RTL of commit 768e19a |
 | Slice cells at synthesis | 22,000 planned, 66,000 limit | 44,134 | slice synthesis of commit 6c5f689 |
 | Top cells at synthesis (own logic) | 18,000 planned, 54,000 limit | 24,306 | top synthesis of commit 6c5f689 |
-| Slice utilization at placement | 52% | 52% (160 x 160 um) | `runs/slice_route.rst`, run 5 |
-| Slice WNS at placement (SS, 5% OCV, ideal clock) | at least -44 ps | -1.5 ps | `runs/slice_route.rst`, run 5 |
+| Slice utilization | 52% | 52% placed, 56.8% final (160 x 160 um) | `runs/slice_route.rst`, run 8 |
+| Slice WNS at placement (SS, 5% OCV, ideal clock) | at least -44 ps | -7.1 ps | `runs/slice_route.rst`, run 8 |
 | Top WNS at placement | at least -44 ps | +5.1 ps (earlier slice views), -120.9 ps (routed slice's views) | `runs/top_place_gated.rst`, `runs/top_cts.rst` run topearly |
 | Channels between slices | at most 10 um | 9.776 um | `scripts/check_layout.tcl` on the placed top |
-| SLVT share of cells | at most 28% | 4.4% (slice at global route) | `runs/slice_route.rst`, run 5 |
+| SLVT share of cells | at most 28% | 5.0% (final slice) | `scripts/check_layout.tcl`, run 8 |
 | H-tree tap arrivals | within 15 ps | 5.4 ps (estimate) | `runs/top_cts.rst`, run topearly |
 | Insertion delay | at most 595 ps | 603.7 ps (estimate) | `runs/top_cts.rst`, run topearly |
 | Skew at registers, both levels | at most 100 ps | 63.7 ps (estimate) | `runs/top_cts.rst`, run topearly |
-| Clock slew | at most 60 ps | 28.0 ps (top), 35.4 ps (slice) | `runs/top_cts.rst`, `runs/slice_route.rst` |
-| Hold buffers | under 10% of cell area | 4.0% (slice at global route) | `runs/slice_route.rst`, run 5 |
-| Slice global route | no overflow | 0, setup -185 ps | `runs/slice_route.rst`, run 5 |
-| Slice detailed route | no violation | not converged | `runs/slice_route.rst`, run 5 |
+| Clock slew | at most 60 ps | 28.0 ps (top estimate), 46.0 ps (final slice) | `runs/top_cts.rst`, `runs/d2d_slice_route.txt` |
+| Hold buffers | under 10% of cell area | 4.4% (final slice) | `scripts/check_layout.tcl`, run 8 |
+| Slice global route | no overflow | 743 at the first route, 0 after repair; setup -154.4 ps | `runs/slice_route.rst`, run 8 |
+| Slice detailed route | no violation | 1,472 after routing, 5,418 after the ECO | `runs/slice_route.rst`, run 8 |
+| Slice timing, final (extracted) | no miss | setup -167.9 ps (SS), hold -35.4 ps (FF) | sign-off run of run 8 |
+| Slice DRC, LVS | clean | 80 deck markers in 5 rules, 86 shorts | sign-off run of run 8 |
 | Top global route | no overflow | 2,551,111 | `runs/top_route.rst` |
-| GDS, IR drop, DRC, LVS, flat timing | specification | not yet run | |
+| Slice GDS and views | delivered | written (run 8), not clean | `make slice-final slice-views` |
+| IR drop at the assumed bumps, top GDS, flat timing | specification | not yet run (the slice's own static drop passes with supplies at its pins) | |
 
 Figures marked as estimates rest on placement parasitics at the top and on
 the slice's views written from its global route. The SRAM has a typical
@@ -81,8 +90,8 @@ input.
 | Check | Script | Bad case | Last result |
 |---|---|---|---|
 | Floorplan and scan targets of the placed slice | `scripts/check_targets.tcl` | `check_targets_bad.sh` | pass (CI) |
-| Utilization, channels, keep-out, SLVT, hold buffers, layers | `scripts/check_layout.tcl` | `check_layout_bad.sh` | placed databases only: channels fixed, routed checks not yet run |
-| Scan shift through every chain, both levels | `scripts/scan_shift.py` | `scan_shift_bad.sh` | pass on the placed databases (36 chains) |
+| Utilization, channels, keep-out, SLVT, hold buffers, layers | `scripts/check_layout.tcl` | `check_layout_bad.sh` | final slice of run 8: fails utilization (56.8% against 50% to 56%), passes SLVT, hold buffers and layers; the top not yet routed |
+| Scan shift through every chain, both levels | `scripts/scan_shift.py` | `scan_shift_bad.sh` | pass on the placed databases (36 chains) and on the final slice of run 8 (4 chains) |
 | No unknown control output after reset | `scripts/xprop_reset.sh` | `xprop_reset_bad.sh` | pass |
 | Flat timing across both levels | `scripts/flat_timing.tcl` | | not run: no level is routed |
 | Flat clock arrival, insertion and skew | `scripts/flat_clock.tcl` | `flat_clock_bad.sh` | pass on estimated parasitics of the top's clock stage (run topclk: insertion 584.5 ps, skew 53.0 ps); not yet on routed data |
