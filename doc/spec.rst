@@ -577,12 +577,15 @@ south edge the northern strip is 60 um deep instead of 43 um, and global
 routing has no overflow (runs/slice_route.rst).
 
 The north edge of the slice holds, from west to east, the slot pins over
-x 35 to 79.5 um, the clock pin at x = 80 um, the replay pins over 81 to 92 um,
-the control pins (``ctl_``, ``rst_n``, ``scan_``) over 92 to 96 um, the
-status pins over 96 to 99.5 um and the merge pins over 100 to 159 um. The
-slot and merge pins are spaced evenly and alternate between M3 and M5, and no
-slot pin stands over the retry column, whose top corner the slot wires would
-otherwise have to cross. Both buses are laid out bit by bit across their four
+x 2 to 79.5 um, the clock pin at x = 80 um, the control pins (``ctl_``,
+``rst_n``, ``scan_``) over 80.5 to 84.5 um, the status pins over 84.5 to
+86.5 um, the replay pins over 86.5 to 101 um and the merge pins over 101 to
+159 um. The slot, replay and merge pins are spaced evenly and alternate
+between M3 and M5: about 13 slot pins to the um, 17 to 18 replay and merge
+pins. The slot bus stands over the retry column too, since at 23 pins to the
+um east of the column it left the detailed router's violations at its pins
+and cost setup through detours (run record "the slice's tree and its routing", runs 8 and 9). Both
+buses are laid out bit by bit across their four
 256-bit rows (bits k, 256 + k, 512 + k and 768 + k side by side), because bit
 k of every stage row is written from or read onto exactly those four pins. The
 slot bus's 14 control pins stand at its middle. During global placement the cell

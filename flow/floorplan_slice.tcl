@@ -16,11 +16,11 @@ set macro_halo    2
 set tap_distance  25
 
 # North edge, west to east
-set slot_pins     {35 79.5}
-set replay_pins   {81 92}
-set control_pins  {92 96}
-set status_pins   {96 99.5}
-set merge_pins    {100 159}
+set slot_pins     {2 79.5}
+set control_pins  {80.5 84.5}
+set status_pins   {84.5 86.5}
+set replay_pins   {86.5 101}
+set merge_pins    {101 159}
 
 # South edge
 set rdi_lp_pins   {37 79}
@@ -112,8 +112,14 @@ tapcell -distance $tap_distance \
 # above the retry column's corner and the merge into 27 um. Global routing
 # overflowed where those wires turned into the core, so both buses are laid
 # out here at an even pitch, alternating between M3 and M5.
-# The slot bus starts east of the retry column. Over the column, its wires
-# had to leave eastwards through the strip above the macros and overflowed it.
+# The slot bus takes the whole west half, over the retry column too, at about
+# 13 pins to the um. East of the column at 23 to the um, its pins left the
+# detailed router 1,472 violations, all at the pins, and its global route
+# detoured around them (setup -154 ps; run 8). Over the whole half, the same
+# route reads -20 ps without overflow (run 9b). The replay pins (17 to the um,
+# like the merge) stand after the control and status pins in the east half,
+# so that the slot wires over the column are the only ones turning east
+# above it.
 #
 # Both stages hold eight rows of 256 bits, and bit k of every row meets bits
 # k, 256+k, 512+k and 768+k of its bus (the slot beats and the merge rows).
@@ -184,7 +190,7 @@ if {[llength $slot_order] != [llength [get_ports slot_*]]} {
 spread_pins $slot_order $slot_pins $die_height
 spread_pins [row_bit_order merge_data] $merge_pins $die_height
 
-set_io_pin_constraint -region top:[join $replay_pins -]  -pin_names [get_ports replay_*]
+spread_pins [port_names replay_*] $replay_pins $die_height
 set_io_pin_constraint -region top:[join $control_pins -] -pin_names [get_ports {ctl_* rst_n scan_*}]
 set_io_pin_constraint -region top:[join $status_pins -]  -pin_names [get_ports sts_*]
 
