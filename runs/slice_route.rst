@@ -296,3 +296,40 @@ what cost its timing, so the same change is expected to return setup at
 global route towards run 5's. The ECO stage should take up the wires only of
 nets whose cells changed their footprint, since a Vt swap keeps it; the
 ECO's setup repair reported 635 of its 1,288 resizes as Vt swaps.
+
+9 Run 9: slot pins over the whole west half
+===========================================
+
+Two pin layouts were built from synthesis on the RTL of commit 768e19a with
+the flow of commit fdeee09, at 7 threads to global route.
+
+- Run 9a: replay pins over the retry column (x 2 to 17 um), slot pins over
+  18 to 79.5 um (about 17 to the um). Global route after repair: setup
+  -178.0 ps at SS, hold +5.2 ps at FF, overflow 58 in the last report.
+- Run 9b: slot pins over 2 to 79.5 um (about 13 to the um, over the retry
+  column too), control and status pins over 80.5 to 86.5 um, replay pins
+  over 86.5 to 101 um and merge pins over 101 to 159 um (17 to 18 to the
+  um). Global route after repair: setup -20.0 ps at SS (TNS -85 ps), no
+  overflow, hold -32.9 ps at FF on one scan-in pin
+  (``u_tx_framer.stage_row[527]``), which hold repair left (RSZ-0064).
+
+Run 9b was kept (commit fd25dc2 carries its pin layout). Its route gate
+stopped on that hold pin; detailed routing was resumed from the global
+route by hand (ROUTE_FROM_GLOBAL=1, 12 threads) and the hold pin left to
+the ECO stage. Detailed routing took 14 minutes: 20,718 violations after
+the first pass, 268 after the fourth, 1 after the seventh to tenth (an M4
+short at a pin of a retry macro). Run 8 left 1,472 after ten passes.
+
+The ECO stage (12 threads) read setup -48.5 ps at SS and hold -34.6 ps at
+FF on extracted parasitics before its repair; its incremental route left
+2,678 violations, which were not examined in this session. The final
+stage reads, extracted: setup -30.7 ps at SS (TNS -3.2 ns), hold +1.9 ps at
+FF, 54,168 cells, 57% utilization, SLVT 4.3%, hold buffers 5.0% of cell
+area, clock arrival spread 76.7 ps at SS. The picture is
+``runs/d2d_slice_route.png``. GDS and views were written; the sign-off
+command has not run on run 9.
+
+The ECO stage's route is what now leaves the slice unclean: the route stage
+alone ended with one violation. The next step is to find what the ECO
+stage's incremental route breaks, since it takes up the wires of every
+resized cell.

@@ -64,9 +64,9 @@ the runs recorded in `runs/`.
 | Skew at registers, both levels | at most 100 ps | 63.7 ps (estimate) | `runs/top_cts.rst`, run topearly |
 | Clock slew | at most 60 ps | 28.0 ps (top estimate), 46.0 ps (final slice) | `runs/top_cts.rst`, `runs/d2d_slice_route.txt` |
 | Hold buffers | under 10% of cell area | 4.4% (final slice) | `scripts/check_layout.tcl`, run 8 |
-| Slice global route | no overflow | 743 at the first route, 0 after repair; setup -154.4 ps | `runs/slice_route.rst`, run 8 |
-| Slice detailed route | no violation | 1,472 after routing, 5,418 after the ECO | `runs/slice_route.rst`, run 8 |
-| Slice timing, final (extracted) | no miss | setup -167.9 ps (SS), hold -35.4 ps (FF) | sign-off run of run 8 |
+| Slice global route | no overflow | 0 after repair; setup -20.0 ps (run 8: -154.4 ps) | `runs/slice_route.rst`, run 9b |
+| Slice detailed route | no violation | 1 after routing, 2,678 after the ECO | `runs/slice_route.rst`, run 9b |
+| Slice timing, final (extracted) | no miss | setup -30.7 ps (SS), hold +1.9 ps (FF) by the flow's final report; the sign-off command has not run on run 9b (run 8: -167.9 ps, -35.4 ps) | `runs/slice_route.rst`, run 9b |
 | Slice DRC, LVS | clean | 80 deck markers in 5 rules, 86 shorts | sign-off run of run 8 |
 | Top global route | no overflow | 2,551,111 | `runs/top_route.rst` |
 | Slice GDS and views | delivered | written (run 8), not clean | `make slice-final slice-views` |
