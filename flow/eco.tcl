@@ -65,9 +65,24 @@ source flow/stage_report.tcl
 # ----------------------------------------------------------------------
 # Every placed cell is locked, so detailed placement moves only the cells
 # that repair adds or resizes.
+# The masters of all cells and the pins of all signal nets are noted, so that
+# the nets whose pins repair changes (added cells, pin swaps) are found.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    return [lsort $pins]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
 }
 
 global_route -start_incremental
@@ -81,12 +96,31 @@ unset_dont_use {HB*xp67_ASAP7*}
 repair_timing -hold -hold_margin 2 -max_buffer_percent 2
 set_dont_use {HB*xp67_ASAP7*}
 
+# A Vt swap keeps the cell's outline and pins (the kit's three Vt layouts
+# differ only in their implant layers), so such a cell keeps its place and its
+# wires. Only cells added or resized move and have their nets laid again.
+proc footprint {master} {
+    regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
+    return $base
+}
 set changed {}
+set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before $name]} {
         lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        continue
+    }
+    set was [dict get $before $name]
+    if {$was ne $master && [footprint $was] ne [footprint $master]} {
+        lappend changed $inst
+        continue
+    }
+    if {$was ne $master} {
+        incr swapped
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
     }
 }
@@ -97,8 +131,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The wires of every net on a changed cell are taken up, and the router
-# lays them again from the incremental global route.
+# The wires of every net on an added or resized cell, and of every net whose
+# pins changed (a pin swap keeps the cell but moves its nets), are taken up,
+# and the router lays them again from the incremental global route.
 set nets [dict create]
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
@@ -107,6 +142,17 @@ foreach inst $changed {
             continue
         }
         dict set nets [$net getName] $net
+    }
+}
+set rewired 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $nets $name]} {
+        continue
+    }
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set nets $name $net
+        incr rewired
     }
 }
 dict for {name net} $nets {
@@ -121,6 +167,8 @@ check_placement
 
 set handle [open $report a]
 puts $handle [format "\n%-28s %10d" "cells added or resized" [llength $changed]]
+puts $handle [format "%-28s %10d" "cells swapped in Vt" $swapped]
+puts $handle [format "%-28s %10d" "nets with changed pins" $rewired]
 puts $handle [format "%-28s %10d" "nets routed again" [dict size $nets]]
 close $handle
 

@@ -144,7 +144,10 @@ if {!$resume} {
     # Gate before detailed route
     # ----------------------------------------------------------------------
     # Detailed route takes most of the stage's time, so it starts only from a
-    # global route without overflow and with timing near closure.
+    # global route without overflow and with timing near closure. A hold miss
+    # left at a few endpoints goes on to the ECO stage, whose hold repair works
+    # on extracted parasitics: in run 9 of the slice one scan-in pin stood at
+    # -32.9 ps here and met hold after the ECO.
     set overflow 0
     if {[file exists $congestion]} {
         set handle [open $congestion]
@@ -155,11 +158,14 @@ if {!$resume} {
     }
     set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
     set hold  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene FF] min]]
+    set hold_misses [sta::endpoint_violation_count min]
     set handle [open $report a]
     puts $handle [format "%-28s %10d" "global route overflow" $overflow]
+    puts $handle [format "%-28s %10d" "hold endpoints missed" $hold_misses]
     close $handle
-    if {($overflow > 0 && !$allow_overflow) || $setup < -20 || $hold < -5} {
-        puts "route: stopped at global route, overflow $overflow, setup $setup ps, hold $hold ps"
+    if {($overflow > 0 && !$allow_overflow) || $setup < -20 || $hold < -50 || $hold_misses > 10} {
+        puts "route: stopped at global route, overflow $overflow, setup $setup ps,\
+            hold $hold ps at $hold_misses endpoints"
         exit 1
     }
 }
