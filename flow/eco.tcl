@@ -34,8 +34,66 @@ if {[info exists env(ECO_EXTRACT)]} {
     write_spef $build/eco_before.spef
     exit
 }
+# A router started afresh on the routed database can find no access point on
+# a pin that the route stage reached (DRT-1231 on one scan-enable pin of the
+# slice, run 10), and stops. A router called again after such a stop starts
+# from the half-done pass (run 10: 2,619 violations carried into the second
+# call, 2,620 left after six passes). So sessions of their own route the
+# database first, each with the wires of the nets found so far taken up, and
+# note every pin they stop on; the nets of those pins are laid again below.
+proc pin_net {block pin} {
+    if {[string match PIN/* $pin]} {
+        return [[$block findBTerm [string range $pin 4 end]] getNet]
+    }
+    return [[$block findITerm $pin] getNet]
+}
+if {[info exists env(ECO_ACCESS)]} {
+    set block [ord::get_db_block]
+    foreach pin [split $env(ECO_SKIP_PINS) ,] {
+        if {$pin ne ""} {
+            set wire [[pin_net $block $pin] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+    }
+    utl::teeStringBegin
+    set failed [catch {detailed_route -droute_end_iter 1 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    set pins {}
+    if {$failed} {
+        set found [regexp -all -inline {Pin (\S+) does not have access point} $log]
+        if {![string match *DRT-1231* $message] || ![llength $found]} {
+            error $message
+        }
+        foreach {match pin} $found {
+            lappend pins $pin
+        }
+    }
+    set handle [open $build/eco_access.txt w]
+    puts $handle [join $pins \n]
+    close $handle
+    exit
+}
 file delete $build/eco_before.spef
 exec env ECO_EXTRACT=1 openroad -no_splash -exit [info script] >@ stdout 2>@ stderr
+
+file delete $build/eco_access.txt
+set access_pins {}
+for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    exec env ECO_ACCESS=1 ECO_SKIP_PINS=[join $access_pins ,] openroad -no_splash -exit [info script] \
+        >@ stdout 2>@ stderr
+    set handle [open $build/eco_access.txt]
+    set found [string trim [read $handle]]
+    close $handle
+    if {$found eq ""} {
+        break
+    }
+    lappend access_pins {*}[split $found \n]
+    if {$attempt == 5} {
+        error "eco: the router still stops on pins without access: $access_pins"
+    }
+}
 
 proc read_extracted {} {
     global build
@@ -87,11 +145,13 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# Rebuffering asks the global router for a net's tree, which a routed
-# database read afresh does not hold (RSZ-0074 on the slice), so setup is
-# repaired by sizing, Vt swaps, pin swaps and cloning only.
-repair_timing -setup -setup_margin 2 -repair_tns 100 -max_passes 20 -skip_buffer_removal \
-    -skip_buffering
+# Setup is repaired by Vt swaps alone, which keep every cell's outline, pins
+# and wires. Run 9 also sized and cloned, and the 376 nets laid again left
+# the router 2,678 violations; on run 10's database Vt swaps alone took
+# setup from -48.5 ps to -18.9 ps (902 cells, global-route estimate on the
+# swapped nets' wires).
+repair_timing -setup -setup_margin 2 -repair_tns 100 -max_passes 20 -sequence vt_swap \
+    -skip_pin_swap -skip_last_gasp
 unset_dont_use {HB*xp67_ASAP7*}
 repair_timing -hold -hold_margin 2 -max_buffer_percent 2
 set_dont_use {HB*xp67_ASAP7*}
@@ -155,6 +215,10 @@ foreach net [$block getNets] {
         incr rewired
     }
 }
+foreach pin $access_pins {
+    set net [pin_net $block $pin]
+    dict set nets [$net getName] $net
+}
 dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -169,45 +233,19 @@ set handle [open $report a]
 puts $handle [format "\n%-28s %10d" "cells added or resized" [llength $changed]]
 puts $handle [format "%-28s %10d" "cells swapped in Vt" $swapped]
 puts $handle [format "%-28s %10d" "nets with changed pins" $rewired]
+puts $handle [format "%-28s %10d" "pins without access" [llength $access_pins]]
 puts $handle [format "%-28s %10d" "nets routed again" [dict size $nets]]
 close $handle
 
 # ----------------------------------------------------------------------
 # Detailed route of the changed nets
 # ----------------------------------------------------------------------
-# Six passes keep the stage under half an hour; violations left over stand
-# in eco_drc.rpt and fail the stage.
-# The router can stop with DRT-1231 on a pin of a net that repair did not
-# touch. That net's wires are taken up too, and the route is run again.
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-        detailed_route \
-            -output_drc $build/eco_drc.rpt \
-            -droute_end_iter 6 \
-            -verbose 1
-    } message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt == 3} {
-        error $message
-    }
-    foreach {match pin} $pins {
-        if {[string match PIN/* $pin]} {
-            set net [[$block findBTerm [string range $pin 4 end]] getNet]
-        } else {
-            set net [[$block findITerm $pin] getNet]
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        puts "eco: wires of [$net getName] taken up for $pin"
-    }
-}
+# The nets laid again are few, so ten passes are cheap; violations left over
+# stand in eco_drc.rpt and fail the stage.
+detailed_route \
+    -output_drc $build/eco_drc.rpt \
+    -droute_end_iter 10 \
+    -verbose 1
 
 write_db $build/eco.odb
 
