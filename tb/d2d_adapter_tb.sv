@@ -440,6 +440,98 @@ module d2d_adapter_tb;
     mgmt_wait("timeout setting");
   endtask
 
+  // Each round fills every retry buffer to DEPTH - 1 flits while the remote
+  // holds its deliveries, lets one module of each link time out, and
+  // stalls that module's resend of its oldest flit after row 0 while the
+  // deliveries resume. Two more flits per slice then reach the stalled
+  // slice's oldest entry, so the resent entry must outlive its acknowledge
+  // until all its rows are read. Only one slice per link is stalled, since
+  // a held entry stops the stripe at that slice. Round r stalls entry r,
+  // on module r mod 4 of link A and 3 - r mod 4 of link B.
+  task automatic stall_resend_each_entry();
+    int waited;
+    int module_of [2];
+    bit released [2];
+    env_a.mgmt_write(REG_TIMEOUT, 32'd160);
+    env_b.mgmt_write(REG_TIMEOUT, 32'd160);
+    mgmt_wait("timeout for a stalled resend");
+    env_a.dut_traffic = 1'b0;
+    env_b.dut_traffic = 1'b0;
+    env_a.remote_traffic = 1'b1;
+    env_b.remote_traffic = 1'b1;
+    wait_remote_bound("stalled resend set-up", LONG_WAIT);
+    for (int r = 0; r < DEPTH; r++) begin
+      module_of[0] = r % 4;
+      module_of[1] = 3 - r % 4;
+
+      // bring the head of the stalled slice to entry r
+      env_a.dut_burst = 4 * ((r - head_entry(env_a.dut_next_seq, module_of[0]) + DEPTH) % DEPTH);
+      env_b.dut_burst = 4 * ((r - head_entry(env_b.dut_next_seq, module_of[1]) + DEPTH) % DEPTH);
+      wait_remote_bound($sformatf("flits before stall round %0d", r), LONG_WAIT);
+      wait_cycles(40);
+
+      env_a.deliver_hold = 1'b1;
+      env_b.deliver_hold = 1'b1;
+      env_a.resend_stall = RESEND_STALL;
+      env_b.resend_stall = RESEND_STALL;
+      env_a.resend_armed = '{default: 1'b0};
+      env_b.resend_armed = '{default: 1'b0};
+      env_a.resend_armed[module_of[0]] = 1'b1;
+      env_b.resend_armed[module_of[1]] = 1'b1;
+      env_a.dut_burst = 4 * (DEPTH - 1);
+      env_b.dut_burst = 4 * (DEPTH - 1);
+      released = '{default: 1'b0};
+      waited = 0;
+      while (!released[0] || !released[1]) begin
+        wait_cycles(1);
+        waited++;
+        if (!released[0] && !env_a.resend_armed[module_of[0]]) begin
+          env_a.deliver_hold = 1'b0;
+          env_a.dut_burst += 8;
+          released[0] = 1'b1;
+        end
+        if (!released[1] && !env_b.resend_armed[module_of[1]]) begin
+          env_b.deliver_hold = 1'b0;
+          env_b.dut_burst += 8;
+          released[1] = 1'b1;
+        end
+        if (waited > 1000) begin
+          fail($sformatf("round %0d: modules %0d and %0d resent no flit while the remote held its deliveries", r,
+                         module_of[0], module_of[1]));
+        end
+      end
+      wait_cycles(RESEND_STALL + 40);
+
+      // the case only counts if the acknowledge came inside the stall
+      if (!stall_acked(env_a.covered_at, env_a.resend_stalled_seq[module_of[0]],
+                       env_a.resend_stall_cycle[module_of[0]])
+          || !stall_acked(env_b.covered_at, env_b.resend_stalled_seq[module_of[1]],
+                          env_b.resend_stall_cycle[module_of[1]])) begin
+        fail($sformatf("round %0d: the acknowledge of resent flits %0d and %0d did not arrive in the stall", r,
+                       env_a.resend_stalled_seq[module_of[0]], env_b.resend_stalled_seq[module_of[1]]));
+      end
+      if (env_a.sends(env_a.resend_stalled_seq[module_of[0]]) != 2
+          || env_b.sends(env_b.resend_stalled_seq[module_of[1]]) != 2) begin
+        fail($sformatf("round %0d: stalled resends of flits %0d and %0d sent %0d and %0d times", r,
+                       env_a.resend_stalled_seq[module_of[0]], env_b.resend_stalled_seq[module_of[1]],
+                       env_a.sends(env_a.resend_stalled_seq[module_of[0]]),
+                       env_b.sends(env_b.resend_stalled_seq[module_of[1]])));
+      end
+      wait_remote_bound($sformatf("stall round %0d", r), LONG_WAIT);
+    end
+    env_a.mgmt_write(REG_TIMEOUT, 32'd150);
+    env_b.mgmt_write(REG_TIMEOUT, 32'd150);
+    mgmt_wait("timeout setting");
+    traffic(1'b1);
+  endtask
+
+  // With the full map since the last clear, data flit n goes to module
+  // n mod 4 and takes entry (n div 4) mod DEPTH there, so the slice's head
+  // follows from the next sequence number.
+  function automatic int head_entry(int next_seq, int module_index);
+    return ((next_seq + 3 - module_index) / 4) % DEPTH;
+  endfunction
+
   function automatic bit stall_acked(ref int covered_at [int], input seq_t s, input int from);
     return covered_at.exists(int'(s)) && covered_at[int'(s)] >= from && covered_at[int'(s)] < from + RESEND_STALL;
   endfunction
@@ -975,6 +1067,7 @@ module d2d_adapter_tb;
     mgmt_wait("timeout setting");
 
     stall_resend_at_ack();
+    stall_resend_each_entry();
     env_a.mgmt_expect(REG_TIMEOUTS, CHECK_AT_LEAST, 32'd2 + 32'(4 * DEPTH));
     env_b.mgmt_expect(REG_TIMEOUTS, CHECK_AT_LEAST, 32'd2 + 32'(4 * DEPTH));
     mgmt_wait("timeout counters");

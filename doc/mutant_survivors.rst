@@ -1,0 +1,105 @@
+.. ======================================================================
+.. mutant_survivors.rst
+.. Surviving mutants of both levels and their reasons
+.. ======================================================================
+
+=========================================
+Jackfish-D2D surviving mutants
+=========================================
+
+1 Survivors
+===========
+
+The sign-off command's mutant check draws 30 mutants over all modules and 20
+more in control logic at each level, with its default seed. The following
+table lists the mutants that the testbench does not catch, with the number the
+check gives them. A survivor is either argued to change no port of the
+adapter under any legal stimulus, or stays open with the reason that no
+check of the testbench sees it yet.
+Both levels run the same testbench, so a slice survivor must show at the
+adapter's ports to be caught.
+
+========= ================================== ============================================== ==========
+Mutant    Place                              Change                                         Verdict
+========= ================================== ============================================== ==========
+top 21    ``d2d_rx_checker`` line 759        case item ``4'b0101`` of ``ready_rows`` never  open
+          (slice 1)                          matches
+top 105   ``d2d_tx_framer`` line 624         ``queue_count > 0`` for queue slot 0 becomes   equivalent
+          (slice 1)                          ``queue_count > 1`` in ``header_in_flight``
+top 111   ``d2d_stripe_tx`` line 139         ``replay_dest[3]`` inverted in the replay term equivalent
+          (link A)                           of ``pace_next``
+slice 6   ``d2d_rx_checker``, landing_seq    reset value of one entry is 64                 unobservable
+slice 8   ``d2d_tx_framer`` line 270         ``current_entry`` is always ``send_entry``     equivalent
+slice 19  ``d2d_rx_checker`` line 257        ``arrival_drop`` ignored in ``data_usable``    open
+slice 29  ``d2d_rx_checker`` line 485        ``row_drop`` ignored in ``row_write``          unobservable
+slice 91  ``d2d_retry_engine`` line 464      ``clear`` ignored in ``replay_hit``            unreachable
+slice 110 ``d2d_retry_engine`` line 367      ``pending_rewind`` inverted                    open
+========= ================================== ============================================== ==========
+
+2 Reasons
+=========
+
+**top 105.** ``header_in_flight`` is read only through ``nop_needed`` by
+``start_nop``, which also needs ``send_busy`` low. The two versions differ
+only when the header row stands alone in queue slot 0, and then at most row 1
+of its flit has been issued behind it, so the sender is still busy and no NOP
+can start.
+
+**top 111.** Replay rows pass the stripe only in ``TX_REPLAY``, where
+``open_data`` is low. The walk leaves ``TX_REPLAY`` one cycle after the last
+replayed flit's row 7 passes the centre register, at least 8 cycles after its
+row 0 loaded a pace count of 8, so every pace count that a replay row sets has
+run out in the first cycle in which ``fdi_*_pl_trdy`` can rise. The replay
+term of ``pace_next`` never decides ``trdy``, with or without the mutant.
+
+**slice 6.** The merge reads ``sts_rx_seq`` only together with
+``sts_rx_valid``, and a slice reports valid only for a flit whose landing
+entry an accept has written (the accept cycle itself takes ``header_seq``).
+The reset value is never reported with valid.
+
+**slice 8.** During a send from a retry entry the retry engine's send pointer
+moves only at ``send_done``, the issue of row 7, so ``send_entry`` equals
+``send_entry_held`` in every cycle in which ``read_entry`` is used.
+``send_entry_held`` differs only after a NOP or stage send, and every entry
+send loads it from ``send_entry`` before it is read.
+
+**slice 19.** ``arrival_drop`` is set by an arrival that overflows the landing
+buffer, by a module that leaves Active, or by ``ctl_rx_load`` during a flit.
+An overflow needs a sender beyond its credits. A module that leaves Active
+delivers no row until it returns, and its next row starts a new flit with a
+new ``arrival_drop``. A load during a flit normally comes with a new receive
+epoch, which drops the flit anyway. The one case left is a PROPOSE sent again
+with the same epoch (datasheet, section 7) that is served after the remote has
+taken the first CONFIRM and begun its replay. A replayed flit cut by that
+second load is then accepted with the rows after the load missing. The
+testbench has no case that delays a CONFIRM past the remote's TIMEOUT during
+traffic, so this survivor stays open.
+
+**slice 29.** Beyond the overflow, which needs a sender beyond its credits,
+the mutant writes the rows of a flit cut by ``ctl_rx_load`` into the free
+entry at the write pointer and into the stage. That flit is still dropped at
+its verdict with the buffer empty, which clears the stage, ``sts_rx_valid``
+stays low meanwhile, and the top gates ``merge_data`` with its grant. The next
+accepted flit writes all eight rows of the entry again.
+
+**slice 91.** ``ctl_replay_read`` rises only in ``TX_REPLAY``, whose next
+state is ``TX_REPLAY``, ``TX_CLOSE`` or ``TX_ACTIVE``, while ``ctl_clear`` is
+registered from a next state of ``TX_WAIT`` or ``TX_DISABLED`` at the same
+edge. A slice never sees ``clear`` and ``replay_read`` together.
+
+**top 21.** When rows 0 to 3, 6 and 7 of a stored flit are in the stage and
+rows 4 and 5 are still to be read, the mutant reports the flit one cycle late.
+The state is reached when a flit's rows 6 and 7 arrive directly after its
+predecessor leaves the stage. The flit still leaves well within the 8-cycle
+receive latency and the 9-cycle slice spacing, which are the only bounds the
+testbench holds it to. A check needs the exact report cycle of the datasheet,
+section 5.2, which the testbench does not model.
+
+**slice 110.** Where the rewind target is a valid local entry, the mutant
+starts the resend one cycle late. Where the target retires in the cycle the
+rewind is applied (a timeout meeting its acknowledge), the mutant resends a
+flit that is already acknowledged, which the remote drops as a duplicate. The
+testbench allows a resend to start up to 30 cycles after its acknowledge,
+because an acknowledge in flight can legally meet a resend, so both effects
+pass. A check needs the exact resend cycle, which the testbench does not
+model.

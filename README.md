@@ -36,12 +36,12 @@ route overflows by 2.55 million where the top's cells pack against the
 slices' north edge. Every miss is listed in `signoff/pending`.
 
 The following table sets the specification's targets against the measured
-figures. Bench, coverage and mutant figures of the adapter come from the RTL
-and bench of commit d44a1f9 (`make bench`, `signoff run --only
-mutants,coverage`); the bench's three latency checks added later keep the
-adapter at 28 of 30 and 18 of 20 and give the slice-level figure (the
-sign-off command's slice configuration). Implementation figures come from
-the runs recorded in `runs/`.
+figures. Bench and coverage figures of the adapter come from the RTL and
+bench of commit d44a1f9 (`make bench`, `signoff run --only
+mutants,coverage`). The mutant figures of both levels come from the bench
+with the stalled resend of every retry entry, and `doc/mutant_survivors.rst`
+gives the reason of each survivor. Implementation figures come from the runs
+recorded in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -50,8 +50,8 @@ the runs recorded in `runs/`.
 | Latency FDI to RDI | at most 6 cycles | 5 | bench `latency` |
 | Latency RDI to FDI | at most 8 cycles | 4 | bench `latency` |
 | Coverage, lines and branches | at least 90% | 99.4%, 99.3% | `signoff --only coverage` |
-| Mutants caught, adapter | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff --only mutants` |
-| Mutants caught, slice | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | `signoff run signoff/d2d_slice.toml --only mutants` on the RTL of commit 768e19a |
+| Mutants caught, adapter | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `signoff --only mutants` |
+| Mutants caught, slice | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | `signoff run signoff/d2d_slice.toml --only mutants` |
 | Slice cells at synthesis | 22,000 planned, 66,000 limit | 44,134 | slice synthesis of commit 6c5f689 |
 | Top cells at synthesis (own logic) | 18,000 planned, 54,000 limit | 24,306 | top synthesis of commit 6c5f689 |
 | Slice utilization | 52% | 52% placed, 56.8% final (160 x 160 um) | `runs/slice_route.rst`, run 8 |
@@ -136,6 +136,6 @@ constraint checks of both levels, and the floorplan and scan target check
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `signoff/` | sign-off configurations, locked limits and pending items |
-| `doc/` | specification, interface and review record |
+| `doc/` | specification, interface, review record and surviving mutants |
 | `runs/` | run table, run records and layout pictures |
 | `scripts/`, `tests/cases/` | the project's own checks and their test inputs |
