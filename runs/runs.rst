@@ -32,6 +32,8 @@ slice_run8c slice glob. rt. -570.5   -195.5   -41.7     25,305   -     see recor
 slice_run9a slice glob. rt. -178.0   -68.8    +5.2      58       -     see record
 slice_run9b slice det. rt.  -20.0    -0.09    -32.9     0        1     7,807 (cells)
 slice_run9b slice final     -30.7    -3.2     +1.9      -        2,678 7,813 (57%)
+slice_run10 slice det. rt.  -20.0    -0.09    -32.9     0        1     7,807 (cells)
+slice_run10 slice final     -33.8    -2.4     +2.3      -        1     7,807 (57%)
 top_place   top   placement -792.6   -22.2    -         -        -     213,080 (62%)
 top_gated   top   placement -44.6    -0.21    -         -        -     213,259 (62%)
 top_34bd2b2 top   placement +5.1     0        -         -        -     213,141 (62%)
@@ -56,7 +58,8 @@ database after the ECO stage (``runs/d2d_slice_route.txt``); ``slice_run8b`` and
 at their first global route, before repair. The rows ``slice_run9a`` and
 ``slice_run9b`` are taken at global route after every repair, the router's
 violations after its last pass, and the final database after the ECO stage
-(section 9 of the slice's run record). The rows ``topclk``,
+(section 9 of the slice's run record). The rows ``slice_run10`` are taken
+the same way (section 10 of the slice's run record). The rows ``topclk``,
 ``topearly`` and ``top_grt`` are recorded in ``top_cts.rst`` and
 ``top_route.rst``. The row ``rx_spacing`` is the slice of commit b5d80a8 placed by ``make
 slice-place`` with the settings of ``outline_place.rst``, and the row

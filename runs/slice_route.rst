@@ -333,3 +333,65 @@ The ECO stage's route is what now leaves the slice unclean: the route stage
 alone ended with one violation. The next step is to find what the ECO
 stage's incremental route breaks, since it takes up the wires of every
 resized cell.
+
+10 Run 10: the ECO stage's route
+================================
+
+Run 10 rebuilt run 9b from synthesis on a new machine (RTL of commit
+768e19a, pin layout of commit fd25dc2, 7 threads to global route, 12 for
+the rest). Global route and detailed route repeated run 9b exactly: setup
+-20.0 ps (TNS -85 ps) and hold -32.9 ps on the same scan-in pin after
+repair, no overflow, and 20,718 violations after the first detailed pass
+down to 1 after the seventh to tenth (the same M4 short at the pin
+``wd_in[14]`` of the retry macro ``g_macro[0]``). Detailed routing was
+again resumed from the global route by hand; the gate of commit 44cc59c
+now lets up to 10 hold misses no worse than -50 ps on to detailed routing,
+and the database it passes is the same. Detailed routing took 28.6
+minutes at 12 threads (14 in run 9b, on another machine).
+
+The ECO stage of run 9 was run first on this database and was read in
+full:
+
+- Repair sized, cloned and swapped Vt (157 cells added or resized, 233 Vt
+  swaps, 119 nets whose pins changed without a new master, that is pin
+  swaps, whose wires the stage had kept although they now ended on the
+  wrong pins); 376 nets were laid again.
+- The router, started afresh on the routed database, stopped with
+  DRT-1231 (no access point) on the scan-enable pin of
+  ``u_tx_framer.g_queue[1].next_in_line[42]`` at 30% of its first pass. A
+  router started afresh on the unchanged database stops on the same pin,
+  with or without ``-no_pin_access`` and after an explicit ``pin_access``;
+  the route stage's own session had reached it.
+- The stage then took up that pin's net and called the router again. The
+  second call began with the 2,619 violations of the half-done first pass,
+  read 9,877 after its first pass and 2,620 after its sixth, all but 71 on
+  nets that repair had changed or that the router then took up, in the
+  slot region (x 30 to 70 um, y 100 to 150 um).
+
+The ECO stage of commit b6d0665 therefore (1) routes the unchanged database
+in sessions of their own until no pin stops the router, and takes up the
+nets of the pins found, before its one router call; (2) repairs setup by
+Vt swaps alone (``-sequence vt_swap``, no pin swaps, no last-gasp sizing),
+which keep each cell's outline, pins and wires, and keeps those cells
+locked; (3) finds every net whose pins repair changed and lays it again;
+(4) runs ten passes. On run 10 it swapped 889 cells, added 10 hold
+buffers, laid 21 nets again and left 1 violation, the macro-pin short that
+the route stage leaves. The router's first pass read 9,485 violations, its
+fourth 24, its seventh to tenth 1 (11.4 minutes).
+
+The final stage reads, extracted: setup -33.8 ps at SS (TNS -2.4 ns),
+hold +2.3 ps at FF and +15.5 ps at SS, 54,163 cells, 7,807 um2 of cells,
+57% utilization, SLVT 5.45% of cells, hold buffers 5.04% of cell area,
+clock arrival spread 76.7 ps at SS, clock slew at most 34.5 ps. The worst
+setup endpoints are transmit stage rows and merge registers behind the
+slot and control ports, whose budgets count 450 ps of the cycle before the
+pin (``slot_select`` into ``u_tx_framer.stage_row[414]``). The ECO stage's
+Vt swaps ended at -31.9 ps by the repair's own estimate; a probe on the
+same database that also swapped pins on 57 cells and sized 19 up reached
+-18.9 ps, but was not routed. The
+picture is ``runs/d2d_slice_route.png`` and the report excerpts are in
+``runs/d2d_slice_route.txt``.
+
+The remaining router marker is a short between the wire of ``net36`` and
+the macro's M4 obstruction, which in the kit's abstract of
+``fakeram7_64x256`` covers the whole macro, its pins included.
