@@ -21,19 +21,20 @@ acknowledge step after a clear must restart the slice's retry timer). Both
 levels are synthesized at full size (8 slices, 32 macros, DEPTH 16) and
 placed on the floorplan of the specification.
 
-The slice has been taken to GDS, views and a full sign-off run for the first
-time (run 8: RTL of commit 6c5f689, flow of commit 5648f17, before the retry
-engine change). Its slot and merge pins now stand in row-bit order. Detailed
-routing left 1,472 violations and the ECO stage 5,418, all in the slot
-region, where the slot pins stand 23 to the um while the merge pins at 17 to
-the um routed clean; setup misses by 168 ps and hold by 35 ps there. The
-sign-off command's run fails routing, drc, lvs, slack, clocks and electrical,
-each in the slot region, and passes every other check it ran
-(`runs/slice_route.rst`, `runs/signoff.csv`). The top has not been rebuilt
-on these views: its clock stage meets its tap, skew and slew targets on
-views of an earlier slice and misses insertion by 8.7 ps, and its global
-route overflows by 2.55 million where the top's cells pack against the
-slices' north edge. Every miss is listed in `signoff/pending`.
+The slice is routed to GDS and views with one router marker left (run 10:
+RTL of commit 768e19a, slot pins spread over the whole west half of the
+north edge by commit fd25dc2, ECO stage of commit b6d0665). The sign-off
+command's full run on it passes drc, lvs and every other check it ran
+except four, which stay open: routing (one M4 short between a wire and a
+retry macro at the macro's pin, where the kit's abstract obstructs all of
+M4), slack (setup -32.7 ps at SS at 343 endpoints behind the slot and
+control ports; hold met), clocks (port skew 49.6 ps against 44.4 ps) and
+electrical (18 pins over the slew limit at SS, worst 415 ps)
+(`runs/slice_route.rst` section 10, `runs/signoff.csv`). The top has been
+placed on these views but not routed: its global route on views of an
+earlier slice overflowed by 2.55 million where the top's cells pack against
+the slices' north edge, and nothing at the top has reached detailed routing,
+GDS or a full sign-off run. Every miss is listed in `signoff/pending`.
 
 The following table sets the specification's targets against the measured
 figures. Bench and coverage figures of the adapter come from the RTL and
@@ -54,22 +55,22 @@ recorded in `runs/`.
 | Mutants caught, slice | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | `signoff run signoff/d2d_slice.toml --only mutants` |
 | Slice cells at synthesis | 22,000 planned, 66,000 limit | 44,134 | slice synthesis of commit 6c5f689 |
 | Top cells at synthesis (own logic) | 18,000 planned, 54,000 limit | 24,306 | top synthesis of commit 6c5f689 |
-| Slice utilization | 52% | 52% placed, 56.8% final (160 x 160 um) | `runs/slice_route.rst`, run 8 |
-| Slice WNS at placement (SS, 5% OCV, ideal clock) | at least -44 ps | -7.1 ps | `runs/slice_route.rst`, run 8 |
+| Slice utilization | 52% | 52% placed, 56.4% final with macros (160 x 160 um) | `scripts/check_layout.tcl`, run 10 |
+| Slice WNS at placement (SS, 5% OCV, ideal clock) | at least -44 ps | -4.0 ps | `build/d2d_slice/place_timing.rpt`, run 10 |
 | Top WNS at placement | at least -44 ps | +5.1 ps (earlier slice views), -120.9 ps (routed slice's views) | `runs/top_place_gated.rst`, `runs/top_cts.rst` run topearly |
 | Channels between slices | at most 10 um | 9.776 um | `scripts/check_layout.tcl` on the placed top |
-| SLVT share of cells | at most 28% | 5.0% (final slice) | `scripts/check_layout.tcl`, run 8 |
+| SLVT share of cells | at most 28% | 5.45% (final slice) | flow's final report, run 10 (`runs/d2d_slice_route.txt`) |
 | H-tree tap arrivals | within 15 ps | 5.4 ps (estimate) | `runs/top_cts.rst`, run topearly |
 | Insertion delay | at most 595 ps | 603.7 ps (estimate) | `runs/top_cts.rst`, run topearly |
 | Skew at registers, both levels | at most 100 ps | 63.7 ps (estimate) | `runs/top_cts.rst`, run topearly |
-| Clock slew | at most 60 ps | 28.0 ps (top estimate), 46.0 ps (final slice) | `runs/top_cts.rst`, `runs/d2d_slice_route.txt` |
-| Hold buffers | under 10% of cell area | 4.4% (final slice) | `scripts/check_layout.tcl`, run 8 |
-| Slice global route | no overflow | 0 after repair; setup -20.0 ps (run 8: -154.4 ps) | `runs/slice_route.rst`, run 9b |
-| Slice detailed route | no violation | 1 after routing, 2,678 after the ECO | `runs/slice_route.rst`, run 9b |
-| Slice timing, final (extracted) | no miss | setup -30.7 ps (SS), hold +1.9 ps (FF) by the flow's final report; the sign-off command has not run on run 9b (run 8: -167.9 ps, -35.4 ps) | `runs/slice_route.rst`, run 9b |
-| Slice DRC, LVS | clean | 80 deck markers in 5 rules, 86 shorts | sign-off run of run 8 |
+| Clock slew | at most 60 ps | 28.0 ps (top estimate), 34.5 ps (final slice, run 10) | `runs/top_cts.rst`, `runs/d2d_slice_route.txt` |
+| Hold buffers | under 10% of cell area | 5.04% (final slice) | flow's final report, run 10 (`runs/d2d_slice_route.txt`) |
+| Slice global route | no overflow | 0 after repair; setup -20.0 ps (run 8: -154.4 ps) | `runs/slice_route.rst`, runs 9b and 10 |
+| Slice detailed route | no violation | 1 after routing, 1 after the ECO (run 9b: 2,678 after the ECO) | `runs/slice_route.rst`, run 10 |
+| Slice timing, final (extracted) | no miss | setup -32.7 ps (SS, 343 endpoints), hold met at every corner | sign-off run of run 10 (`runs/signoff.csv`) |
+| Slice DRC, LVS | clean | pass (deck on 52 of 256 windows; LVS traced, the macros as black boxes) | sign-off run of run 10 |
 | Top global route | no overflow | 2,551,111 | `runs/top_route.rst` |
-| Slice GDS and views | delivered | written (run 8), not clean | `make slice-final slice-views` |
+| Slice GDS and views | delivered | written (run 10), one router marker | `make slice-final slice-views` |
 | IR drop at the assumed bumps, top GDS, flat timing | specification | not yet run (the slice's own static drop passes with supplies at its pins) | |
 
 Figures marked as estimates rest on placement parasitics at the top and on
@@ -90,8 +91,8 @@ input.
 | Check | Script | Bad case | Last result |
 |---|---|---|---|
 | Floorplan and scan targets of the placed slice | `scripts/check_targets.tcl` | `check_targets_bad.sh` | pass (CI) |
-| Utilization, channels, keep-out, SLVT, hold buffers, layers | `scripts/check_layout.tcl` | `check_layout_bad.sh` | final slice of run 8: fails utilization (56.8% against 50% to 56%), passes SLVT, hold buffers and layers; the top not yet routed |
-| Scan shift through every chain, both levels | `scripts/scan_shift.py` | `scan_shift_bad.sh` | pass on the placed databases (36 chains) and on the final slice of run 8 (4 chains) |
+| Utilization, channels, keep-out, SLVT, hold buffers, layers | `scripts/check_layout.tcl` | `check_layout_bad.sh` | final slice of run 10: fails utilization (56.4% against 50% to 56%), passes SLVT (5.5%), hold buffers (5.0%) and layers; fails at the top, which has no final database |
+| Scan shift through every chain, both levels | `scripts/scan_shift.py` | `scan_shift_bad.sh` | pass on the placed databases (36 chains) and on the final slice of run 10 (4 chains); fails at the top, which has no final database |
 | No unknown control output after reset | `scripts/xprop_reset.sh` | `xprop_reset_bad.sh` | pass |
 | Flat timing across both levels | `scripts/flat_timing.tcl` | | not run: no level is routed |
 | Flat clock arrival, insertion and skew | `scripts/flat_clock.tcl` | `flat_clock_bad.sh` | pass on estimated parasitics of the top's clock stage (run topclk: insertion 584.5 ps, skew 53.0 ps); not yet on routed data |
