@@ -589,9 +589,11 @@ report_checks -path_delay min -scenes FF -format end -group_path_count 3 >> $tim
 set_dont_touch [get_cells htree_*]
 
 set cells_before [llength [$block getInsts]]
-# Setup passes and iterations are bounded, since with both corners loaded
-# an iteration takes about half a second and the first passes gain most.
-repair_timing -setup -repair_tns 20 -max_passes 2 -max_iterations 120
+# Setup passes are bounded, since with both corners loaded an iteration
+# takes about half a second and the first passes gain most. An iteration
+# limit (-max_iterations 120) stopped the tool on an assertion of its ECO
+# journal (odb::dbJournal, signal 6) on the views of slice run 10.
+repair_timing -setup -repair_tns 20 -max_passes 2
 puts "cts: setup repaired, [expr {[clock seconds] - $start}] s"
 set cells_setup [llength [$block getInsts]]
 

@@ -41,6 +41,8 @@ top_cts     top   clock     -112.5   -10.7    -70.7     -        -     see recor
 topclk      top   clock     -61.6    -0.34    -53.7     -        -     see record
 topearly    top   clock     -53.4    -0.26    -45.9     -        -     see record
 top_grt     top   glob. rt. -284.7   -153.1   -82.5     2.55 M   -     see record
+top10       top   placement -109.2   -10.1    -         -        -     213,320 (62%)
+top10       top   clock     -62.3    -0.51    -135.0    -        -     see record
 =========== ===== ========= ======== ======== ========= ======== ===== =================
 
 The records are ``depth_trial.rst``, ``trial_place.rst``,
@@ -61,7 +63,8 @@ violations after its last pass, and the final database after the ECO stage
 (section 9 of the slice's run record). The rows ``slice_run10`` are taken
 the same way (section 10 of the slice's run record). The rows ``topclk``,
 ``topearly`` and ``top_grt`` are recorded in ``top_cts.rst`` and
-``top_route.rst``. The row ``rx_spacing`` is the slice of commit b5d80a8 placed by ``make
+``top_route.rst``, and the rows ``top10`` (the top on the views of slice
+run 10) in section 6 of ``top_cts.rst``. The row ``rx_spacing`` is the slice of commit b5d80a8 placed by ``make
 slice-place`` with the settings of ``outline_place.rst``, and the row
 ``top_34bd2b2`` is the top of commit 34bd2b2, recorded in
 ``top_place_gated.rst``.

@@ -117,3 +117,41 @@ into ``slot_data`` registers, where hold repair stopped (RSZ-0064). Run
 The slice's tree must come in 9 ps earlier at its latest flop, or the
 H-tree faster, to meet the insertion limit; hold at the FDI inputs needs the
 route stage's delay cells. The top is routed in ``runs/top_route.rst``.
+
+6 Run on the views of slice run 10
+==================================
+
+Run ``top10`` rebuilt the top from synthesis on the views of run 10 of the
+slice (``runs/slice_route.rst`` section 10, extracted final database), with
+the flow of commit c6e4e0b and the clock stage's setup repair without its
+iteration limit: with ``-max_iterations 120`` the tool stopped on an
+assertion of its ECO journal (``odb::dbJournal``, signal 6) in the first
+setup pass. Placement (8 threads, 22 minutes) gave 51,863 cells of the
+top at 62% utilization with the slices and setup -109.2 ps at SS with
+ideal clocks. The clock stage took 21 minutes.
+
+On these views the slice's flops stand 189.0 to 275.6 ps behind its clk
+pin at SS (mean 220.0 ps), against 191 to 250 ps for run ``topearly``.
+
+=============================== ============== ============
+Figure                          top10          Limit
+=============================== ============== ============
+Tap buffer inputs, spread       4.9 ps         15 ps
+Slice flops from the top clk   541.7 to 633.1 ps
+Top registers                   548.8 to 693.4 ps (mean 573.5)
+Insertion                       693.4 ps       595 ps
+Skew over both levels           151.7 ps       100 ps
+Top clock slew                  44.3 ps        60 ps
+Setup WNS before, after repair  -125.8, -62.3
+Hold WNS before, after repair   -146.1, -135.0
+Hold buffers                    2,963
+=============================== ============== ============
+
+The latest top registers are the per-slice reset stages
+(``reset_slice_n[6]`` at 692.7 ps), which the stage gives leaf buffers of
+their own; the slice's own tree is 26 ps later at its latest flop than on
+the views of run ``topearly``. Insertion and skew both miss, on placement
+parasitics. The worst hold misses are scan-in pins of the link B sideband
+(``u_link_b.u_sideband.queue_count[2]`` at -146.1 ps before repair), where
+hold repair stopped (RSZ-0064). The causes were not traced further in this
+session.
