@@ -133,19 +133,19 @@ ideal clocks. The clock stage took 21 minutes.
 On these views the slice's flops stand 189.0 to 275.6 ps behind its clk
 pin at SS (mean 220.0 ps), against 191 to 250 ps for run ``topearly``.
 
-=============================== ============== ============
-Figure                          top10          Limit
-=============================== ============== ============
-Tap buffer inputs, spread       4.9 ps         15 ps
-Slice flops from the top clk   541.7 to 633.1 ps
+=============================== ================================ ========
+Figure                          top10                            Limit
+=============================== ================================ ========
+Tap buffer inputs, spread       4.9 ps                           15 ps
+Slice flops from the top clk    541.7 to 633.1 ps
 Top registers                   548.8 to 693.4 ps (mean 573.5)
-Insertion                       693.4 ps       595 ps
-Skew over both levels           151.7 ps       100 ps
-Top clock slew                  44.3 ps        60 ps
-Setup WNS before, after repair  -125.8, -62.3
-Hold WNS before, after repair   -146.1, -135.0
+Insertion                       693.4 ps                         595 ps
+Skew over both levels           151.7 ps                         100 ps
+Top clock slew                  44.3 ps                          60 ps
+Setup WNS before, after repair  -125.8, -62.3 ps
+Hold WNS before, after repair   -146.1, -135.0 ps
 Hold buffers                    2,963
-=============================== ============== ============
+=============================== ================================ ========
 
 The latest top registers are the per-slice reset stages
 (``reset_slice_n[6]`` at 692.7 ps), which the stage gives leaf buffers of
