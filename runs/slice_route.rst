@@ -388,7 +388,12 @@ slot and control ports, whose budgets count 450 ps of the cycle before the
 pin (``slot_select`` into ``u_tx_framer.stage_row[414]``). The ECO stage's
 Vt swaps ended at -31.9 ps by the repair's own estimate; a probe on the
 same database that also swapped pins on 57 cells and sized 19 up reached
--18.9 ps, but was not routed. The
+-18.9 ps. That variant (pin swaps and last-gasp sizing allowed, the
+stage otherwise as committed, 6 threads) was taken through the ECO route
+and the final stage beside run 10: it laid 142 nets again, left the same 1
+router marker, and its final extraction reads setup -48.0 ps at SS (TNS
+-1.4 ns) and hold +1.8 ps at FF, so the committed stage keeps Vt swaps
+alone. The
 picture is ``runs/d2d_slice_route.png`` and the report excerpts are in
 ``runs/d2d_slice_route.txt``.
 
