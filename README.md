@@ -31,7 +31,9 @@ M4), slack (setup -32.7 ps at SS at 343 endpoints behind the slot and
 control ports; hold met), clocks (port skew 49.6 ps against 44.4 ps) and
 electrical (18 pins over the slew limit at SS, worst 415 ps)
 (`runs/slice_route.rst` section 10, `runs/signoff.csv`). The top has been
-placed on these views but not routed: its global route on views of an
+placed and given its clock tree on these views (insertion 693.4 ps and
+skew 151.7 ps against 595 and 100 ps, on placement parasitics) but not
+routed: its global route on views of an
 earlier slice overflowed by 2.55 million where the top's cells pack against
 the slices' north edge, and nothing at the top has reached detailed routing,
 GDS or a full sign-off run. Every miss is listed in `signoff/pending`.
@@ -57,13 +59,13 @@ recorded in `runs/`.
 | Top cells at synthesis (own logic) | 18,000 planned, 54,000 limit | 24,306 | top synthesis of commit 6c5f689 |
 | Slice utilization | 52% | 52% placed, 56.4% final with macros (160 x 160 um) | `scripts/check_layout.tcl`, run 10 |
 | Slice WNS at placement (SS, 5% OCV, ideal clock) | at least -44 ps | -4.0 ps | `build/d2d_slice/place_timing.rpt`, run 10 |
-| Top WNS at placement | at least -44 ps | +5.1 ps (earlier slice views), -120.9 ps (routed slice's views) | `runs/top_place_gated.rst`, `runs/top_cts.rst` run topearly |
+| Top WNS at placement | at least -44 ps | +5.1 ps (earlier slice views), -109.2 ps (views of slice run 10) | `runs/top_place_gated.rst`, `runs/top_cts.rst` run top10 |
 | Channels between slices | at most 10 um | 9.776 um | `scripts/check_layout.tcl` on the placed top |
 | SLVT share of cells | at most 28% | 5.45% (final slice) | flow's final report, run 10 (`runs/d2d_slice_route.txt`) |
-| H-tree tap arrivals | within 15 ps | 5.4 ps (estimate) | `runs/top_cts.rst`, run topearly |
-| Insertion delay | at most 595 ps | 603.7 ps (estimate) | `runs/top_cts.rst`, run topearly |
-| Skew at registers, both levels | at most 100 ps | 63.7 ps (estimate) | `runs/top_cts.rst`, run topearly |
-| Clock slew | at most 60 ps | 28.0 ps (top estimate), 34.5 ps (final slice, run 10) | `runs/top_cts.rst`, `runs/d2d_slice_route.txt` |
+| H-tree tap arrivals | within 15 ps | 4.9 ps (estimate) | `runs/top_cts.rst`, run top10 |
+| Insertion delay | at most 595 ps | 693.4 ps (estimate; 603.7 ps on earlier slice views) | `runs/top_cts.rst`, run top10 |
+| Skew at registers, both levels | at most 100 ps | 151.7 ps (estimate; 63.7 ps on earlier slice views) | `runs/top_cts.rst`, run top10 |
+| Clock slew | at most 60 ps | 44.3 ps (top estimate, run top10), 34.5 ps (final slice, run 10) | `runs/top_cts.rst`, `runs/d2d_slice_route.txt` |
 | Hold buffers | under 10% of cell area | 5.04% (final slice) | flow's final report, run 10 (`runs/d2d_slice_route.txt`) |
 | Slice global route | no overflow | 0 after repair; setup -20.0 ps (run 8: -154.4 ps) | `runs/slice_route.rst`, runs 9b and 10 |
 | Slice detailed route | no violation | 1 after routing, 1 after the ECO (run 9b: 2,678 after the ECO) | `runs/slice_route.rst`, run 10 |
