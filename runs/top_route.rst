@@ -95,3 +95,41 @@ buses were not tried.
 Route the top globally with the H-tree rule off and judge the route's
 settings (derating of M3 to M7, M6's capacity over the slices) together with
 a band limit, before the top is routed in detail.
+
+6 Global route of run top10 with the CUGR router
+================================================
+
+The clock database of run ``top10`` (section 6 of ``runs/top_cts.rst``,
+views of slice run 10) was routed globally once, outside the flow, with
+the router's CUGR engine (``global_route -use_cugr``, 8 threads), signals
+on M2 to M7, clock on M4 to M7, the H-tree's non-default rule taken off,
+no repair. Pin access took 221 s and global routing 11 minutes.
+
+================================== =============================
+Figure                             top10, CUGR
+================================== =============================
+Nets                               72,491
+Nets with overflow, pattern route  58,625
+Nets with overflow, maze route     66,676
+Total wire overflow                1,033,846
+Wirelength                         7,186,658 um
+Worst resource                     -28.0, layer index 3, gcell (1526, 449)
+Setup WNS at SS, global route RC   -2,928.6 ps
+Hold WNS at FF, global route RC    -752.5 ps
+================================== =============================
+
+The router reported a global adjustment of 0% and no clock net with this
+engine, so the layer derating of ``flow/route.tcl`` may not have applied;
+that was not checked, nor was the worst gcell mapped to die coordinates.
+Nine of ten nets overflow, so the
+route gives no usable parasitics, and the slack figures above stand only
+for the detours it took. As with FastRoute on the earlier views, the top's
+cells and wires do not fit the 95 um strip as placed.
+
+7 Next
+======
+
+The top needs its demand brought under the strip's capacity before any
+router setting is judged: the slot, merge and replay buses' buffering and
+the spread of the link logic over the whole strip (section 4), and a check
+of the derating and of M6 over the slices with the CUGR engine.

@@ -33,9 +33,9 @@ electrical (18 pins over the slew limit at SS, worst 415 ps)
 (`runs/slice_route.rst` section 10, `runs/signoff.csv`). The top has been
 placed and given its clock tree on these views (insertion 693.4 ps and
 skew 151.7 ps against 595 and 100 ps, on placement parasitics) but not
-routed: its global route on views of an
-earlier slice overflowed by 2.55 million where the top's cells pack against
-the slices' north edge, and nothing at the top has reached detailed routing,
+routed: its global route overflowed by 2.55 million on views of an earlier
+slice, where the top's cells pack against the slices' north edge, and by
+1.03 million with the router's CUGR engine on these views (9 of 10 nets), and nothing at the top has reached detailed routing,
 GDS or a full sign-off run. Every miss is listed in `signoff/pending`.
 
 The following table sets the specification's targets against the measured
@@ -71,7 +71,7 @@ recorded in `runs/`.
 | Slice detailed route | no violation | 1 after routing, 1 after the ECO (run 9b: 2,678 after the ECO) | `runs/slice_route.rst`, run 10 |
 | Slice timing, final (extracted) | no miss | setup -32.7 ps (SS, 343 endpoints), hold met at every corner | sign-off run of run 10 (`runs/signoff.csv`) |
 | Slice DRC, LVS | clean | pass (deck on 52 of 256 windows; LVS traced, the macros as black boxes) | sign-off run of run 10 |
-| Top global route | no overflow | 2,551,111 | `runs/top_route.rst` |
+| Top global route | no overflow | 2,551,111 (FastRoute, earlier slice views); 1,033,846 (CUGR, run top10) | `runs/top_route.rst` |
 | Slice GDS and views | delivered | written (run 10), one router marker | `make slice-final slice-views` |
 | IR drop at the assumed bumps, top GDS, flat timing | specification | not yet run (the slice's own static drop passes with supplies at its pins) | |
 
