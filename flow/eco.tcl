@@ -147,9 +147,9 @@ global_route -start_incremental
 
 # Setup is repaired by Vt swaps alone, which keep every cell's outline, pins
 # and wires. Run 9 also sized and cloned, and the 376 nets laid again left
-# the router 2,678 violations; on run 10's database Vt swaps alone took
-# setup from -48.5 ps to -18.9 ps (902 cells, global-route estimate on the
-# swapped nets' wires).
+# the router 2,678 violations. On run 10 a variant that also swapped pins and
+# sized up laid 142 nets again and read -48.0 ps after extraction, against
+# -33.8 ps with Vt swaps alone.
 repair_timing -setup -setup_margin 2 -repair_tns 100 -max_passes 20 -sequence vt_swap \
     -skip_pin_swap -skip_last_gasp
 unset_dont_use {HB*xp67_ASAP7*}
