@@ -133,3 +133,66 @@ The top needs its demand brought under the strip's capacity before any
 router setting is judged: the slot, merge and replay buses' buffering and
 the spread of the link logic over the whole strip (section 4), and a check
 of the derating and of M6 over the slices with the CUGR engine.
+
+8 Demand against the strip's capacity
+=====================================
+
+Two measurements, made outside the flow, place the limit.
+
+**Nets across the strip.** On the placement of run ``top10``, vertical cut
+lines every 20 um were counted for the nets whose pins lie on both sides.
+Over the slices at the links' outer ends 2,430 to 2,520 nets cross each
+line, over the slices next to the link centres 3,800 to 4,900 (peaks of
+4,909 at x = 440 um and 4,961 at x = 940 um), and between the links, at
+x = 640 to 720 um, only 40 to 75. Of these, at most 242 join fixed pins
+directly; the rest run through the top's cells. Each slice's 1,024 slot
+inputs and 1,024 merge outputs, with its 257 replay outputs, are carried to
+the link's centre, so every line over a link is crossed by some 2,400 nets
+before the top's own logic is counted.
+
+The strip is 95 um high, which gives 2,436 tracks on M2, 1,979 on M4 and
+1,484 on M6 across it, 5,899 in all, or about 4,000 after the global
+router's derating of 39% on M2 and 26 to 30% above. M6 also runs over the
+slices, where the router counts it at about half its tracks (section 3).
+
+**Spread placement.** A copy of ``flow/place.tcl`` with a target density of
+0.12 and routability-driven placement added to timing-driven placement
+(4 threads, views of slice run 10) was routed globally with FastRoute, three
+congestion iterations, signals on M2 to M7 and the adjustments of
+``flow/route.tcl``. A second copy at a density of 0.25 diverged (wirelength
+from 3.7 to 34 m after 3,200 iterations) and was stopped.
+
+================================ ===================== =====================
+Figure                           top10 (density 0.70)  spread (density 0.12)
+================================ ===================== =====================
+Cells after placement            51,863                57,917
+Cells within 20 um of the slices 42,000                25,882
+Placement setup WNS at SS        -109.2 ps             -1,500.2 ps
+Global route overflow            2.55 M (FastRoute,    549,948
+                                 earlier views);
+                                 1.03 M (CUGR)
+Overflow on M2 / M4 / M6         -                     145,514 / 205,882 /
+                                                       194,112
+Usage of M2 / M4 / M6            -                     63.9% / 61.4% / 44.4%
+Usage of M3 / M5 / M7            -                     45.9% / 36.2% / 10.7%
+Wirelength                       7.19 m (CUGR)         6.40 m
+================================ ===================== =====================
+
+Usage counts the derated resources of the whole die, the area over the
+slices included, where only M6 and M7 are free. Spreading took the overflow
+to about a fifth, but the horizontal layers then carry more than half of
+all their resources on the die, and the placement lost 1.4 ns of setup on
+the sideband and replay paths, whose cells it pulled apart. The vertical
+layers are lightly used.
+
+**Reading.** The horizontal capacity of the strip, not the placement, binds
+the top as planned: about 2,400 to 4,900 nets must cross each line over a
+link, against some 4,000 derated tracks in the strip and half of M6 over the
+slices. No router setting or placement density reaches a route with no
+overflow at this demand. The plan needs one of: a taller strip (the
+outline's height against its ratio of about five to one), a receive merge chained
+along the link's slices so that each slice's merge bus ends at its
+neighbour and only one 1,024-bit bus reaches each centre from either side,
+or narrower slot and merge buses with more beats a flit. Each changes the datasheet
+(section 11, Floorplan, or sections 4 and 5, Transmit path and Receive path),
+and none is made here.
