@@ -145,11 +145,285 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
+# ----------------------------------------------------------------------
+# Port registers' clock arrival
+# ----------------------------------------------------------------------
+# The specification holds the registers on port paths within 5% of the period
+# of the mean clock arrival, at every corner. In run 10 the tree builder left
+# the far leaves of one branch behind a clock gate of the transmit stage rows
+# up to 50 ps late: one BUFx16f drove 15 leaf buffers over 27 x 56 um, and the
+# wire to the farthest took 60 ps. A branch buffer above a late leaf is split:
+# its loads are grouped by place, and each group away from the buffer gets a
+# copy of it at the group's centre, driven from the buffer's own input. The
+# nets whose pins change are laid again below, with the others.
+proc port_registers {} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports scan_mode]
+    set inputs {}
+    foreach port [get_ports -filter "direction == input"] {
+        if {[get_full_name $port] ne "clk"} {
+            lappend inputs $port
+        }
+    }
+    set found [dict create]
+    foreach path [find_timing_paths -from $inputs -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max 1e30] {
+        set pin [get_property $path endpoint]
+        if {![get_property $pin is_port]} {
+            dict set found [get_full_name [get_cells -of_objects $pin]] 1
+        }
+    }
+    foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 \
+                      -endpoint_path_count 100000 -unique_paths_to_endpoint -slack_max 1e30] {
+        set pin [get_property $path startpoint]
+        if {![get_property $pin is_port]} {
+            dict set found [get_full_name [get_cells -of_objects $pin]] 1
+        }
+    }
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports scan_mode]
+    return $found
+}
+
+# Returns {corner {worst_offset register}} and the port registers' clock pins
+# whose latency lies more than limit after the mean, at any corner.
+proc port_skew {ports limit} {
+    lassign [::clock_arrival::measure clk] name pins means
+    set worst [dict create]
+    set late [dict create]
+    dict for {pin corners} $pins {
+        set cell [get_full_name [get_cells -of_objects $pin]]
+        if {![dict exists $ports $cell]} {
+            continue
+        }
+        dict for {corner time} $corners {
+            set offset [expr {($time - [dict get $means $corner]) * 1e12}]
+            if {![dict exists $worst $corner] || abs($offset) > abs([lindex [dict get $worst $corner] 0])} {
+                dict set worst $corner [list $offset $cell]
+            }
+            if {$offset > $limit} {
+                dict set late [get_full_name $pin] $pin
+            }
+        }
+    }
+    return [list $worst [dict values $late]]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc input_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc clock_buffer {inst} {
+    return [expr {$inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]] &&
+                  [[output_net $inst] getSigType] eq "CLOCK"}]
+}
+
+proc driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# Groups the load pins by place (k-means from spread seeds) and returns the groups.
+proc place_groups {iterms count} {
+    set points {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend points [list $x $y $iterm]
+    }
+    set seeds [list [lrange [lindex $points 0] 0 1]]
+    while {[llength $seeds] < $count} {
+        set far ""
+        set far_distance -1
+        foreach point $points {
+            lassign $point x y
+            set nearest 1e18
+            foreach seed $seeds {
+                lassign $seed sx sy
+                set nearest [expr {min($nearest, abs($x - $sx) + abs($y - $sy))}]
+            }
+            if {$nearest > $far_distance} {
+                set far_distance $nearest
+                set far [list $x $y]
+            }
+        }
+        lappend seeds $far
+    }
+    for {set round 0} {$round < 10} {incr round} {
+        set groups [lrepeat $count {}]
+        foreach point $points {
+            lassign $point x y
+            set best 0
+            set best_distance 1e18
+            for {set i 0} {$i < $count} {incr i} {
+                lassign [lindex $seeds $i] sx sy
+                set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+                if {$distance < $best_distance} {
+                    set best $i
+                    set best_distance $distance
+                }
+            }
+            lset groups $best [concat [lindex $groups $best] [list $point]]
+        }
+        for {set i 0} {$i < $count} {incr i} {
+            set group [lindex $groups $i]
+            if {[llength $group]} {
+                set sx 0
+                set sy 0
+                foreach point $group {
+                    set sx [expr {$sx + [lindex $point 0]}]
+                    set sy [expr {$sy + [lindex $point 1]}]
+                }
+                lset seeds $i [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+            }
+        }
+    }
+    set result {}
+    for {set i 0} {$i < $count} {incr i} {
+        if {[llength [lindex $groups $i]]} {
+            lappend result [list [lindex $seeds $i] [lmap point [lindex $groups $i] {lindex $point 2}]]
+        }
+    }
+    return $result
+}
+
+set port_skew_limit 38.0
+set ports [port_registers]
+lassign [port_skew $ports $port_skew_limit] skew_before late_pins
+set parents [dict create]
+foreach pin $late_pins {
+    set leaf [driver_inst [[sta::sta_to_db_pin $pin] getNet]]
+    if {![clock_buffer $leaf]} {
+        continue
+    }
+    set parent [driver_inst [[input_iterm $leaf] getNet]]
+    if {[clock_buffer $parent]} {
+        dict set parents [$parent getName] $parent
+    }
+}
+set split_count 0
+dict for {name parent} $parents {
+    set loads {}
+    foreach iterm [[output_net $parent] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] < 6} {
+        continue
+    }
+    set source [[input_iterm $parent] getNet]
+    lassign [$parent getLocation] px py
+    set groups [place_groups $loads [expr {max(2, int(ceil([llength $loads] / 6.0)))}]]
+    # The group nearest the buffer stays on it.
+    set home ""
+    set home_distance 1e18
+    foreach group $groups {
+        lassign [lindex $group 0] gx gy
+        set distance [expr {abs($gx - $px) + abs($gy - $py)}]
+        if {$distance < $home_distance} {
+            set home_distance $distance
+            set home $group
+        }
+    }
+    foreach group $groups {
+        if {$group eq $home} {
+            continue
+        }
+        lassign [lindex $group 0] gx gy
+        set copy [odb::dbInst_create $block [$parent getMaster] clkbuf_eco_$split_count]
+        set net [odb::dbNet_create $block clknet_eco_$split_count]
+        $net setSigType CLOCK
+        [input_iterm $copy] connect $source
+        foreach iterm [$copy getITerms] {
+            if {[$iterm isOutputSignal]} {
+                $iterm connect $net
+            }
+        }
+        foreach iterm [lindex $group 1] {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $copy setLocation [expr {int($gx)}] [expr {int($gy)}]
+        $copy setPlacementStatus PLACED
+        incr split_count
+    }
+}
 # Setup is repaired by Vt swaps alone, which keep every cell's outline, pins
 # and wires. Run 9 also sized and cloned, and the 376 nets laid again left
 # the router 2,678 violations. On run 10 a variant that also swapped pins and
 # sized up laid 142 nets again and read -48.0 ps after extraction, against
 # -33.8 ps with Vt swaps alone.
+# Nets changed outside the resizer leave its parasitics in a state that it
+# refuses (EST-0104), so all nets are estimated again and the extraction read
+# over them; the split nets keep the estimate where the extraction lacks them.
+if {$split_count > 0} {
+    estimate_parasitics -placement
+    read_extracted
+}
+
+# Slew is repaired once more on the extracted nets: in run 10, 18 pins at SS
+# stood over the 320 ps limit after routing (worst 415 ps), and the worst
+# setup path ran through a BUFx2 at 250 ps into a 38 fF net. As at global
+# route, nets are repaired to 70% of the limit.
+repair_design -slew_margin 30
+
+# Repair estimates nets from placement, so a net that the router laid long
+# keeps its slew (run 10: a BUFx16f with 22 ps at its output and 335 ps at
+# its loads, four of the 18 pins over the limit at SS). A load that the
+# extraction puts over 290 ps behind a driver under half that gets a buffer
+# halfway between the driver and its slow loads.
+set_max_transition 290 [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slow_nets [dict create]
+foreach {match name} [regexp -all -line -inline {^(\S+)\s+290\.00\s+\S+\s+\S+ \(VIOLATED\)} $slew_report] {
+    set pin [get_pins $name]
+    if {[get_property $pin direction] ne "input"} {
+        continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq "" || [get_property $driver slew_max] > 0.5 * [get_property $pin slew_max]} {
+        continue
+    }
+    dict lappend slow_nets [get_full_name $net] $pin
+}
+set split_nets 0
+dict for {name pins} $slow_nets {
+    set driver [sta::sta_to_db_pin [get_pins -of_objects [get_nets $name] -filter "direction == output"]]
+    lassign [$driver getAvgXY] found dx dy
+    set sx 0
+    set sy 0
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    set x [ord::dbu_to_microns [expr {($dx + $sx / [llength $pins]) / 2}]]
+    set y [ord::dbu_to_microns [expr {($dy + $sy / [llength $pins]) / 2}]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $name] -load_pins $pins \
+        -location [list $x $y] -buffer_name slew_eco_$split_nets -net_name slew_eco_net_$split_nets
+    incr split_nets
+}
 repair_timing -setup -setup_margin 2 -repair_tns 100 -max_passes 20 -sequence vt_swap \
     -skip_pin_swap -skip_last_gasp
 unset_dont_use {HB*xp67_ASAP7*}
@@ -219,6 +493,26 @@ foreach pin $access_pins {
     set net [pin_net $block $pin]
     dict set nets [$net getName] $net
 }
+# The nets that the route stage's markers name are laid again too (run 10:
+# one M4 short of a net at an SRAM pin).
+set marked 0
+if {[file exists $build/route_drc.rpt]} {
+    set handle [open $build/route_drc.rpt]
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+            error "eco: route_drc.rpt names net $name, which the database does not hold"
+        }
+        if {[$net getSigType] ni {POWER GROUND} && ![dict exists $nets [$net getName]]} {
+            dict set nets [$net getName] $net
+            incr marked
+        }
+    }
+    close $handle
+}
 dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -234,6 +528,16 @@ puts $handle [format "\n%-28s %10d" "cells added or resized" [llength $changed]]
 puts $handle [format "%-28s %10d" "cells swapped in Vt" $swapped]
 puts $handle [format "%-28s %10d" "nets with changed pins" $rewired]
 puts $handle [format "%-28s %10d" "pins without access" [llength $access_pins]]
+puts $handle [format "%-28s %10d" "nets of route markers" $marked]
+puts $handle [format "%-28s %10d" "clock branches split" $split_count]
+puts $handle [format "%-28s %10d" "long nets split for slew" $split_nets]
+dict for {corner worst} $skew_before {
+    puts $handle [format "%-28s %10.2f ps  %s" "port skew $corner before" {*}$worst]
+}
+lassign [port_skew $ports $port_skew_limit] skew_after late_after
+dict for {corner worst} $skew_after {
+    puts $handle [format "%-28s %10.2f ps  %s" "port skew $corner after" {*}$worst]
+}
 puts $handle [format "%-28s %10d" "nets routed again" [dict size $nets]]
 close $handle
 
