@@ -316,6 +316,7 @@ package d2d_ref_pkg;
     int sb_errors;
     int timeouts;
     int restripes;
+    int stray_confirms;
     int cycle;
     int last_disturbance;
 
@@ -399,6 +400,7 @@ package d2d_ref_pkg;
       sb_errors = 0;
       timeouts = 0;
       restripes = 0;
+      stray_confirms = 0;
       sb_credits = 0;
       sb_credit_owed = 0;
       error = "";
@@ -679,6 +681,12 @@ package d2d_ref_pkg;
       if (tx_phase != TX_PROPOSED || confirmation.epoch != proposed_epoch
           || confirmation.clear != proposed_clear) begin
         sb_errors++;
+
+        // the answer to a copy of a PROPOSE that was already confirmed
+        if (stray_confirms > 0 && !confirmation.clear) begin
+          stray_confirms--;
+          return;
+        end
         if (strict && settled()) begin
           fail($sformatf("CONFIRM %08h with no matching PROPOSE", confirmation));
         end

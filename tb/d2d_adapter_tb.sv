@@ -615,6 +615,69 @@ module d2d_adapter_tb;
     proposes[1] = env_b.dut_restripe_proposes;
   endtask
 
+  // A PROPOSE served twice in one epoch. The adapter's CONFIRM is held in
+  // the sideband past the remote's TIMEOUT, so the remote sends its PROPOSE
+  // again, and the copy goes out with row 0 of the remote's first flit of
+  // the new epoch. Its second load cuts the flits then arriving, which must
+  // be dropped and sent again, never delivered with rows missing.
+  task automatic propose_served_twice();
+    int waited;
+    int confirms [2];
+    env_a.mgmt_write(REG_TIMEOUT, 32'd1000);
+    env_b.mgmt_write(REG_TIMEOUT, 32'd1000);
+    env_a.mgmt_expect(REG_SEQERR, CHECK_ANY, 32'h0);
+    env_b.mgmt_expect(REG_SEQERR, CHECK_ANY, 32'h0);
+    mgmt_wait("settings before a PROPOSE served twice");
+    traffic(1'b1);
+    wait_cycles(150);
+    confirms[0] = env_a.dut_confirms;
+    confirms[1] = env_b.dut_confirms;
+    env_a.hold_up_confirm = 1'b1;
+    env_b.hold_up_confirm = 1'b1;
+    env_a.set_module(2, 1'b0);
+    env_b.set_module(1, 1'b0);
+    waited = 0;
+    while (!env_a.up_holding || !env_b.up_holding) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 300) begin
+        fail("the adapter answered no PROPOSE after a failure");
+      end
+    end
+
+    // the remote's TIMEOUT runs out while the CONFIRM is held
+    wait_cycles(env_a.remote.timeout);
+    env_a.cut_armed = 1'b1;
+    env_b.cut_armed = 1'b1;
+    env_a.release_up = 1'b1;
+    env_b.release_up = 1'b1;
+    waited = 0;
+    while (env_a.cut_armed || env_b.cut_armed) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 300) begin
+        fail("the remote sent no flit of its new epoch after the held CONFIRM");
+      end
+    end
+    wait_active(LONG_WAIT, "a PROPOSE served twice");
+    wait_cycles(100);
+    if (env_a.dut_confirms - confirms[0] != 2 || env_b.dut_confirms - confirms[1] != 2) begin
+      fail($sformatf("a PROPOSE sent twice was answered %0d and %0d times", env_a.dut_confirms - confirms[0],
+                     env_b.dut_confirms - confirms[1]));
+    end
+
+    // the case only counts if the second load cut a flit
+    env_a.mgmt_expect(REG_SEQERR, CHECK_AT_LEAST, 32'd1);
+    env_b.mgmt_expect(REG_SEQERR, CHECK_AT_LEAST, 32'd1);
+    env_a.mgmt_write(REG_TIMEOUT, 32'd200);
+    env_b.mgmt_write(REG_TIMEOUT, 32'd200);
+    mgmt_wait("SEQERR after a PROPOSE served twice");
+    env_a.set_module(2, 1'b1);
+    env_b.set_module(1, 1'b1);
+    wait_restripe("return after a PROPOSE served twice");
+    wait_cycles(60);
+  endtask
+
   // Maps with a dead module after a live odd one make the replay turn
   // skip dead modules from an odd index: modules 1 and 3 live, then
   // modules 0 and 1. A map of one module then takes a whole replay and
@@ -831,6 +894,49 @@ module d2d_adapter_tb;
     $display("FIGURE rdi_to_fdi_cycles %0d", worst_rdi_to_fdi);
   endtask
 
+  // Under full load one flit of every module is lost to its CRC, and the
+  // NAK returns while the module sends later flits. The sender completes
+  // the flit it began after the NAK arrived and resends in the next cycle
+  // in which the PHY takes a row (datasheet, section 6.2). Traffic starts
+  // again at each of the nine phases of the PHY's pause, so that the pause
+  // falls inside that flit on some modules.
+  task automatic resend_after_flit();
+    int checked [2];
+    int exposed [2];
+    checked[0] = env_a.resends_checked;
+    checked[1] = env_b.resends_checked;
+    exposed[0] = env_a.resends_exposed;
+    exposed[1] = env_b.resends_exposed;
+    env_a.resend_watch = 1'b1;
+    env_b.resend_watch = 1'b1;
+    for (int phase = 0; phase < 9; phase++) begin
+      env_a.dut_traffic = 1'b0;
+      env_b.dut_traffic = 1'b0;
+      wait_remote_bound($sformatf("resend at phase %0d set-up", phase), LONG_WAIT);
+      while (cycle % 9 != phase) begin
+        wait_cycles(1);
+      end
+      env_a.dut_traffic = 1'b1;
+      env_b.dut_traffic = 1'b1;
+      wait_cycles(60);
+      for (int m = 0; m < 4; m++) begin
+        env_a.corrupt_to_remote[m] = 1;
+        env_b.corrupt_to_remote[m] = 1;
+      end
+      wait_cycles(120);
+    end
+    env_a.resend_watch = 1'b0;
+    env_b.resend_watch = 1'b0;
+    $display("resends after the flit in progress: A %0d (%0d right after it), B %0d (%0d right after it)",
+             env_a.resends_checked - checked[0], env_a.resends_exposed - exposed[0],
+             env_b.resends_checked - checked[1], env_b.resends_exposed - exposed[1]);
+
+    // the case only counts if some resend could start right after its flit
+    if (env_a.resends_exposed == exposed[0] || env_b.resends_exposed == exposed[1]) begin
+      fail("no resend followed its flit in the next cycle, so a late resend would pass");
+    end
+  endtask
+
   task automatic run_crc_nak();
     int   remote_timeouts [2];
     int   waited;
@@ -953,6 +1059,7 @@ module d2d_adapter_tb;
                        env_a.sends(seq_t'(first_a + i)), env_b.sends(seq_t'(first_b + i))));
       end
     end
+    resend_after_flit();
 
     env_a.mgmt_expect(REG_CRCERR, CHECK_ANY, 32'h0);
     env_b.mgmt_expect(REG_CRCERR, CHECK_ANY, 32'h0);
@@ -1377,6 +1484,7 @@ module d2d_adapter_tb;
     env_a.set_module(2, 1'b1);
     env_b.set_module(2, 1'b1);
     wait_restripe("return after a failure in a replay close");
+    propose_served_twice();
     replay_over_gaps();
     drain("replay_faults");
   endtask

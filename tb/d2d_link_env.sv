@@ -223,6 +223,27 @@ module d2d_link_env
   bit          release_held;
   logic [31:0] held_message;
 
+  // the adapter's CONFIRM held in the sideband, and the remote's PROPOSE
+  // sent again, whose copy arrives once the replay has begun
+  bit          hold_up_confirm;
+  bit          up_holding;
+  bit          release_up;
+  logic [31:0] up_held [$];
+  message_t    remote_propose;
+  bit          cut_armed;
+  int          dut_confirms;
+
+  // The resend after a NAK follows the flit that the module began after
+  // the NAK arrived. Phases: 0 idle, 1 NAK taken, 2 in that flit, 3 after
+  // its row 7.
+  bit          resend_watch;
+  int          resend_phase [4];
+  seq_t        resend_seq   [4];
+  int          resend_flit_end [4];
+  int          resends_checked;
+  int          resends_exposed;
+  int          sent_module [int];
+
   // the adapter's transmit numbering as seen on the wire
   logic [1951:0] numbered [int];
   bit          numbering_uncertain;
@@ -360,6 +381,11 @@ module d2d_link_env
     if (queue.size() == 0) begin
       fail($sformatf("%s delivered serial %0d, which was never sent or was already delivered",
                      where, serial_of(flit)));
+      return entry;
+    end
+    if (payload(queue[0].flit) != payload(flit) && serial_of(queue[0].flit) == serial_of(flit)) begin
+      fail($sformatf("%s delivered serial %0d (sequence %0d) with rows that differ from those sent",
+                     where, serial_of(flit), queue[0].seq));
       return entry;
     end
     if (payload(queue[0].flit) != payload(flit)) begin
@@ -576,6 +602,17 @@ module d2d_link_env
     held_valid = 1'b0;
     release_held = 1'b0;
     held_message = '0;
+    hold_up_confirm = 1'b0;
+    up_holding = 1'b0;
+    release_up = 1'b0;
+    remote_propose = '0;
+    cut_armed = 1'b0;
+    dut_confirms = 0;
+    resend_watch = 1'b0;
+    resend_phase = '{default: 0};
+    resend_flit_end = '{default: 0};
+    resends_checked = 0;
+    resends_exposed = 0;
     numbering_uncertain = 1'b0;
     ack_to_dut = 8'hFF;
     ack_record_from = NEVER;
@@ -666,6 +703,12 @@ module d2d_link_env
       adapter_credits = 0;
       serve_wait.delete();
       ack_record_from = NEVER;
+      up_held.delete();
+      up_holding = 1'b0;
+      release_up = 1'b0;
+      hold_up_confirm = 1'b0;
+      cut_armed = 1'b0;
+      resend_phase = '{default: 0};
       clear_numbering();
     end
     if (rst_n && reset_low) begin
@@ -680,6 +723,7 @@ module d2d_link_env
     numbered.delete();
     covered_at.delete();
     sends_of_seq.delete();
+    sent_module.delete();
     numbering_uncertain = 1'b0;
     ack_to_dut = 8'hFF;
     ack_step_cycle = cycle;
@@ -778,6 +822,7 @@ module d2d_link_env
         to_remote_index[m] = 0;
         presenting[m] = 1'b0;
         wire_busy[m] = 1'b0;
+        resend_phase[m] = 0;
         for (int k = 0; k < PHY_LATENCY; k++) begin
           to_remote_valid[m][k] = 1'b0;
         end
@@ -813,6 +858,12 @@ module d2d_link_env
       end
       taken = rdi_lp_valid[m] && rdi_pl_trdy[m];
       presenting[m] = rdi_lp_valid[m] && !taken;
+      if (resend_phase[m] == 3 && rdi_pl_trdy[m] && !rdi_lp_valid[m]) begin
+        violation("resend after the flit in progress",
+                  $sformatf("module %0d left the PHY idle at cycle %0d between the flit begun after the NAK of %0d %s",
+                            m, cycle, resend_seq[m], "and the resend"));
+        resend_phase[m] = 0;
+      end
       if (!taken) begin
         continue;
       end
@@ -893,6 +944,22 @@ module d2d_link_env
       wire_data[m] = header.flit_type == TYPE_DATA;
       wire_seq[m] = s;
       if (wire_data[m]) begin
+        sent_module[int'(s)] = m;
+      end
+      if (resend_phase[m] == 1) begin
+        resend_phase[m] = (wire_data[m] && s == resend_seq[m]) ? 0 : 2;
+      end else if (resend_phase[m] == 3) begin
+        if (wire_data[m] && s == resend_seq[m]) begin
+          resends_checked++;
+          resends_exposed += int'(cycle == resend_flit_end[m] + 1);
+        end else begin
+          violation("resend after the flit in progress",
+                    $sformatf("module %0d began flit %0d of type %0d where the resend of %0d was due", m, s,
+                              header.flit_type, resend_seq[m]));
+        end
+        resend_phase[m] = 0;
+      end
+      if (wire_data[m]) begin
         if (sends_of_seq.exists(int'(s))) begin
           sends_of_seq[int'(s)]++;
         end else begin
@@ -926,6 +993,10 @@ module d2d_link_env
     if (index == ROWS - 1) begin
       wire_busy[m] = 1'b0;
       s = wire_seq[m];
+      if (resend_phase[m] == 2) begin
+        resend_phase[m] = 3;
+        resend_flit_end[m] = cycle;
+      end
       if (wire_data[m] && !numbering_uncertain && numbered.exists(int'(s))) begin
         if (payload(wire_flit[m]) != numbered[int'(s)]) begin
           fail($sformatf("module %0d sent flit %0d with the payload of serial %0d in place of serial %0d", m, s,
@@ -949,6 +1020,11 @@ module d2d_link_env
     epoch = proposed ? proposed_epoch : 2'd0;
     if (cycle < ack_record_from || header.repoch != epoch || header.flit_type > TYPE_DATA) begin
       return;
+    end
+    if (resend_watch && header.nak && resend_phase[m] == 0 && sent_module.exists(int'(header.nakseq))
+        && sent_module[int'(header.nakseq)] == m && !covered_at.exists(int'(header.nakseq))) begin
+      resend_phase[m] = 1;
+      resend_seq[m] = header.nakseq;
     end
     previous = ack_to_dut;
     if (numbering_uncertain || !seq_before(previous, header.ack)
@@ -1156,6 +1232,11 @@ module d2d_link_env
       if (to_dut_index[m] == 0) begin
         header = header_of(flit_t'(row));
         to_dut_fault[m] = FAULT_NONE;
+        if (cut_armed && header.flit_type == TYPE_DATA && header.epoch == remote_propose.epoch) begin
+          cut_armed = 1'b0;
+          remote.stray_confirms++;
+          remote.sb_tx_queue.push_back(remote_propose);
+        end
         if (header.flit_type == TYPE_DATA) begin
           data_flits_to_dut[m]++;
         end
@@ -1210,8 +1291,29 @@ module d2d_link_env
 
     outgoing = message_t'(remote.sb_out);
     incoming = message_t'(sb_lp_cfg);
+
+    // A held CONFIRM keeps its place in the channel, so every later
+    // message of the adapter waits behind it and they leave in order.
+    if (sb_up_valid[0]
+        && (up_holding || (hold_up_confirm && incoming.opcode == OPCODE_CONFIRM && !incoming.clear))) begin
+      hold_up_confirm = 1'b0;
+      up_holding = 1'b1;
+      up_held.push_back(sb_lp_cfg);
+      sb_up_valid[0] = 1'b0;
+    end else if (release_up && up_held.size() > 0) begin
+      sb_up_valid[0] = 1'b1;
+      sb_up_message[0] = up_held.pop_front();
+    end
+    if (release_up && up_held.size() == 0) begin
+      release_up = 1'b0;
+      up_holding = 1'b0;
+    end
+
     if (remote.sb_out_valid && outgoing.opcode == OPCODE_CONFIRM) begin
       confirms_sent++;
+    end
+    if (remote.sb_out_valid && outgoing.opcode == OPCODE_PROPOSE && !outgoing.clear) begin
+      remote_propose = outgoing;
     end
 
     // A held CONFIRM stands for an answer that a reset overtook. It goes
@@ -1272,6 +1374,7 @@ module d2d_link_env
     // PROPOSE messages are served in order, so an unflagged one that
     // arrived before the first flagged one has no answer.
     if (incoming.opcode == OPCODE_CONFIRM) begin
+      dut_confirms += int'(!incoming.clear);
       if (!incoming.clear && answerable == 0) begin
         violation("unflagged PROPOSE dropped",
                   $sformatf("CONFIRM %08h answers an unflagged PROPOSE %s", sb_lp_cfg,
@@ -1545,6 +1648,7 @@ module d2d_link_env
         if (driver_is_data) begin
           covered_at.delete(dut_next_seq);
           sends_of_seq.delete(dut_next_seq);
+          sent_module.delete(dut_next_seq);
         end
         if (driver_is_data && measure_latency) begin
           beat0_take[serial_of(driver_flit)] = cycle;
