@@ -12,10 +12,11 @@ Jackfish-D2D surviving mutants
 
 The sign-off command's mutant check draws 30 mutants over all modules and 20
 more in control logic at each level, with its default seed. The following
-table lists the mutants that the testbench does not catch, with the number the
-check gives them. A survivor is either argued to change no port of the
-adapter under any legal stimulus, or stays open with the reason that no
-check of the testbench sees it yet.
+table lists the mutants that the testbench did not catch in the check's last
+run, with the number the check gives them. A survivor is either argued to
+change no port of the adapter under any legal stimulus, stays open with the
+reason that no check of the testbench sees it yet, or is caught by a bench
+case added since, which section 3 shows with the mutant applied by hand.
 Both levels run the same testbench, so a slice survivor must show at the
 adapter's ports to be caught.
 
@@ -30,10 +31,10 @@ top 111   ``d2d_stripe_tx`` line 139         ``replay_dest[3]`` inverted in the 
           (link A)                           of ``pace_next``
 slice 6   ``d2d_rx_checker``, landing_seq    reset value of one entry is 64                 unobservable
 slice 8   ``d2d_tx_framer`` line 270         ``current_entry`` is always ``send_entry``     equivalent
-slice 19  ``d2d_rx_checker`` line 257        ``arrival_drop`` ignored in ``data_usable``    open
+slice 19  ``d2d_rx_checker`` line 257        ``arrival_drop`` ignored in ``data_usable``    caught
 slice 29  ``d2d_rx_checker`` line 485        ``row_drop`` ignored in ``row_write``          unobservable
 slice 91  ``d2d_retry_engine`` line 464      ``clear`` ignored in ``replay_hit``            unreachable
-slice 110 ``d2d_retry_engine`` line 367      ``pending_rewind`` inverted                    open
+slice 110 ``d2d_retry_engine`` line 367      ``pending_rewind`` inverted                    caught
 ========= ================================== ============================================== ==========
 
 2 Reasons
@@ -71,9 +72,13 @@ new ``arrival_drop``. A load during a flit normally comes with a new receive
 epoch, which drops the flit anyway. The one case left is a PROPOSE sent again
 with the same epoch (datasheet, section 7) that is served after the remote has
 taken the first CONFIRM and begun its replay. A replayed flit cut by that
-second load is then accepted with the rows after the load missing. The
-testbench has no case that delays a CONFIRM past the remote's TIMEOUT during
-traffic, so this survivor stays open.
+second load is then accepted with the rows after the load missing. In the
+``replay_faults`` run the adapter's CONFIRM is held in the sideband during
+traffic for the remote's TIMEOUT of 256 cycles, the remote sends its PROPOSE
+again, and the copy goes out with row 0 of the remote's first flit of the new
+epoch. The bench requires two CONFIRM messages, every
+flit delivered once and whole, and a SEQERR count of at least one, which shows
+that the second load cut a flit. The mutant is caught (section 3).
 
 **slice 29.** Beyond the overflow, which needs a sender beyond its credits,
 the mutant writes the rows of a flit cut by ``ctl_rx_load`` into the free
@@ -88,18 +93,67 @@ registered from a next state of ``TX_WAIT`` or ``TX_DISABLED`` at the same
 edge. A slice never sees ``clear`` and ``replay_read`` together.
 
 **top 21.** When rows 0 to 3, 6 and 7 of a stored flit are in the stage and
-rows 4 and 5 are still to be read, the mutant reports the flit one cycle late.
-The state is reached when a flit's rows 6 and 7 arrive directly after its
-predecessor leaves the stage. The flit still leaves well within the 8-cycle
-receive latency and the 9-cycle slice spacing, which are the only bounds the
-testbench holds it to. A check needs the exact report cycle of the datasheet,
-section 5.2, which the testbench does not model.
+rows 4 and 5 are still to be read, the mutant reports the flit one cycle late
+on ``sts_rx_valid``. The state is reached when a flit's rows 6 and 7 arrive
+directly after its predecessor leaves the stage. A probe inside the checker,
+in a copy of the RTL outside the repository, finds the state with the flit
+stored in 10 of the 12 runs (344 cycles in ``workload``), every 9 cycles on a
+slice under full load with all four modules. In the runs whose cycles were
+examined (``workload``, ``restripe`` and ``credits``) the flit was granted two
+to four cycles after the unmodified report, mostly three, behind the flits of
+the other slices in sequence order and the PHY's pause, and the late report
+never moved the grant. With the mutant in all eight slices, every FDI receive
+beat and every RDI transmit row 0 keeps its cycle in all runs. A trial run
+with maps of one, two and three modules and 36 management responses at
+shifting delays did not reach the state in those maps. The report itself is a
+slice port, which the adapter's testbench cannot see. Section 5.2 of the
+datasheet gives the report condition in terms of rows in the stage, but
+neither the cycle in which a read-back starts nor its order and rate, so a
+check of the exact report cycle would need a model of the read-back that only
+the RTL defines, and it would still find no port effect in these runs. Whether
+the mutant can show at the adapter's ports at all is not argued yet, so this
+survivor stays open.
 
 **slice 110.** Where the rewind target is a valid local entry, the mutant
 starts the resend one cycle late. Where the target retires in the cycle the
 rewind is applied (a timeout meeting its acknowledge), the mutant resends a
 flit that is already acknowledged, which the remote drops as a duplicate. The
 testbench allows a resend to start up to 30 cycles after its acknowledge,
-because an acknowledge in flight can legally meet a resend, so both effects
-pass. A check needs the exact resend cycle, which the testbench does not
-model.
+because an acknowledge in flight can legally meet a resend, so neither effect
+failed a run. The ``crc_nak`` run loses one flit of every module to its
+CRC under full load, with FDI traffic started again at each of the nine
+phases of the PHY's pause. Section 6.2 of the datasheet has the sender
+complete the flit it is sending and then resend, so for each NAK the bench
+takes the first flit that the module begins after the NAK arrived, and
+requires the resend in the next cycle in which the PHY takes a row, with no
+other flit and no idle cycle between them. A resend that comes before that
+flit passes unchecked. The check is armed only in this case. Section 4.3 lets
+the sender lose a cycle where it meets the stage writer on one macro, and no
+resend of the case loses one on the unmodified design. The mutant is caught
+by the first effect (section 3).
+
+3 Mutants applied by hand
+=========================
+
+Each open survivor was applied by hand to a copy of the RTL outside the
+repository, and the testbench was run on it with
+``signoff run signoff/d2d_adapter.toml --only bench``. ``top 21`` was applied
+to the checker of slice 1 alone, as the check places it, and also to all
+eight slices. The slice mutants were applied to every slice. The unmodified
+design passes every run, with 36 and 35 resends checked in ``crc_nak`` (32
+and 34 of them in the cycle right after their flit). The following table
+gives the results. The mutant check itself has not been run again, so the
+figures of its last run stand until its next one.
+
+========= ======================= ===============================================
+Mutant    Result                  First failure
+========= ======================= ===============================================
+slice 19  ``replay_faults`` fails cycle 4417 on link A, serial 1266 (sequence
+                                  30) delivered on FDI with rows that differ
+                                  from those sent, and likewise on link B
+slice 110 ``crc_nak`` fails       cycle 3877 on link A, module 0 idle with the
+                                  PHY ready between the flit begun after the
+                                  NAK and the resend, in 15 resends on link A
+                                  and 16 on link B
+top 21    every run passes        none, in slice 1 alone or in all slices
+========= ======================= ===============================================
