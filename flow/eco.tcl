@@ -2,7 +2,13 @@
 # eco.tcl
 # Timing repair on the routed database, extracted
 # ======================================================================
-read_db $env(BUILD_DIR)/route.odb
+# The stage runs two rounds. The first repairs the routed database
+# (route.odb) and writes eco1.odb; the second, with ECO_ROUND=2, extracts that
+# and repairs what its new wires left (eco.odb).
+set round [expr {[info exists env(ECO_ROUND)] ? $env(ECO_ROUND) : 1}]
+set eco_input  [expr {$round == 1 ? "route" : "eco1"}]
+set eco_output [expr {$round == 1 ? "eco1" : "eco"}]
+read_db $env(BUILD_DIR)/$eco_input.odb
 source flow/corners.tcl
 source $kit/setRC.tcl
 
@@ -15,7 +21,7 @@ if {$design eq "d2d_slice"} {
 }
 
 set block [ord::get_db_block]
-set report $build/eco_timing.rpt
+set report $build/${eco_output}_timing.rpt
 
 # ----------------------------------------------------------------------
 # Extraction
@@ -149,13 +155,11 @@ global_route -start_incremental
 # Port registers' clock arrival
 # ----------------------------------------------------------------------
 # The specification holds the registers on port paths within 5% of the period
-# of the mean clock arrival, at every corner. In run 10 the tree builder left
-# the far leaves of one branch behind a clock gate of the transmit stage rows
-# up to 50 ps late: one BUFx16f drove 15 leaf buffers over 27 x 56 um, and the
-# wire to the farthest took 60 ps. A branch buffer above a late leaf is split:
-# its loads are grouped by place, and each group away from the buffer gets a
-# copy of it at the group's centre, driven from the buffer's own input. The
-# nets whose pins change are laid again below, with the others.
+# of the mean clock arrival, at every corner; the stage reports that figure
+# before and after repair. A split of the late clock branches was tried on
+# run 10 (each branch buffer above a late port register copied at the centre
+# of its far loads): placement parasitics promised 39.5 ps, but the routed
+# copies' input wires made it 51.2 ps against 49.6 ps, so it was dropped.
 proc port_registers {} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports scan_mode]
@@ -209,191 +213,28 @@ proc port_skew {ports limit} {
     return [list $worst [dict values $late]]
 }
 
-proc output_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getNet]
-        }
-    }
-    return NULL
+# The first round keeps the sequence of commit b6d0665, so only the second
+# round measures.
+set port_skew_limit 44.4
+set skew_before {}
+if {$round > 1} {
+    set ports [port_registers]
+    lassign [port_skew $ports $port_skew_limit] skew_before late_pins
 }
 
-proc input_iterm {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
+# The second round repairs slew on the extracted nets. Repair estimates nets
+# from placement, so a net that the router laid long keeps its slew (run 10:
+# 18 pins at SS over the 320 ps limit, worst 415 ps, among them a BUFx16f
+# with 22 ps at its output and 335 ps at four loads). A load that the
+# extraction puts over 290 ps gets a buffer halfway between its driver and
+# the net's slow loads.
+set slew_report ""
+if {$round > 1} {
+    set_max_transition 290 [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set slew_report [sta::redirect_string_end]
 }
-
-proc clock_buffer {inst} {
-    return [expr {$inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]] &&
-                  [[output_net $inst] getSigType] eq "CLOCK"}]
-}
-
-proc driver_inst {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return NULL
-}
-
-# Groups the load pins by place (k-means from spread seeds) and returns the groups.
-proc place_groups {iterms count} {
-    set points {}
-    foreach iterm $iterms {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend points [list $x $y $iterm]
-    }
-    set seeds [list [lrange [lindex $points 0] 0 1]]
-    while {[llength $seeds] < $count} {
-        set far ""
-        set far_distance -1
-        foreach point $points {
-            lassign $point x y
-            set nearest 1e18
-            foreach seed $seeds {
-                lassign $seed sx sy
-                set nearest [expr {min($nearest, abs($x - $sx) + abs($y - $sy))}]
-            }
-            if {$nearest > $far_distance} {
-                set far_distance $nearest
-                set far [list $x $y]
-            }
-        }
-        lappend seeds $far
-    }
-    for {set round 0} {$round < 10} {incr round} {
-        set groups [lrepeat $count {}]
-        foreach point $points {
-            lassign $point x y
-            set best 0
-            set best_distance 1e18
-            for {set i 0} {$i < $count} {incr i} {
-                lassign [lindex $seeds $i] sx sy
-                set distance [expr {abs($x - $sx) + abs($y - $sy)}]
-                if {$distance < $best_distance} {
-                    set best $i
-                    set best_distance $distance
-                }
-            }
-            lset groups $best [concat [lindex $groups $best] [list $point]]
-        }
-        for {set i 0} {$i < $count} {incr i} {
-            set group [lindex $groups $i]
-            if {[llength $group]} {
-                set sx 0
-                set sy 0
-                foreach point $group {
-                    set sx [expr {$sx + [lindex $point 0]}]
-                    set sy [expr {$sy + [lindex $point 1]}]
-                }
-                lset seeds $i [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
-            }
-        }
-    }
-    set result {}
-    for {set i 0} {$i < $count} {incr i} {
-        if {[llength [lindex $groups $i]]} {
-            lappend result [list [lindex $seeds $i] [lmap point [lindex $groups $i] {lindex $point 2}]]
-        }
-    }
-    return $result
-}
-
-set port_skew_limit 38.0
-set ports [port_registers]
-lassign [port_skew $ports $port_skew_limit] skew_before late_pins
-set parents [dict create]
-foreach pin $late_pins {
-    set leaf [driver_inst [[sta::sta_to_db_pin $pin] getNet]]
-    if {![clock_buffer $leaf]} {
-        continue
-    }
-    set parent [driver_inst [[input_iterm $leaf] getNet]]
-    if {[clock_buffer $parent]} {
-        dict set parents [$parent getName] $parent
-    }
-}
-set split_count 0
-dict for {name parent} $parents {
-    set loads {}
-    foreach iterm [[output_net $parent] getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    if {[llength $loads] < 6} {
-        continue
-    }
-    set source [[input_iterm $parent] getNet]
-    lassign [$parent getLocation] px py
-    set groups [place_groups $loads [expr {max(2, int(ceil([llength $loads] / 6.0)))}]]
-    # The group nearest the buffer stays on it.
-    set home ""
-    set home_distance 1e18
-    foreach group $groups {
-        lassign [lindex $group 0] gx gy
-        set distance [expr {abs($gx - $px) + abs($gy - $py)}]
-        if {$distance < $home_distance} {
-            set home_distance $distance
-            set home $group
-        }
-    }
-    foreach group $groups {
-        if {$group eq $home} {
-            continue
-        }
-        lassign [lindex $group 0] gx gy
-        set copy [odb::dbInst_create $block [$parent getMaster] clkbuf_eco_$split_count]
-        set net [odb::dbNet_create $block clknet_eco_$split_count]
-        $net setSigType CLOCK
-        [input_iterm $copy] connect $source
-        foreach iterm [$copy getITerms] {
-            if {[$iterm isOutputSignal]} {
-                $iterm connect $net
-            }
-        }
-        foreach iterm [lindex $group 1] {
-            $iterm disconnect
-            $iterm connect $net
-        }
-        $copy setLocation [expr {int($gx)}] [expr {int($gy)}]
-        $copy setPlacementStatus PLACED
-        incr split_count
-    }
-}
-# Setup is repaired by Vt swaps alone, which keep every cell's outline, pins
-# and wires. Run 9 also sized and cloned, and the 376 nets laid again left
-# the router 2,678 violations. On run 10 a variant that also swapped pins and
-# sized up laid 142 nets again and read -48.0 ps after extraction, against
-# -33.8 ps with Vt swaps alone.
-# Nets changed outside the resizer leave its parasitics in a state that it
-# refuses (EST-0104), so all nets are estimated again and the extraction read
-# over them; the split nets keep the estimate where the extraction lacks them.
-if {$split_count > 0} {
-    estimate_parasitics -placement
-    read_extracted
-}
-
-# Slew is repaired once more on the extracted nets: in run 10, 18 pins at SS
-# stood over the 320 ps limit after routing (worst 415 ps), and the worst
-# setup path ran through a BUFx2 at 250 ps into a 38 fF net. As at global
-# route, nets are repaired to 70% of the limit.
-repair_design -slew_margin 30
-
-# Repair estimates nets from placement, so a net that the router laid long
-# keeps its slew (run 10: a BUFx16f with 22 ps at its output and 335 ps at
-# its loads, four of the 18 pins over the limit at SS). A load that the
-# extraction puts over 290 ps behind a driver under half that gets a buffer
-# halfway between the driver and its slow loads.
-set_max_transition 290 [current_design]
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set slew_report [sta::redirect_string_end]
 set slow_nets [dict create]
 foreach {match name} [regexp -all -line -inline {^(\S+)\s+290\.00\s+\S+\s+\S+ \(VIOLATED\)} $slew_report] {
     set pin [get_pins $name]
@@ -402,7 +243,7 @@ foreach {match name} [regexp -all -line -inline {^(\S+)\s+290\.00\s+\S+\s+\S+ \(
     }
     set net [get_nets -of_objects $pin]
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {$driver eq "" || [get_property $driver slew_max] > 0.5 * [get_property $pin slew_max]} {
+    if {$driver eq ""} {
         continue
     }
     dict lappend slow_nets [get_full_name $net] $pin
@@ -424,6 +265,12 @@ dict for {name pins} $slow_nets {
         -location [list $x $y] -buffer_name slew_eco_$split_nets -net_name slew_eco_net_$split_nets
     incr split_nets
 }
+# Setup is repaired by Vt swaps alone, which keep every cell's outline, pins
+# and wires. Run 9 also sized and cloned, and the 376 nets laid again left
+# the router 2,678 violations. On run 10 a variant that also swapped pins and
+# sized up laid 142 nets again and read -48.0 ps after extraction, against
+# -33.8 ps with Vt swaps alone; another that repaired slew everywhere (449
+# buffers, 1,069 nets laid again) read -56.3 ps.
 repair_timing -setup -setup_margin 2 -repair_tns 100 -max_passes 20 -sequence vt_swap \
     -skip_pin_swap -skip_last_gasp
 unset_dont_use {HB*xp67_ASAP7*}
@@ -493,18 +340,20 @@ foreach pin $access_pins {
     set net [pin_net $block $pin]
     dict set nets [$net getName] $net
 }
-# The nets that the route stage's markers name are laid again too (run 10:
-# one M4 short of a net at an SRAM pin).
+# In the second round the nets that the first round's markers name are laid
+# again too (run 10: one M4 short of a net at an SRAM pin, left by the route
+# stage and by the first round).
 set marked 0
-if {[file exists $build/route_drc.rpt]} {
-    set handle [open $build/route_drc.rpt]
+set markers $build/eco1_drc.rpt
+if {$round > 1 && [file exists $markers]} {
+    set handle [open $markers]
     foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
             set net [$block findNet [string map {\\ {}} $name]]
         }
         if {$net eq "NULL"} {
-            error "eco: route_drc.rpt names net $name, which the database does not hold"
+            error "eco: $markers names net $name, which the database does not hold"
         }
         if {[$net getSigType] ni {POWER GROUND} && ![dict exists $nets [$net getName]]} {
             dict set nets [$net getName] $net
@@ -529,12 +378,14 @@ puts $handle [format "%-28s %10d" "cells swapped in Vt" $swapped]
 puts $handle [format "%-28s %10d" "nets with changed pins" $rewired]
 puts $handle [format "%-28s %10d" "pins without access" [llength $access_pins]]
 puts $handle [format "%-28s %10d" "nets of route markers" $marked]
-puts $handle [format "%-28s %10d" "clock branches split" $split_count]
 puts $handle [format "%-28s %10d" "long nets split for slew" $split_nets]
 dict for {corner worst} $skew_before {
     puts $handle [format "%-28s %10.2f ps  %s" "port skew $corner before" {*}$worst]
 }
-lassign [port_skew $ports $port_skew_limit] skew_after late_after
+set skew_after {}
+if {$round > 1} {
+    lassign [port_skew $ports $port_skew_limit] skew_after late_after
+}
 dict for {corner worst} $skew_after {
     puts $handle [format "%-28s %10.2f ps  %s" "port skew $corner after" {*}$worst]
 }
@@ -545,24 +396,25 @@ close $handle
 # Detailed route of the changed nets
 # ----------------------------------------------------------------------
 # The nets laid again are few, so ten passes are cheap; violations left over
-# stand in eco_drc.rpt and fail the stage.
+# stand in eco1_drc.rpt or eco_drc.rpt.
 detailed_route \
-    -output_drc $build/eco_drc.rpt \
+    -output_drc $build/${eco_output}_drc.rpt \
     -droute_end_iter 10 \
     -verbose 1
 
-write_db $build/eco.odb
+write_db $build/$eco_output.odb
 
 set violations 0
-if {[file exists $build/eco_drc.rpt]} {
-    set handle [open $build/eco_drc.rpt]
+if {[file exists $build/${eco_output}_drc.rpt]} {
+    set handle [open $build/${eco_output}_drc.rpt]
     set violations [regexp -all -line {^violation type} [read $handle]]
     close $handle
 }
 set handle [open $report a]
 puts $handle [format "%-28s %10d" "router violations" $violations]
 close $handle
-if {$violations > 0} {
+# The first round's markers go to the second round, whose own fail the stage.
+if {$violations > 0 && $round > 1} {
     puts "eco: $violations violations left"
     exit 1
 }

@@ -42,6 +42,8 @@ GDS      := klayout -zz -rd tech=$(KIT)/KLayout/asap7.lyt -rd gds="$(KIT_GDS)"
 # Each corner's view is written in a session of its own, because with several
 # corners loaded the fast view takes the slow clock-to-output.
 VIEWS := sh -c "CORNER=SS $(OPENROAD) flow/views.tcl && CORNER=FF $(OPENROAD) flow/views.tcl"
+# The ECO stage runs two rounds, the second on the first one's routed result.
+ECO   := sh -c "$(ROUTED) flow/eco.tcl && ECO_ROUND=2 $(ROUTED) flow/eco.tcl"
 
 # ----------------------------------------------------------------------
 # Stage runner
@@ -112,7 +114,7 @@ $(SLICE)/route.hash: $(SLICE)/cts.hash flow/route.tcl flow/corners.tcl flow/stag
 
 $(SLICE)/eco.hash: $(SLICE)/route.hash flow/eco.tcl flow/corners.tcl flow/stage_report.tcl \
                    constraints/d2d_slice.func.sdc FORCE
-	$(call run_stage,eco,,$(SLICE_ENV) $(ROUTED) flow/eco.tcl)
+	$(call run_stage,eco,,$(SLICE_ENV) $(ECO))
 
 $(SLICE)/finish.hash: $(SLICE)/eco.hash flow/finish.tcl flow/corners.tcl flow/stage_report.tcl flow/layout_image.py \
                       constraints/d2d_slice.func.sdc FORCE
@@ -171,7 +173,7 @@ $(TOP)/route.hash: $(TOP)/cts.hash flow/route.tcl flow/corners.tcl flow/stage_re
 
 $(TOP)/eco.hash: $(TOP)/route.hash flow/eco.tcl flow/corners.tcl flow/stage_report.tcl \
                  constraints/d2d_adapter.func.sdc FORCE
-	$(call run_stage,eco,,$(TOP_ENV) $(ROUTED) flow/eco.tcl)
+	$(call run_stage,eco,,$(TOP_ENV) $(ECO))
 
 $(TOP)/finish.hash: $(TOP)/eco.hash flow/finish.tcl flow/corners.tcl flow/stage_report.tcl flow/layout_image.py \
                     constraints/d2d_adapter.func.sdc FORCE
