@@ -400,3 +400,49 @@ picture is ``runs/d2d_slice_route.png`` and the report excerpts are in
 The remaining router marker is a short between the wire of ``net36`` and
 the macro's M4 obstruction, which in the kit's abstract of
 ``fakeram7_64x256`` covers the whole macro, its pins included.
+
+11 Run 11: the ECO stage in two rounds
+======================================
+
+Run 11 is run 10's routed database (the route stage is unchanged) taken
+through the ECO stage of commit 9d31906 and the final stages at 12 threads.
+The stage now runs two rounds. The first keeps the commands of commit
+b6d0665 and so writes run 10's ECO database (``eco1.odb``; a fresh run of
+the first round at 12 threads repeated run 10's router passes, 9,485 down to
+1 violation). The second round extracts that database, splits each net whose
+loads the extraction puts over 290 ps with a buffer halfway between driver
+and loads, lays again the nets that the first round's markers name, and
+repairs by Vt swaps and hold buffers once more.
+
+On run 11 the second round split 10 nets, swapped 70 cells, laid 21 nets
+again (``net36`` among them) and its router ended with 0 violations after
+ten passes (7.1 minutes). The final stage reads, extracted: setup -37.2 ps
+at SS (TNS -2.4 ns), hold +2.3 ps at FF and +15.6 ps at SS, no pin over the
+slew limit at SS in its report, 54,173 cells, 7,808 um2 of cells, SLVT
+5.58% of cells, hold buffers 5.04% of cell area, clock slew at most
+34.5 ps. Setup is 3.4 ps worse than run 10's, on the same slot-port paths
+(``slot_select`` into ``u_tx_framer.stage_row[414]``). The port skew that
+the second round measures is unchanged, 49.6 ps at SS and 50.8 ps at FF
+(``u_tx_framer.stage_row[542]``).
+
+Two first rounds were tried on the same database before and were not kept
+(commit 59f14c7):
+
+- Clock branch split: each clock buffer above a port register more than
+  38 ps after the mean arrival was copied, the copy at the centre of its
+  far loads and driven from the buffer's input (5 branches). Placement
+  parasitics gave 39.5 ps of port skew at SS; after routing and extraction
+  it read 51.2 ps at SS and 52.6 ps at FF, the worst now
+  ``u_tx_framer.stage_row[51]``, whose leaf hangs behind a copy with a
+  long input wire (85.6 ps from its driver's output to its own).
+- Slew repair everywhere (``repair_design -slew_margin 30``, 449 buffers and
+  33 cells resized on 285 nets): with the split, 1,069 nets were laid
+  again, the router ended with 0 violations, and the final extraction read
+  setup -56.3 ps (TNS -9.0 ns), hold -20.2 ps at FF on scan-in pins, and one
+  pin over the slew limit (401 ps, behind a BUFx2 whose own slew was
+  233 ps). A second round on that database laid 102 nets again; it was not
+  extracted.
+
+The picture is ``runs/d2d_slice_route.png`` and the report excerpts are in
+``runs/d2d_slice_route.txt``. The sign-off run on run 11 is in
+``runs/signoff.csv``.
