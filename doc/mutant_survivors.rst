@@ -142,8 +142,11 @@ to the checker of slice 1 alone, as the check places it, and also to all
 eight slices. The slice mutants were applied to every slice. The unmodified
 design passes every run, with 36 and 35 resends checked in ``crc_nak`` (32
 and 34 of them in the cycle right after their flit). The following table
-gives the results. The mutant check itself has not been run again, so the
-figures of its last run stand until its next one.
+gives the results. The slice's mutant check then ran again in the full sign-off
+run of slice run 11 (``signoff run signoff/d2d_slice.toml``, default seed)
+and caught 27 of 30 and 19 of 20: slice 19 and slice 110 are caught, and the
+survivors are slice 6, 8, 29 and 91. The adapter's check was not run again
+here; its figures (29 of 30, 18 of 20) stand from its last run.
 
 ========= ======================= ===============================================
 Mutant    Result                  First failure
