@@ -2,12 +2,15 @@
 # eco.tcl
 # Timing repair on the routed database, extracted
 # ======================================================================
-# The stage runs two rounds. The first repairs the routed database
-# (route.odb) and writes eco1.odb; the second, with ECO_ROUND=2, extracts that
-# and repairs what its new wires left (eco.odb).
+# The stage runs three rounds. The first repairs the routed database
+# (route.odb) and writes eco1.odb; the second, with ECO_ROUND=2, extracts that,
+# splits the late clock branches and repairs what its new wires left
+# (eco2.odb); the third, with ECO_ROUND=3, extracts that and repairs timing
+# once more on the new clock arrivals (eco.odb).
 set round [expr {[info exists env(ECO_ROUND)] ? $env(ECO_ROUND) : 1}]
-set eco_input  [expr {$round == 1 ? "route" : "eco1"}]
-set eco_output [expr {$round == 1 ? "eco1" : "eco"}]
+set last_round 3
+set eco_input  [expr {$round == 1 ? "route" : "eco[expr {$round - 1}]"}]
+set eco_output [expr {$round == $last_round ? "eco" : "eco$round"}]
 read_db $env(BUILD_DIR)/$eco_input.odb
 source flow/corners.tcl
 source $kit/setRC.tcl
@@ -213,8 +216,8 @@ proc port_skew {ports limit} {
     return [list $worst [dict values $late]]
 }
 
-# The first round keeps the sequence of commit b6d0665, so only the second
-# round measures.
+# The first round keeps the sequence of commit b6d0665, so only the later
+# rounds measure.
 set port_skew_limit 44.4
 set skew_before {}
 if {$round > 1} {
@@ -222,7 +225,90 @@ if {$round > 1} {
     lassign [port_skew $ports $port_skew_limit] skew_before late_pins
 }
 
-# The second round repairs slew on the extracted nets. Repair estimates nets
+# In run 11 one BUFx16f below the clock gate of the transmit stage rows drove
+# 15 leaf buffers over 27 x 56 um. The extracted wire to the farthest took
+# 47.7 ps (161 ps of slew at the leaf's input), so the port registers at the
+# branch's north and south ends stood up to 50 ps after the mean. In the
+# second round, the leaves above port registers more than 35 ps late are
+# taken off such a branch and
+# grouped by the side of the branch buffer on which they lie (north, south,
+# east or west); each group gets a copy of the branch buffer beside it, on the
+# same input, so that each wire carries only part of the load. A copy placed
+# at the centre of its group instead (run 10) read worse once routed, since
+# its own input wire was long. The nets whose pins change are laid again
+# below, with the others.
+proc driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+proc clock_buffer {inst} {
+    if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    return [expr {[[[$inst findITerm Y] getNet] getSigType] eq "CLOCK"}]
+}
+set clock_splits 0
+set clock_leaves_moved 0
+if {$round == 2} {
+    lassign [port_skew $ports 35.0] unused early_late_pins
+    set groups [dict create]
+    foreach pin $early_late_pins {
+        set leaf [driver_inst [[sta::sta_to_db_pin $pin] getNet]]
+        if {![clock_buffer $leaf]} {
+            continue
+        }
+        set load [$leaf findITerm A]
+        set branch [driver_inst [$load getNet]]
+        if {![clock_buffer $branch]} {
+            continue
+        }
+        lassign [$branch getLocation] bx by
+        lassign [$leaf getLocation] lx ly
+        set dx [expr {$lx - $bx}]
+        set dy [expr {$ly - $by}]
+        if {abs($dy) >= abs($dx)} {
+            set side [expr {$dy < 0 ? "south" : "north"}]
+        } else {
+            set side [expr {$dx < 0 ? "west" : "east"}]
+        }
+        dict set groups [$branch getName] $side [$leaf getName] $load
+    }
+    dict for {name sides} $groups {
+        set branch [$block findInst $name]
+        set input [[$branch findITerm A] getNet]
+        lassign [$branch getLocation] bx by
+        dict for {side leaves} $sides {
+            set copy [odb::dbInst_create $block [$branch getMaster] clkbuf_split_$clock_splits]
+            set net [odb::dbNet_create $block clknet_split_$clock_splits]
+            $net setSigType CLOCK
+            [$copy findITerm A] connect $input
+            [$copy findITerm Y] connect $net
+            dict for {leaf load} $leaves {
+                $load disconnect
+                $load connect $net
+                incr clock_leaves_moved
+            }
+            $copy setLocation $bx $by
+            $copy setPlacementStatus PLACED
+            puts "eco: $name split, [dict size $leaves] leaves to the $side on clkbuf_split_$clock_splits"
+            incr clock_splits
+        }
+    }
+}
+# Nets changed outside the resizer leave its parasitics in a state that it
+# refuses (EST-0104), so all nets are estimated again and the extraction read
+# over them; the new and changed clock nets keep the estimate where the
+# extraction lacks them.
+if {$clock_splits > 0} {
+    estimate_parasitics -placement
+    read_extracted
+}
+
+# The later rounds repair slew on the extracted nets. Repair estimates nets
 # from placement, so a net that the router laid long keeps its slew (run 10:
 # 18 pins at SS over the 320 ps limit, worst 415 ps, among them a BUFx16f
 # with 22 ps at its output and 335 ps at four loads). A load that the
@@ -340,11 +426,11 @@ foreach pin $access_pins {
     set net [pin_net $block $pin]
     dict set nets [$net getName] $net
 }
-# In the second round the nets that the first round's markers name are laid
-# again too (run 10: one M4 short of a net at an SRAM pin, left by the route
-# stage and by the first round).
+# In the later rounds the nets that the previous round's markers name are
+# laid again too (run 10: one M4 short of a net at an SRAM pin, left by the
+# route stage and by the first round).
 set marked 0
-set markers $build/eco1_drc.rpt
+set markers $build/${eco_input}_drc.rpt
 if {$round > 1 && [file exists $markers]} {
     set handle [open $markers]
     foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
@@ -379,6 +465,8 @@ puts $handle [format "%-28s %10d" "nets with changed pins" $rewired]
 puts $handle [format "%-28s %10d" "pins without access" [llength $access_pins]]
 puts $handle [format "%-28s %10d" "nets of route markers" $marked]
 puts $handle [format "%-28s %10d" "long nets split for slew" $split_nets]
+puts $handle [format "%-28s %10d" "clock branch copies" $clock_splits]
+puts $handle [format "%-28s %10d" "clock leaves moved" $clock_leaves_moved]
 dict for {corner worst} $skew_before {
     puts $handle [format "%-28s %10.2f ps  %s" "port skew $corner before" {*}$worst]
 }
@@ -396,7 +484,7 @@ close $handle
 # Detailed route of the changed nets
 # ----------------------------------------------------------------------
 # The nets laid again are few, so ten passes are cheap; violations left over
-# stand in eco1_drc.rpt or eco_drc.rpt.
+# stand in the round's own marker file (eco1_drc.rpt, eco2_drc.rpt or eco_drc.rpt).
 detailed_route \
     -output_drc $build/${eco_output}_drc.rpt \
     -droute_end_iter 10 \
@@ -413,8 +501,8 @@ if {[file exists $build/${eco_output}_drc.rpt]} {
 set handle [open $report a]
 puts $handle [format "%-28s %10d" "router violations" $violations]
 close $handle
-# The first round's markers go to the second round, whose own fail the stage.
-if {$violations > 0 && $round > 1} {
+# A round's markers go to the next round, and the last round's fail the stage.
+if {$violations > 0 && $round == $last_round} {
     puts "eco: $violations violations left"
     exit 1
 }

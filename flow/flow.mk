@@ -42,8 +42,8 @@ GDS      := klayout -zz -rd tech=$(KIT)/KLayout/asap7.lyt -rd gds="$(KIT_GDS)"
 # Each corner's view is written in a session of its own, because with several
 # corners loaded the fast view takes the slow clock-to-output.
 VIEWS := sh -c "CORNER=SS $(OPENROAD) flow/views.tcl && CORNER=FF $(OPENROAD) flow/views.tcl"
-# The ECO stage runs two rounds, the second on the first one's routed result.
-ECO   := sh -c "$(ROUTED) flow/eco.tcl && ECO_ROUND=2 $(ROUTED) flow/eco.tcl"
+# The ECO stage runs three rounds, each on the previous one's routed result.
+ECO   := sh -c "$(ROUTED) flow/eco.tcl && ECO_ROUND=2 $(ROUTED) flow/eco.tcl && ECO_ROUND=3 $(ROUTED) flow/eco.tcl"
 
 # ----------------------------------------------------------------------
 # Stage runner
