@@ -45,6 +45,8 @@ top_grt     top   glob. rt. -284.7   -153.1   -82.5     2.55 M   -     see recor
 top10       top   placement -109.2   -10.1    -         -        -     213,320 (62%)
 top10       top   clock     -62.3    -0.51    -135.0    -        -     see record
 top_spread  top   glob. rt. -1,500.2 -186.0   -         0.55 M   -     see record
+top11       top   placement -111.3   -10.95   -         -        -     213,321 (62%)
+top11       top   clock     -66.8    -0.54    -53.5     -        -     see record
 =========== ===== ========= ======== ======== ========= ======== ===== =================
 
 The records are ``depth_trial.rst``, ``trial_place.rst``,
@@ -69,7 +71,8 @@ run 10's route taken through the two-round ECO stage (section 11). The rows ``to
 ``top_route.rst``, and the rows ``top10`` (the top on the views of slice
 run 10) in section 6 of ``top_cts.rst``; the row ``top_spread`` (density
 0.12, routability-driven, slack at placement, overflow of a global route of
-the placement) in section 8 of ``top_route.rst``. The row ``rx_spacing`` is the slice of commit b5d80a8 placed by ``make
+the placement) in section 8 of ``top_route.rst``; the rows ``top11`` (the top on
+the views of slice run 11) in section 7 of ``top_cts.rst``. The row ``rx_spacing`` is the slice of commit b5d80a8 placed by ``make
 slice-place`` with the settings of ``outline_place.rst``, and the row
 ``top_34bd2b2`` is the top of commit 34bd2b2, recorded in
 ``top_place_gated.rst``.

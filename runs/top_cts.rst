@@ -155,3 +155,34 @@ parasitics. The worst hold misses are scan-in pins of the link B sideband
 (``u_link_b.u_sideband.queue_count[2]`` at -146.1 ps before repair), where
 hold repair stopped (RSZ-0064). The causes were not traced further in this
 session.
+
+7 Run on the views of slice run 11
+==================================
+
+Run ``top11`` repeated the top's floorplan, placement and clock stages on the
+views of run 11 of the slice (``runs/slice_route.rst`` section 11), with the
+flow of commit 0ecbcce at 6 threads; synthesis was unchanged. Placement took
+20 minutes and the clock stage 18.
+
+=============================== ================================ ========
+Figure                          top11                            Limit
+=============================== ================================ ========
+Cells after placement           51,887 (62% with the slices)
+Placement setup WNS at SS       -111.3 ps (TNS -10.95 ns)
+Tap buffer inputs, spread       5.0 ps                           15 ps
+Slice flops from the top clk    541.4 to 633.1 ps
+Top registers                   543.4 to 652.0 ps (mean 573.4)
+Insertion                       652.0 ps                         595 ps
+Skew over both levels           110.5 ps                         100 ps
+Top clock slew                  42.8 ps                          60 ps
+Setup WNS before, after repair  -106.7, -66.8 ps
+Hold WNS before, after repair   -66.1, -53.5 ps
+Hold buffers                    2,767
+=============================== ================================ ========
+
+Against ``top10`` the latest top register (the per-slice reset stage
+``reset_slice_n[7]``) comes 41 ps earlier and the worst hold miss at FF is
+53.5 ps instead of 135.0 ps; insertion and skew still miss on placement
+parasitics. The worst hold misses before repair are the slot data
+registers of the top (``slot_data[727]`` at -66.1 ps). The top's route stage
+was not run on this placement (``runs/top_route.rst`` section 8).
