@@ -145,7 +145,8 @@ and 34 of them in the cycle right after their flit). The following table
 gives the results. The slice's mutant check then ran again in the full sign-off
 run of slice run 11 (``signoff run signoff/d2d_slice.toml``, default seed)
 and caught 27 of 30 and 19 of 20: slice 19 and slice 110 are caught, and the
-survivors are slice 6, 8, 29 and 91. The adapter's check ran again in the test
+survivors are slice 6, 8, 29 and 91; the full sign-off run of slice run 12
+caught the same 27 of 30 and 19 of 20, with the same survivors. The adapter's check ran again in the test
 command on commit ec57d2d and caught 29 of 30 and 18 of 20, with the same
 survivors as before (top 21, 105 and 111).
 

@@ -35,6 +35,7 @@ slice_run9b slice final     -30.7    -3.2     +1.9      -        2,678 7,813 (57
 slice_run10 slice det. rt.  -20.0    -0.09    -32.9     0        1     7,807 (cells)
 slice_run10 slice final     -33.8    -2.4     +2.3      -        1     7,807 (57%)
 slice_run11 slice final     -37.2    -2.4     +2.3      -        0     7,808 (57%)
+slice_run12 slice final     -29.7    -2.4     +2.4      -        0     7,821 (57%)
 top_place   top   placement -792.6   -22.2    -         -        -     213,080 (62%)
 top_gated   top   placement -44.6    -0.21    -         -        -     213,259 (62%)
 top_34bd2b2 top   placement +5.1     0        -         -        -     213,141 (62%)
@@ -47,6 +48,8 @@ top10       top   clock     -62.3    -0.51    -135.0    -        -     see recor
 top_spread  top   glob. rt. -1,500.2 -186.0   -         0.55 M   -     see record
 top11       top   placement -111.3   -10.95   -         -        -     213,321 (62%)
 top11       top   clock     -66.8    -0.54    -53.5     -        -     see record
+top12       top   placement -170.2   -10.94   -         -        -     213,325 (62%)
+top12       top   clock     -57.4    -0.42    -48.2     -        -     see record
 =========== ===== ========= ======== ======== ========= ======== ===== =================
 
 The records are ``depth_trial.rst``, ``trial_place.rst``,
@@ -66,13 +69,14 @@ at their first global route, before repair. The rows ``slice_run9a`` and
 violations after its last pass, and the final database after the ECO stage
 (section 9 of the slice's run record). The rows ``slice_run10`` are taken
 the same way (section 10 of the slice's run record), and ``slice_run11`` is
-run 10's route taken through the two-round ECO stage (section 11). The rows ``topclk``,
+run 10's route taken through the two-round ECO stage (section 11), and
+``slice_run12`` the same route through the three-round ECO stage (section 12). The rows ``topclk``,
 ``topearly`` and ``top_grt`` are recorded in ``top_cts.rst`` and
 ``top_route.rst``, and the rows ``top10`` (the top on the views of slice
 run 10) in section 6 of ``top_cts.rst``; the row ``top_spread`` (density
 0.12, routability-driven, slack at placement, overflow of a global route of
-the placement) in section 8 of ``top_route.rst``; the rows ``top11`` (the top on
-the views of slice run 11) in section 7 of ``top_cts.rst``. The row ``rx_spacing`` is the slice of commit b5d80a8 placed by ``make
+the placement) in section 8 of ``top_route.rst``; the rows ``top11`` and ``top12`` (the top on
+the views of slice runs 11 and 12) in sections 7 and 8 of ``top_cts.rst``. The row ``rx_spacing`` is the slice of commit b5d80a8 placed by ``make
 slice-place`` with the settings of ``outline_place.rst``, and the row
 ``top_34bd2b2`` is the top of commit 34bd2b2, recorded in
 ``top_place_gated.rst``.

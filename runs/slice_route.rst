@@ -443,6 +443,84 @@ Two first rounds were tried on the same database before and were not kept
   233 ps). A second round on that database laid 102 nets again; it was not
   extracted.
 
+The sign-off run on run 11 is in ``runs/signoff.csv``.
+
+12 Run 12: the ECO stage in three rounds
+========================================
+
+Run 12 keeps run 11's first round (``eco1.odb``, 12 threads) and takes it
+through the second and third rounds of commit 2f1aebf, each as a side run on
+a copy of the build's database with the stage's own script (round 2 at 6
+threads, round 3 at 7), and then through ``make slice-final slice-views`` at
+8 threads. The build's ``eco.hash`` was written by hand for these outputs;
+a rebuild of the stage by ``make`` runs the three rounds afresh at the
+thread count it is given, and its figures may then differ.
+
+**Cause of the port skew.** On run 11, 53 of the 5,771 port registers
+stood more than 44.4 ps after the mean arrival at SS, all of them below two
+branch buffers: ``clkbuf_1_1__f__39906_``, behind the clock gate of the
+transmit stage rows, drove 15 leaf buffers spread over 27 x 56 um, and the
+extracted wire to ``clkbuf_leaf_19__39906_`` took 47.7 ps, with 161 ps of
+slew at that leaf's input; ``clkbuf_4_12__f_clk_regs`` drove 19 leaves
+spread over 100 um. The latest port register, ``u_tx_framer.stage_row[542]``,
+stood at +49.9 ps, the earliest at -27.0 ps.
+
+**Round 2.** The leaves above port registers more than 35 ps late were taken
+off their branch buffer by the side on which they lie, each group on a copy
+of the buffer placed beside it and fed from the same input: three groups
+(south 5, north 4, east 2 leaves) from ``clkbuf_1_1__f__39906_`` and one
+(west, 3 leaves) from ``clkbuf_4_12__f_clk_regs``. With the slew split and
+repair, 239 nets were laid again and the router ended with 0 violations.
+An extraction of this round's database, taken for study, read port skew
+29.7 ps at SS, but setup -49.0 ps and hold -19.8 ps at FF: the moved leaves
+came about 30 ps earlier, so their stage rows lost setup on the slot ports'
+paths, and scan-in pins between early and late leaves (``stage_row[469]``)
+lost hold.
+
+**Round 3.** It extracts round 2's database and repairs by Vt swaps and hold
+buffers on the new arrivals: 23 cells added or resized, 53 swapped in Vt, 1
+net split for slew, 46 nets laid again, 0 router violations.
+
+================================ =================== ===================
+Figure (final extraction)        run 11              run 12
+================================ =================== ===================
+Setup WNS at SS                  -37.2 ps            -29.7 ps
+Setup TNS at SS                  -2.42 ns            -2.43 ns
+Hold WNS at FF, SS               +2.3, +15.6 ps      +2.4, +15.1 ps
+Port skew at SS, FF              49.9, 51.0 ps       29.6, 30.5 ps
+Arrival spread at SS             76.9 ps             55.9 ps
+Standard cells                   54,173              54,286
+Cell area                        7,808 um2           7,821 um2
+SLVT share of cells              5.58%               6.09%
+Hold buffers, share of area      5.04%               5.17%
+Clock slew, worst                34.5 ps             34.5 ps
+================================ =================== ===================
+
+Port skew is measured here with the ECO stage's own procedures (the port
+registers that the sign-off command also counts, 5,771, each against the
+mean arrival of all registers) on the final SPEF. The worst setup path now
+runs from ``ctl_merge_beat`` into ``merge_data[217]``, whose last stage, an
+OAI21 behind a BUFx6f with ten loads, takes 87.5 ps with 133 ps of slew.
+
+Tried and not kept:
+
+- Long data wires split for setup (in round 2): each load on a failing path
+  whose extracted wire took more than 40 ps got, with the other such loads
+  of its net, a buffer halfway to their centre (40 nets). Once routed the
+  new buffers' own input wires stayed long (141 ps through
+  ``wire_eco_399764``), and the final extraction read setup -77.8 ps.
+- All late leaves of a branch on one copy (round 2): stopped before its
+  route ended, since run 12 met the port skew limit.
+
+**Sign-off.** The full sign-off run on run 12 (``signoff run
+signoff/d2d_slice.toml -j 6 --record``, 45 minutes) passes every check it
+runs but slack: clocks passes with port skew 29.6 ps at SS, 29.0 ps at TT
+and 30.5 ps at FF (0 of 5,771 port registers over 44.4 ps; the latest
+``u_tx_framer.stage_row[1665]`` at SS and ``stage_row[51]`` at FF), so its
+pending row is removed. Slack stays open: setup -28.4 ps at SS
+(``ctl_merge_beat`` into ``merge_data[217]``, 324 of 15,175 endpoints,
+1.98 ns in all), hold +2.4 ps at FF. Mutants 27 of 30 and 19 of 20, the
+survivors as in run 11. The figures are in ``runs/signoff.csv``.
+
 The picture is ``runs/d2d_slice_route.png`` and the report excerpts are in
-``runs/d2d_slice_route.txt``. The sign-off run on run 11 is in
-``runs/signoff.csv``.
+``runs/d2d_slice_route.txt``, both from run 12.

@@ -186,3 +186,33 @@ Against ``top10`` the latest top register (the per-slice reset stage
 parasitics. The worst hold misses before repair are the slot data
 registers of the top (``slot_data[727]`` at -66.1 ps). The top's route stage
 was not run on this placement (``runs/top_route.rst`` section 8).
+
+8 Run on the views of slice run 12
+==================================
+
+Run ``top12`` repeated the same stages on the views of run 12 of the slice
+(``runs/slice_route.rst`` section 12), with the flow of commit 2f1aebf at 6
+threads. Placement took 20 minutes and the clock stage 22.
+
+=============================== ================================ ========
+Figure                          top12                            Limit
+=============================== ================================ ========
+Cells after placement           51,898 (62% with the slices)
+Placement setup WNS at SS       -170.2 ps (TNS -10.94 ns)
+Tap buffer inputs, spread       5.0 ps                           15 ps
+Slice flops from the top clk    541.6 to 610.3 ps
+Top registers                   558.4 to 655.1 ps (mean 572.5)
+Insertion                       655.1 ps                         595 ps
+Skew over both levels           113.6 ps                         100 ps
+Top clock slew                  48.1 ps                          60 ps
+Setup WNS before, after repair  -114.7, -57.4 ps
+Hold WNS before, after repair   -59.9, -48.2 ps
+Hold buffers                    2,732
+=============================== ================================ ========
+
+The slice's latest flop now stands 252.8 ps behind its clk pin (run 11:
+275.8 ps), since the ECO's clock branch copies advanced the late leaves,
+so the slices' flops end 22.8 ps earlier; the latest top register is still a
+per-slice reset stage (``reset_slice_n[7]`` at 655.1 ps), which sets both
+the insertion and the skew. Placed setup is 58.9 ps worse than ``top11``'s
+on the same synthesized netlist; the cause was not traced in this session.

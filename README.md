@@ -21,16 +21,18 @@ acknowledge step after a clear must restart the slice's retry timer). Both
 levels are synthesized at full size (8 slices, 32 macros, DEPTH 16) and
 placed on the floorplan of the specification.
 
-The slice is routed to GDS and views with no router marker left (run 11:
+The slice is routed to GDS and views with no router marker left (run 12:
 RTL of commit 768e19a, slot pins spread over the whole west half of the
-north edge by commit fd25dc2, run 10's route, ECO stage of commit 9d31906 in
-two rounds). The sign-off command's full run on it passes every check it
-ran except two, which stay open: slack (setup -37.2 ps at SS at 388
-endpoints behind the slot and control ports; hold met) and clocks (port
-skew 49.9 ps against 44.4 ps) (`runs/slice_route.rst` section 11,
-`runs/signoff.csv`). The top has been placed and given its clock tree on
-run 10's views (insertion 693.4 ps and skew 151.7 ps against 595 and 100 ps,
-on placement parasitics) but does not route: the strip's horizontal tracks
+north edge by commit fd25dc2, run 10's route, ECO stage of commit 2f1aebf in
+three rounds, whose second and third rounds ran beside the build with the
+stage's own script and were written into it by hand). The sign-off
+command's full run on it passes every check it ran except one, which stays
+open: slack (setup -28.4 ps at SS at 324 endpoints behind the control and
+slot ports; hold met). Clocks now passes, with port skew 30.5 ps at FF
+against 44.4 ps (`runs/slice_route.rst` section 12, `runs/signoff.csv`).
+The top has been placed and given its clock tree on run 12's views
+(insertion 655.1 ps and skew 113.6 ps against 595 and 100 ps, on placement
+parasitics, run top12) but does not route: the strip's horizontal tracks
 (about 4,000 after derating) must carry 2,400 to 4,900 nets across every
 line over a link, as each slice's slot, merge and replay buses run to the
 link's centre. Its global route overflowed by 1.03 million with the CUGR
@@ -45,7 +47,7 @@ figures. Bench and coverage figures of the adapter come from the RTL and
 bench of commit d44a1f9 (`make bench`, `signoff run --only
 mutants,coverage`). The adapter's mutant figures come from the bench with
 the stalled resend of every retry entry; the slice's come from the full
-sign-off run of slice run 11, with the bench of commit a0739e4, which adds
+sign-off runs of slice runs 11 and 12, with the bench of commit a0739e4, which adds
 the resend-timing and repeated-PROPOSE cases. `doc/mutant_survivors.rst`
 gives the reason of each survivor. Implementation figures come from the runs
 recorded in `runs/`.
@@ -58,25 +60,26 @@ recorded in `runs/`.
 | Latency RDI to FDI | at most 8 cycles | 4 | bench `latency` |
 | Coverage, lines and branches | at least 90% | 99.4%, 99.3% | `signoff --only coverage` |
 | Mutants caught, adapter | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `signoff --only mutants` |
-| Mutants caught, slice | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | full sign-off run of slice run 11 |
+| Mutants caught, slice | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | full sign-off run of slice run 12 |
 | Slice cells at synthesis | 22,000 planned, 66,000 limit | 44,134 | slice synthesis of commit 6c5f689 |
 | Top cells at synthesis (own logic) | 18,000 planned, 54,000 limit | 24,306 | top synthesis of commit 6c5f689 |
-| Slice utilization | 52% | 52% placed, 56.4% final with macros (160 x 160 um) | `scripts/check_layout.tcl`, run 11 |
+| Slice utilization | 52% | 52% placed, 56.5% final with macros (160 x 160 um) | `scripts/check_layout.tcl`, run 12 |
 | Slice WNS at placement (SS, 5% OCV, ideal clock) | at least -44 ps | -4.0 ps | `build/d2d_slice/place_timing.rpt`, run 10 |
-| Top WNS at placement | at least -44 ps | +5.1 ps (earlier slice views), -109.2 ps (views of slice run 10) | `runs/top_place_gated.rst`, `runs/top_cts.rst` run top10 |
+| Top WNS at placement | at least -44 ps | +5.1 ps (earlier slice views), -170.2 ps (views of slice run 12) | `runs/top_place_gated.rst`, `runs/top_cts.rst` run top12 |
 | Channels between slices | at most 10 um | 9.776 um | `scripts/check_layout.tcl` on the placed top |
-| SLVT share of cells | at most 28% | 5.58% (final slice) | flow's final report, run 11 (`runs/d2d_slice_route.txt`) |
-| H-tree tap arrivals | within 15 ps | 4.9 ps (estimate) | `runs/top_cts.rst`, run top10 |
-| Insertion delay | at most 595 ps | 693.4 ps (estimate; 603.7 ps on earlier slice views) | `runs/top_cts.rst`, run top10 |
-| Skew at registers, both levels | at most 100 ps | 151.7 ps (estimate; 63.7 ps on earlier slice views) | `runs/top_cts.rst`, run top10 |
-| Clock slew | at most 60 ps | 44.3 ps (top estimate, run top10), 34.5 ps (final slice, run 11) | `runs/top_cts.rst`, `runs/d2d_slice_route.txt` |
-| Hold buffers | under 10% of cell area | 5.04% (final slice) | flow's final report, run 11 (`runs/d2d_slice_route.txt`) |
+| SLVT share of cells | at most 28% | 6.09% (final slice) | flow's final report, run 12 (`runs/d2d_slice_route.txt`) |
+| H-tree tap arrivals | within 15 ps | 5.0 ps (estimate) | `runs/top_cts.rst`, run top12 |
+| Insertion delay | at most 595 ps | 655.1 ps (estimate; 603.7 ps on earlier slice views) | `runs/top_cts.rst`, run top12 |
+| Skew at registers, both levels | at most 100 ps | 113.6 ps (estimate; 63.7 ps on earlier slice views) | `runs/top_cts.rst`, run top12 |
+| Port skew at the slice's port registers | within 5% of the period (44.4 ps) of the mean arrival | 29.6 ps SS, 29.0 ps TT, 30.5 ps FF | sign-off run of slice run 12 |
+| Clock slew | at most 60 ps | 48.1 ps (top estimate, run top12), 34.5 ps (final slice, run 12) | `runs/top_cts.rst`, `runs/d2d_slice_route.txt` |
+| Hold buffers | under 10% of cell area | 5.17% (final slice) | flow's final report, run 12 (`runs/d2d_slice_route.txt`) |
 | Slice global route | no overflow | 0 after repair; setup -20.0 ps (run 8: -154.4 ps) | `runs/slice_route.rst`, runs 9b and 10 |
-| Slice detailed route | no violation | 1 after routing, 0 after the ECO's second round (run 10's ECO: 1) | `runs/slice_route.rst`, run 11 |
-| Slice timing, final (extracted) | no miss | setup -37.2 ps (SS, 388 endpoints), hold met at every corner | sign-off run of run 11 (`runs/signoff.csv`) |
-| Slice DRC, LVS, slew | clean | pass (deck on 52 of 256 windows; LVS traced, the macros as black boxes); no pin over the slew limit | sign-off run of run 11 |
+| Slice detailed route | no violation | 1 after routing, 0 after the ECO's second and third rounds (run 10's ECO: 1) | `runs/slice_route.rst`, run 12 |
+| Slice timing, final (extracted) | no miss | setup -28.4 ps (SS, 324 endpoints), hold met at every corner | sign-off run of run 12 (`runs/signoff.csv`) |
+| Slice DRC, LVS, slew | clean | pass (deck on 52 of 256 windows; LVS traced, the macros as black boxes); no pin over the slew limit | sign-off run of run 12 |
 | Top global route | no overflow | 2,551,111 (FastRoute, earlier slice views); 1,033,846 (CUGR, run top10); 549,948 (FastRoute, link logic spread) | `runs/top_route.rst` |
-| Slice GDS and views | delivered | written (run 11), no router marker | `make slice-final slice-views` |
+| Slice GDS and views | delivered | written (run 12), no router marker | `make slice-final slice-views` |
 | IR drop at the assumed bumps, top GDS, flat timing | specification | not yet run (the slice's own static drop passes with supplies at its pins) | |
 
 Figures marked as estimates rest on placement parasitics at the top and on
@@ -97,8 +100,8 @@ input.
 | Check | Script | Bad case | Last result |
 |---|---|---|---|
 | Floorplan and scan targets of the placed slice | `scripts/check_targets.tcl` | `check_targets_bad.sh` | pass (CI) |
-| Utilization, channels, keep-out, SLVT, hold buffers, layers | `scripts/check_layout.tcl` | `check_layout_bad.sh` | final slice of run 11: fails utilization (56.4% against 50% to 56%), passes SLVT (5.6%), hold buffers (5.0%) and layers; fails at the top, which has no final database |
-| Scan shift through every chain, both levels | `scripts/scan_shift.py` | `scan_shift_bad.sh` | pass on the placed databases (36 chains) and on the final slice of run 11 (4 chains); fails at the top, which has no final database |
+| Utilization, channels, keep-out, SLVT, hold buffers, layers | `scripts/check_layout.tcl` | `check_layout_bad.sh` | final slice of run 12: fails utilization (56.5% against 50% to 56%), passes SLVT (6.1%), hold buffers (5.2%) and layers; fails at the top, which has no final database |
+| Scan shift through every chain, both levels | `scripts/scan_shift.py` | `scan_shift_bad.sh` | pass on the placed databases (36 chains) and on the final slice of run 12 (4 chains); fails at the top, which has no final database |
 | No unknown control output after reset | `scripts/xprop_reset.sh` | `xprop_reset_bad.sh` | pass |
 | Flat timing across both levels | `scripts/flat_timing.tcl` | | not run: no level is routed |
 | Flat clock arrival, insertion and skew | `scripts/flat_clock.tcl` | `flat_clock_bad.sh` | pass on estimated parasitics of the top's clock stage (run topclk: insertion 584.5 ps, skew 53.0 ps); not yet on routed data |
