@@ -196,3 +196,38 @@ neighbour and only one 1,024-bit bus reaches each centre from either side,
 or narrower slot and merge buses with more beats a flit. Each changes the datasheet
 (section 11, Floorplan, or sections 4 and 5, Transmit path and Receive path),
 and none is made here.
+
+9 Nets across the strip by kind
+===============================
+
+The count of section 8 was repeated on the placement of run ``top11``
+(``runs/top_cts.rst`` section 7) with each slice pin at its own place in the
+slice's abstract, rather than at the slice's centre, and each net sorted by
+the first slice pin it joins: its port prefix (``slot``, ``merge``,
+``replay``, ``ctl``, ``sts``, ``scan``), or ``top`` for a net that joins no
+slice pin. A net of ``top`` may be a stage of a repeated slice bus, so the
+sort does not tell the top's own logic from the buses' repeaters. The counts
+were made outside the flow, with a script that is not kept in the
+repository.
+
+=========== ====== ====== ====== ====== ====== ======
+Cut line    All    slot   merge  replay ctl,   top
+(x, um)                                 sts
+=========== ====== ====== ====== ====== ====== ======
+100         1,354  904    0      92     100    222
+380         3,936  765    245    2      24     2,865
+420         3,925  413    60     11     91     3,310
+620         986    0      855    0      0      110
+1,020       3,937  440    285    5      7      3,186
+1,180       2,484  975    46     1      43     1,411
+=========== ====== ====== ====== ====== ====== ======
+
+(The scan nets, 1 to 30 a line, make up the rest.) Near the link centres
+(x = 380 to 420 um for link A, 1,020 um for link B) the nets that join a
+slice pin directly are 300 to 1,100 a line, and the rest, some 2,900 to
+3,300, join only the top's cells. At x = 620 um, over the east half of
+slice 3, 855 merge nets cross: slice 3's merge pins east of the line, on
+their way to link A's centre.
+Whether the top's nets are mostly repeater stages of the slice buses or the
+link logic itself was not traced; that decides whether a chained receive
+merge (section 8) would take enough nets off the lines near the centres.
