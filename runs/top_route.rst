@@ -228,6 +228,11 @@ slice pin directly are 300 to 1,100 a line, and the rest, some 2,900 to
 3,300, join only the top's cells. At x = 620 um, over the east half of
 slice 3, 855 merge nets cross: slice 3's merge pins east of the line, on
 their way to link A's centre.
-Whether the top's nets are mostly repeater stages of the slice buses or the
-link logic itself was not traced; that decides whether a chained receive
-merge (section 8) would take enough nets off the lines near the centres.
+On the placement of run ``top12`` (the same netlist on the views of slice
+run 12), the ``top`` nets across x = 380, 420 and 1,020 um were sorted by
+their driver: 2,431, 2,586 and 2,871 are driven by buffers, 55 to 91 by
+flops, 77 to 346 by inverters and 166 to 337 by other gates. The lines near
+the centres are thus crossed mostly by buffered stages of long nets, the
+repeaters of the slice buses or branches of their buffer trees, and little
+by the link logic. Which of the two was not traced; it decides how many
+nets a chained receive merge (section 8) would take off those lines.
