@@ -236,3 +236,12 @@ the centres are thus crossed mostly by buffered stages of long nets, the
 repeaters of the slice buses or branches of their buffer trees, and little
 by the link logic. Which of the two was not traced; it decides how many
 nets a chained receive merge (section 8) would take off those lines.
+
+One detailed-route pass (``detailed_route -droute_end_iter 1``, 6 threads)
+was started outside the flow on the global route of the spread placement of
+section 8, to learn whether a route with violations could reach a GDS. Pin
+access and track assignment took about 7 minutes; the first routing pass had
+written no progress report about 7 minutes later, when the run was stopped
+to free its threads for the slice's ECO runs (the slice's passes report every
+tenth of the die within a minute or two). That is too short to judge whether
+such a route would end; it was not tried again.
