@@ -243,5 +243,11 @@ section 8, to learn whether a route with violations could reach a GDS. Pin
 access and track assignment took about 7 minutes; the first routing pass had
 written no progress report about 7 minutes later, when the run was stopped
 to free its threads for the slice's ECO runs (the slice's passes report every
-tenth of the die within a minute or two). That is too short to judge whether
-such a route would end; it was not tried again.
+tenth of the die within a minute or two). The same probe was then run at 12
+threads under a 45-minute limit: after 6 minutes of pin access and track
+assignment, the first pass reported 10% of the die done with 177,654
+violations after 7.5 minutes, 30% with 253,195 after 14.8, 50% with 347,401
+after 24.6 and 60% with 453,381 after 35.3 (15.7 GB at most), and the limit
+stopped it there. One pass over the whole die would thus take about an hour
+at 12 threads and leave some 0.8 to 1 million violations; whether later
+passes would reduce them was not measured.
