@@ -12,6 +12,9 @@ ROUTE_ALLOW_OVERFLOW ?= 0
 export ROUTE_ALLOW_OVERFLOW
 ROUTE_ALLOW_DRC ?= 0
 export ROUTE_ALLOW_DRC
+# Detailed-route passes of the top's capped route (route_top.tcl).
+TOP_DR_PASSES ?= 1
+export TOP_DR_PASSES
 TIME      := /usr/bin/time -f "%e s elapsed, %M kB peak"
 
 SLICE_RTL := rtl/d2d_clock_gate.sv rtl/d2d_sram_64x256.sv rtl/d2d_crc32.sv \
@@ -167,17 +170,18 @@ $(TOP)/cts.hash: $(TOP)/place.hash flow/cts_top.tcl $(wildcard flow/htree.tcl) f
                  constraints/d2d_adapter.func.sdc FORCE
 	$(call run_stage,cts,,$(TOP_ENV) $(OPENROAD) flow/cts_top.tcl)
 
-$(TOP)/route.hash: $(TOP)/cts.hash flow/route.tcl flow/corners.tcl flow/stage_report.tcl \
+# The top routes with its overflow and a capped detailed route (route_top.tcl).
+$(TOP)/route.hash: $(TOP)/cts.hash flow/route_top.tcl flow/corners.tcl flow/stage_report.tcl \
                    constraints/d2d_adapter.func.sdc FORCE
-	$(call run_stage,route,ROUTE_ALLOW_OVERFLOW=$(ROUTE_ALLOW_OVERFLOW),$(TOP_ENV) $(ROUTED) flow/route.tcl)
+	$(call run_stage,route,TOP_DR_PASSES=$(TOP_DR_PASSES),$(TOP_ENV) $(ROUTED) flow/route_top.tcl)
 
-$(TOP)/eco.hash: $(TOP)/route.hash flow/eco.tcl flow/corners.tcl flow/stage_report.tcl \
-                 constraints/d2d_adapter.func.sdc FORCE
-	$(call run_stage,eco,,$(TOP_ENV) $(ECO))
+# No ECO round on the top while its route has violations (eco_top.tcl).
+$(TOP)/eco.hash: $(TOP)/route.hash flow/eco_top.tcl FORCE
+	$(call run_stage,eco,,$(TOP_ENV) $(OPENROAD) flow/eco_top.tcl)
 
 $(TOP)/finish.hash: $(TOP)/eco.hash flow/finish.tcl flow/corners.tcl flow/stage_report.tcl flow/layout_image.py \
                     constraints/d2d_adapter.func.sdc FORCE
-	$(call run_stage,finish,,$(TOP_ENV) $(OPENROAD) flow/finish.tcl)
+	$(call run_stage,finish,,$(TOP_ENV) $(ROUTED) flow/finish.tcl)
 
 # The slices' own layout comes in ahead of the library cells.
 $(TOP)/gds.hash: $(TOP)/finish.hash build/d2d_slice/gds.hash flow/gds.py FORCE

@@ -14,5 +14,13 @@ if [ "$status" -ne 0 ] && [ "${ROUTE_ALLOW_DRC:-0}" = 1 ] && grep -q "violations
     echo "router violations allowed (ROUTE_ALLOW_DRC=1)"
     status=0
 fi
+# The finish stage's antenna check fails on the wires that the router left
+# open or short. With ROUTE_ALLOW_DRC=1 a finish stage whose only failure is
+# that check passes too; its report stays beside the stage's outputs.
+if [ "$status" -ne 0 ] && [ "${ROUTE_ALLOW_DRC:-0}" = 1 ] && grep -q "^FAIL antennas" "$log" \
+        && ! grep "^FAIL " "$log" | grep -qv "^FAIL antennas"; then
+    echo "antenna violations of a route with router violations allowed (ROUTE_ALLOW_DRC=1)"
+    status=0
+fi
 rm -f "$log" "$result"
 exit "$status"
