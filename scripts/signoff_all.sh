@@ -35,7 +35,10 @@ step slice-signoff signoff run signoff/d2d_slice.toml -j 8
 # ----------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------
-step top-build make top-final
+# The top's route leaves overflow and router violations (the top route
+# record), and ROUTE_ALLOW_DRC=1 takes that layout on to its GDS, where the
+# sign-off decks report each violation.
+step top-build make top-final ROUTE_ALLOW_DRC=1
 step top-signoff signoff run signoff/d2d_adapter.toml -j 8
 
 # ----------------------------------------------------------------------
