@@ -588,6 +588,23 @@ report_checks -path_delay min -scenes FF -format end -group_path_count 3 >> $tim
 # The H-tree and the balancing stages stay as built.
 set_dont_touch [get_cells htree_*]
 
+# Scan enable and mode are freed, as in the slice's clock stage, so that their
+# nets get buffers. Under the SDC's case analysis repair_design leaves a
+# constant net alone: in run top13 scan_en drove 9.6 pF unbuffered (over a
+# hundred times its limit) and the gates at the chain ends up to 285 fF, with
+# slews far beyond the limit at the flops' SE pins.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+repair_design
+puts "cts: design repaired, [expr {[clock seconds] - $start}] s"
+
+# scan_mode gates both ends of every top chain, which span the die, and the
+# slices' scan inputs; freed, those paths took 2.4 ns and repair worked on
+# them at the functional clock (run top14a: setup -1,118.5 ps at
+# u_slice_7/scan_in[1]). It is held at 0 again for timing repair, which then
+# sees the shift paths inside the chains through the free scan_en.
+set_case_analysis 0 [get_ports scan_mode]
+
 set cells_before [llength [$block getInsts]]
 # Setup passes are bounded, since with both corners loaded an iteration
 # takes about half a second and the first passes gain most. An iteration

@@ -11,8 +11,9 @@
 #   the strip and a 30-pass route ran over two hours;
 # - no repair on global-route parasitics, since each repair's incremental
 #   route goes through the overflowed strip again; the timing is reported;
-# - TOP_DR_PASSES detailed-route passes (one by default): one pass at
-#   12 threads took about an hour on the spread placement (section 9).
+# - TOP_DR_PASSES detailed-route passes (one by default). The router's
+#   -droute_end_iter N runs its passes 0 to N, so N is one less: run top13
+#   gave it 1 and so ran two passes of about 1 h 40 min each at 12 threads.
 # The slice's stage stays in route.tcl.
 read_db $env(BUILD_DIR)/cts.odb
 source flow/corners.tcl
@@ -95,7 +96,7 @@ set start [clock seconds]
 detailed_route \
     -output_drc $build/route_drc.rpt \
     -output_maze $build/route_maze.log \
-    -droute_end_iter $passes \
+    -droute_end_iter [expr {$passes - 1}] \
     -verbose 1
 puts "route_top: detailed route, $passes passes, [expr {[clock seconds] - $start}] s"
 
