@@ -50,6 +50,8 @@ top11       top   placement -111.3   -10.95   -         -        -     213,321 (
 top11       top   clock     -66.8    -0.54    -53.5     -        -     see record
 top12       top   placement -170.2   -10.94   -         -        -     213,325 (62%)
 top12       top   clock     -57.4    -0.42    -48.2     -        -     see record
+top13       top   det. rt.  -5,146.9 -513.3   -290.1    0.73 M   1.11M 8,339 (cells)
+top14       top   clock     -57.4    -0.43    -47.4     -        -     see record
 =========== ===== ========= ======== ======== ========= ======== ===== =================
 
 The records are ``depth_trial.rst``, ``trial_place.rst``,
@@ -76,7 +78,11 @@ run 10's route taken through the two-round ECO stage (section 11), and
 run 10) in section 6 of ``top_cts.rst``; the row ``top_spread`` (density
 0.12, routability-driven, slack at placement, overflow of a global route of
 the placement) in section 8 of ``top_route.rst``; the rows ``top11`` and ``top12`` (the top on
-the views of slice runs 11 and 12) in sections 7 and 8 of ``top_cts.rst``. The row ``rx_spacing`` is the slice of commit b5d80a8 placed by ``make
+the views of slice runs 11 and 12) in sections 7 and 8 of ``top_cts.rst``; the row ``top13``
+(top12's clock database through the top's route stage) in section 10 of
+``top_route.rst``, with slack on global-route parasitics with the scan ports
+free and the router's violations after its first pass, and ``top14`` (the
+clock stage of commit fcfc552) in section 11. The row ``rx_spacing`` is the slice of commit b5d80a8 placed by ``make
 slice-place`` with the settings of ``outline_place.rst``, and the row
 ``top_34bd2b2`` is the top of commit 34bd2b2, recorded in
 ``top_place_gated.rst``.

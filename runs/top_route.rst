@@ -251,3 +251,51 @@ after 24.6 and 60% with 453,381 after 35.3 (15.7 GB at most), and the limit
 stopped it there. One pass over the whole die would thus take about an hour
 at 12 threads and leave some 0.8 to 1 million violations; whether later
 passes would reduce them was not measured.
+
+10 Run top13: the top through detailed routing with violations
+==============================================================
+
+Run ``top13`` took the clock-stage database of run ``top12`` (views of slice
+run 12) through the top's own route stage, ``flow/route_top.tcl`` of commit
+9acee49 (``make top-final THREADS=12 ROUTE_ALLOW_DRC=1``): a global route
+with three congestion passes and no repair on its parasitics, then the
+detailed router with ``-droute_end_iter 1``, which runs its passes 0 and 1
+(the stage's comment then said one pass; commit fcfc552 corrects the count).
+
+Global route (FastRoute, 62 minutes, mostly one thread):
+
+====== =========== ========= =========
+Layer  Resource    Usage     Overflow
+====== =========== ========= =========
+M2     3,352,621   57.0%     309,319
+M3     4,964,277   37.9%     35,955
+M4     3,827,500   52.1%     193,424
+M5     3,656,717   35.3%     14,906
+M6     4,200,756   38.7%     164,413
+M7     6,070,221   11.7%     11,091
+Total  26,072,092  36.1%     729,108
+====== =========== ========= =========
+
+Wire length 5,626,155 um. Placed as in ``top12``, the strip overflows by
+729,108 against 549,948 for the spread placement of section 8, on the same
+layers (M2, M4 and M6 carry 91% of it).
+
+Timing on global-route parasitics, with scan enable and mode free as the
+stage leaves them: setup -5,146.9 ps at SS (``scan_in[29]`` through the
+scan_mode gate ``_18931_``, an AND2x2 driving 285 fF, to
+``u_slice_7/scan_in[1]`` with 15.6 ns of slew), hold -290.1 ps at FF (the
+per-slice reset stage ``reset_slice_stage[4]``), clock slew 104.6 ps at the
+flops. ``scan_en`` drove 9.6 pF without a buffer (limit 92.16 fF), and the
+slews at the flops' SE pins were beyond any table. The cause is in the top's
+clock stage: it kept the SDC's case analysis on ``scan_en`` and
+``scan_mode`` through repair, and repair_design leaves a constant net
+alone, so neither net nor the gates that scan_mode drives at the chain
+ends ever got buffers; the
+slice's clock stage frees both before its repair. Commit fcfc552 frees them
+in the top's clock stage for repair_design, and holds ``scan_mode`` at 0
+again for timing repair (section 11).
+
+Detailed route, 12 threads: pin access and track assignment about
+6 minutes; pass 0 took 1 hour 42 minutes and left 1,109,040 violations
+(23.4 GB at most); pass 1 reduced them to 1,044,441 by a fifth of the die
+after 19 minutes.

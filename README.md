@@ -38,9 +38,14 @@ line over a link, as each slice's slot, merge and replay buses run to the
 link's centre. Its global route overflowed by 1.03 million with the CUGR
 engine as placed and by 550,000 with the link logic spread over the strip,
 which cost 1.4 ns of placed setup (`runs/top_route.rst` section 8). The plan
-needs a taller strip, a chained receive merge or narrower buses, and nothing
-at the top has reached detailed routing, GDS or a full sign-off run.
-Every miss is listed in `signoff/pending`.
+needs a taller strip, a chained receive merge or narrower buses. The top's
+own route stage (`flow/route_top.tcl`) takes it through detailed routing
+with that overflow: run top13 left 729,108 of global overflow and 1,109,040
+router violations after the first detailed pass (`runs/top_route.rst`
+section 10). No full sign-off run, flat timing or IR drop at the bump sites
+has run on the top. The same run showed the top's scan enable unbuffered
+(9.6 pF), which the clock stage of commit fcfc552 repairs (run top14,
+section 11). Every miss is listed in `signoff/pending`.
 
 The following table sets the specification's targets against the measured
 figures. Bench and coverage figures of the adapter come from the RTL and
@@ -78,7 +83,8 @@ recorded in `runs/`.
 | Slice detailed route | no violation | 1 after routing, 0 after the ECO's second and third rounds (run 10's ECO: 1) | `runs/slice_route.rst`, run 12 |
 | Slice timing, final (extracted) | no miss | setup -28.4 ps (SS, 324 endpoints), hold met at every corner | sign-off run of run 12 (`runs/signoff.csv`) |
 | Slice DRC, LVS, slew | clean | pass (deck on 52 of 256 windows; LVS traced, the macros as black boxes); no pin over the slew limit | sign-off run of run 12 |
-| Top global route | no overflow | 2,551,111 (FastRoute, earlier slice views); 1,033,846 (CUGR, run top10); 549,948 (FastRoute, link logic spread) | `runs/top_route.rst` |
+| Top global route | no overflow | 2,551,111 (FastRoute, earlier slice views); 1,033,846 (CUGR, run top10); 549,948 (FastRoute, link logic spread); 729,108 (FastRoute, 3 passes, run top13) | `runs/top_route.rst` |
+| Top detailed route | no violation | 1,109,040 after the first pass (run top13) | `runs/top_route.rst` section 10 |
 | Slice GDS and views | delivered | written (run 12), no router marker | `make slice-final slice-views` |
 | IR drop at the assumed bumps, top GDS, flat timing | specification | not yet run (the slice's own static drop passes with supplies at its pins) | |
 
@@ -129,7 +135,7 @@ constraint checks of both levels, and the floorplan and scan target check
 | Target | What it does |
 |---|---|
 | `make slice-place`, `make top-place` | flow of one level up to placement |
-| `make slice-cts`, `slice-route`, `slice-eco`, `slice-final` (`top-` alike) | the stages after placement: clock tree, route, ECO on the routed database, fill and extraction, GDS; `ROUTE_ALLOW_OVERFLOW=1` and `ROUTE_ALLOW_DRC=1` let a route go on past overflow or router violations |
+| `make slice-cts`, `slice-route`, `slice-eco`, `slice-final` (`top-` alike) | the stages after placement: clock tree, route, ECO on the routed database, fill and extraction, GDS; `ROUTE_ALLOW_OVERFLOW=1` and `ROUTE_ALLOW_DRC=1` let a route go on past overflow or router violations; the top routes with `flow/route_top.tcl` (its overflow, `TOP_DR_PASSES` detailed passes, default 1) and has no ECO round while its route has violations |
 | `make slice-synth DEPTH=8` | trial synthesis at another buffer depth |
 | `make model` | the protocol models (outside CI) |
 | `make bench` | the testbench through the sign-off command |
