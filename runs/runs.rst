@@ -52,6 +52,7 @@ top12       top   placement -170.2   -10.94   -         -        -     213,325 (
 top12       top   clock     -57.4    -0.42    -48.2     -        -     see record
 top13       top   det. rt.  -5,146.9 -513.3   -290.1    0.73 M   1.11M 8,339 (cells)
 top14       top   clock     -57.4    -0.43    -47.4     -        -     see record
+top14       top   glob. rt. -2,024.5 -583.1   -350.7    0.74 M   -     8,560 (cells)
 =========== ===== ========= ======== ======== ========= ======== ===== =================
 
 The records are ``depth_trial.rst``, ``trial_place.rst``,

@@ -299,3 +299,41 @@ Detailed route, 12 threads: pin access and track assignment about
 6 minutes; pass 0 took 1 hour 42 minutes and left 1,109,040 violations
 (23.4 GB at most); pass 1 reduced them to 1,044,441 by a fifth of the die
 after 19 minutes.
+
+11 Run top14: the clock stage with the scan nets repaired
+=========================================================
+
+Run ``top14`` repeated the top's clock stage of commit fcfc552 on the
+placement of ``top12``, beside the build at 3 threads (12 minutes), and its
+global route with the route stage of commit 9acee49 at 2 threads
+(67 minutes). A first variant, ``top14a``, freed ``scan_mode`` for timing
+repair too: setup after repair read -1,118.5 ps at ``u_slice_7/scan_in[1]``,
+on the chain-end paths that scan_mode gates, and it was not kept.
+
+=============================== ================= =================
+Figure                          top12 / top13     top14
+=============================== ================= =================
+Clock stage setup, after repair -57.4 ps          -57.4 ps
+Clock stage TNS                 -0.42 ns          -0.43 ns
+Clock stage hold, after repair  -48.2 ps          -47.4 ps
+Insertion, skew (placement)     655.1, 113.6 ps   655.1, 113.6 ps
+Cells at global route           55,412            56,291
+Global route overflow           729,108           736,645
+Setup WNS, global route, SS     -5,146.9 ps       -2,024.5 ps
+Hold WNS, global route, FF      -290.1 ps         -350.7 ps
+Capacitance misses              30 (scan_en       1 (_18954_,
+                                9.6 pF)           111.7 fF)
+Lines marked VIOLATED in the    11,676            5,513
+stage's timing report
+=============================== ================= =================
+
+Figures at global route are taken with ``scan_en`` and ``scan_mode`` free,
+as the route stage leaves them, so its worst setup paths are still the
+chain-end paths into the slices' scan inputs at the functional clock
+(``u_slice_7/scan_in[3]`` at -2,024.5 ps), which the functional mode holds
+constant; the worst hold misses are scan-in pins of the top's own chains
+(``u_link_a.u_sideband.propose_held[5]`` at -350.7 ps). The repair added
+879 cells; one capacitance miss is left on global-route parasitics, the
+scan_mode gate ``_18954_`` at 111.7 fF against 92.16 fF. The detailed route of
+``top14`` was stopped when it had just begun, so that the session could
+close; top13's own route was left running.
