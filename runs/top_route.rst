@@ -297,8 +297,11 @@ again for timing repair (section 11).
 
 Detailed route, 12 threads: pin access and track assignment about
 6 minutes; pass 0 took 1 hour 42 minutes and left 1,109,040 violations
-(23.4 GB at most); pass 1 reduced them to 1,044,441 by a fifth of the die
-after 19 minutes.
+(23.4 GB at most); pass 1 took 2 hours 11 minutes and ended with 1,273,763,
+more than it started with, so the router's later passes do not converge on
+this placement. The detailed route took 14,781 s in all. The finish stage,
+GDS, sign-off, flat timing and IR drop of top13 had not run when the
+session closed (the finish stage was started after it).
 
 11 Run top14: the clock stage with the scan nets repaired
 =========================================================

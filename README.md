@@ -40,9 +40,10 @@ engine as placed and by 550,000 with the link logic spread over the strip,
 which cost 1.4 ns of placed setup (`runs/top_route.rst` section 8). The plan
 needs a taller strip, a chained receive merge or narrower buses. The top's
 own route stage (`flow/route_top.tcl`) takes it through detailed routing
-with that overflow: run top13 left 729,108 of global overflow and 1,109,040
-router violations after the first detailed pass (`runs/top_route.rst`
-section 10). No full sign-off run, flat timing or IR drop at the bump sites
+with that overflow: run top13 left 729,108 of global overflow, and
+1,109,040 router violations after the first detailed pass and 1,273,763
+after the second (`runs/top_route.rst` section 10); its finish stage and
+GDS have not run. No full sign-off run, flat timing or IR drop at the bump sites
 has run on the top. The same run showed the top's scan enable unbuffered
 (9.6 pF), which the clock stage of commit fcfc552 repairs (run top14,
 section 11). Every miss is listed in `signoff/pending`.
@@ -84,7 +85,7 @@ recorded in `runs/`.
 | Slice timing, final (extracted) | no miss | setup -28.4 ps (SS, 324 endpoints), hold met at every corner | sign-off run of run 12 (`runs/signoff.csv`) |
 | Slice DRC, LVS, slew | clean | pass (deck on 52 of 256 windows; LVS traced, the macros as black boxes); no pin over the slew limit | sign-off run of run 12 |
 | Top global route | no overflow | 2,551,111 (FastRoute, earlier slice views); 1,033,846 (CUGR, run top10); 549,948 (FastRoute, link logic spread); 729,108 (FastRoute, 3 passes, run top13) | `runs/top_route.rst` |
-| Top detailed route | no violation | 1,109,040 after the first pass (run top13) | `runs/top_route.rst` section 10 |
+| Top detailed route | no violation | 1,109,040 after the first pass, 1,273,763 after the second (run top13) | `runs/top_route.rst` section 10 |
 | Slice GDS and views | delivered | written (run 12), no router marker | `make slice-final slice-views` |
 | IR drop at the assumed bumps, top GDS, flat timing | specification | not yet run (the slice's own static drop passes with supplies at its pins) | |
 
