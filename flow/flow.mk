@@ -134,7 +134,7 @@ $(SLICE)/views.hash: $(SLICE)/finish.hash flow/views.tcl flow/setup.tcl \
 # ----------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------
-.PHONY: top-synth top-floorplan top-pdn top-place top-check top-cts top-route \
+.PHONY: top-synth top-floorplan top-pdn top-place top-check top-cts top-grt top-route \
         top-eco top-finish top-gds top-final
 top-synth:     $(TOP)/synth.hash
 top-floorplan: $(TOP)/floorplan.hash
@@ -142,6 +142,7 @@ top-pdn:       $(TOP)/pdn.hash
 top-place:     $(TOP)/place.hash
 top-check:     $(TOP)/check.hash
 top-cts:       $(TOP)/cts.hash
+top-grt:       $(TOP)/grt.hash
 top-route:     $(TOP)/route.hash
 top-eco:       $(TOP)/eco.hash
 top-finish:    $(TOP)/finish.hash
@@ -170,9 +171,13 @@ $(TOP)/cts.hash: $(TOP)/place.hash flow/cts_top.tcl $(wildcard flow/htree.tcl) f
                  constraints/d2d_adapter.func.sdc FORCE
 	$(call run_stage,cts,,$(TOP_ENV) $(OPENROAD) flow/cts_top.tcl)
 
-# The top routes with its overflow and a capped detailed route (route_top.tcl).
-$(TOP)/route.hash: $(TOP)/cts.hash flow/route_top.tcl flow/corners.tcl flow/stage_report.tcl \
-                   constraints/d2d_adapter.func.sdc FORCE
+# The top routes with its overflow (grt_top.tcl) and a capped detailed route
+# (route_top.tcl), each a stage with its own database.
+$(TOP)/grt.hash: $(TOP)/cts.hash flow/grt_top.tcl flow/corners.tcl flow/stage_report.tcl \
+                 constraints/d2d_adapter.func.sdc FORCE
+	$(call run_stage,grt,,$(TOP_ENV) $(OPENROAD) flow/grt_top.tcl)
+
+$(TOP)/route.hash: $(TOP)/grt.hash flow/route_top.tcl flow/setup.tcl FORCE
 	$(call run_stage,route,TOP_DR_PASSES=$(TOP_DR_PASSES),$(TOP_ENV) $(ROUTED) flow/route_top.tcl)
 
 # No ECO round on the top while its route has violations (eco_top.tcl).
