@@ -86,8 +86,8 @@ slice-route:     $(SLICE)/route.hash
 slice-eco:       $(SLICE)/eco.hash
 slice-finish:    $(SLICE)/finish.hash
 slice-gds:       $(SLICE)/gds.hash
-slice-views:     $(SLICE)/views.hash
-slice-final:     $(SLICE)/gds.hash $(SLICE)/views.hash
+slice-views:     $(SLICE)/views.hash $(SLICE)/views_tt.hash
+slice-final:     $(SLICE)/gds.hash $(SLICE)/views.hash $(SLICE)/views_tt.hash
 
 $(SLICE)/synth.hash: flow/synth.tcl $(SLICE_RTL) FORCE
 	$(call run_stage,synth,DEPTH=$(DEPTH),$(SLICE_ENV) DEPTH=$(DEPTH) RTL_FILES="$(SLICE_RTL)" yosys -c flow/synth.tcl)
@@ -130,6 +130,15 @@ $(SLICE)/gds.hash: $(SLICE)/finish.hash flow/gds.py FORCE
 $(SLICE)/views.hash: $(SLICE)/finish.hash flow/views.tcl flow/setup.tcl \
                      constraints/d2d_slice.func.sdc FORCE
 	$(call run_stage,views,,$(SLICE_ENV) $(VIEWS))
+
+# The typical view serves only the top's sign-off, which reads every block at
+# the typical corner for power, so the top's stages do not depend on it. The
+# kit has one set of extraction rules, and the finish stage writes the same
+# extraction at every corner, so the typical corner reads the slow file's.
+$(SLICE)/views_tt.hash: $(SLICE)/finish.hash flow/views.tcl flow/setup.tcl \
+                        constraints/d2d_slice.func.sdc FORCE
+	$(call run_stage,views_tt,,$(SLICE_ENV) sh -c "cp $(SLICE)/final_ss.spef $(SLICE)/final_tt.spef \
+	    && CORNER=TT $(OPENROAD) flow/views.tcl")
 
 # ----------------------------------------------------------------------
 # Top

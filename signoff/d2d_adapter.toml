@@ -64,7 +64,7 @@ model = ["tb/fakeram7_64x256.sv"]
 name = "d2d_slice"
 lef  = "build/d2d_slice/views/d2d_slice.lef"
 gds  = "build/d2d_slice/final.gds"
-lib  = { slow = "build/d2d_slice/views/d2d_slice_ss.lib", fast = "build/d2d_slice/views/d2d_slice_ff.lib" }
+lib  = { slow = "build/d2d_slice/views/d2d_slice_ss.lib", fast = "build/d2d_slice/views/d2d_slice_ff.lib", typical = "build/d2d_slice/views/d2d_slice_tt.lib" }
 
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
