@@ -340,3 +340,53 @@ constant; the worst hold misses are scan-in pins of the top's own chains
 scan_mode gate ``_18954_`` at 111.7 fF against 92.16 fF. The detailed route of
 ``top14`` was stopped when it had just begun, so that the session could
 close; top13's own route was left running.
+
+12 Run top15: the top to GDS with one detailed-route pass
+=========================================================
+
+Commit 4fc9d12 makes the top's route two stages, each with its own
+database: global route (``flow/grt_top.tcl``, ``grt.odb``) and the capped
+detailed route (``flow/route_top.tcl``), so that a detailed-route change no
+longer repeats the hour of global route. Run ``top15`` is run top14's clock
+stage (commit fcfc552, 3 threads) and global route (2 threads; the commands
+of fcfc552's route stage, which ``grt_top.tcl`` keeps unchanged) taken on
+by ``make top-final THREADS=12 ROUTE_ALLOW_DRC=1`` at commit 4fc9d12: the
+two databases of top14 were put into the build with the hashes that the
+stages of 4fc9d12 compute for them, so the build's stages stand as that
+commit would make them.
+
+Detailed route, one pass (``-droute_end_iter 0``), 12 threads: 8,137 s
+(2 h 15 min), 20.6 GB at most. The router counts 1,106,058 violations at the
+end of pass 0 (top13: 1,109,040), most of them shorts (M2 187,018, M4 83,564,
+M5 68,812, M3 58,551) and end-of-line keep-outs (M5 195,509).
+The stage's own report (``route_timing.rpt``) gives 71,660, the number of
+entries in the router's DRC file, which is not the router's count; the
+figure here is the router's. Wire length 5,426,983 um, 1,465,139 vias. The
+finish stage (fill, extraction at SS and FF, timing, checks) took 42 min
+(17.9 GB) and the GDS stage 2.5 min; the finish stage's antenna check found
+no violation, and its power-grid check found each supply in one piece.
+
+Timing on the extracted layout (``final_timing.rpt``, func mode, the
+flow's report): setup -651.5 ps at SS (TNS -883.4 ns; ``u_slice_7`` control
+and ``u_slice_0`` slot inputs), -239.8 ps at FF; hold -371.7 ps at FF
+(scan-in pins of the top's own chains, ``u_link_a.u_sideband.propose_held[5]``,
+and the per-slice reset stages). The top's own registers see 534 to 1,028 ps
+of clock insertion at SS, 494 ps of spread, where the clock stage's
+estimate on placement parasitics was 655.1 ps insertion at most: the clock
+nets share the strip's shorts and detours. 56,291 cells, 8,559.5 um2,
+SLVT 4.1%, hold buffers 2.3% of area. Layout picture:
+``runs/d2d_adapter_route.png``; excerpts: ``runs/d2d_adapter_route.txt``.
+
+The project's own checks on this layout:
+
+- ``scripts/check_layout.tcl`` (both levels): every item passes except the
+  slice's utilization (56.5% against 50 to 56%); channels 9.78 um, nothing
+  in the keep-out on M1 to M7, no slice signal or supply wire above M5,
+  top SLVT 4.1%, top hold buffers 2.3%, die SLVT 5.9% and die hold buffers
+  4.8% of cell area.
+- ``scripts/scan_shift.py --stage final``: SCAN SHIFT PASS on the final
+  netlists, the slice's 4 chains alone and the top's 36 (32 through the
+  slices, 4 of the top's own, 62,514 scan flops), shifted in Icarus at
+  10 ns for 1,954 cycles with no error and no unknown.
+- ``scripts/flat_timing.tcl`` on both levels' final netlists and SPEF
+  (each slice instance with its own ``-path``): section 13.
