@@ -53,6 +53,7 @@ top12       top   clock     -57.4    -0.42    -48.2     -        -     see recor
 top13       top   det. rt.  -5,146.9 -513.3   -290.1    0.73 M   1.11M 8,339 (cells)
 top14       top   clock     -57.4    -0.43    -47.4     -        -     see record
 top14       top   glob. rt. -2,024.5 -583.1   -350.7    0.74 M   -     8,560 (cells)
+top15       top   final     -651.5   -883.4   -371.7    0.74 M   1.11M 8,560 (cells)
 =========== ===== ========= ======== ======== ========= ======== ===== =================
 
 The records are ``depth_trial.rst``, ``trial_place.rst``,
@@ -83,7 +84,9 @@ the views of slice runs 11 and 12) in sections 7 and 8 of ``top_cts.rst``; the r
 (top12's clock database through the top's route stage) in section 10 of
 ``top_route.rst``, with slack on global-route parasitics with the scan ports
 free and the router's violations after its first pass, and ``top14`` (the
-clock stage of commit fcfc552) in section 11. The row ``rx_spacing`` is the slice of commit b5d80a8 placed by ``make
+clock stage of commit fcfc552) in section 11; the row ``top15`` (top14's
+global route through one detailed pass to GDS) in section 12, with slack
+on the extracted final database and the router's count after that pass. The row ``rx_spacing`` is the slice of commit b5d80a8 placed by ``make
 slice-place`` with the settings of ``outline_place.rst``, and the row
 ``top_34bd2b2`` is the top of commit 34bd2b2, recorded in
 ``top_place_gated.rst``.

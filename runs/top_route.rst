@@ -390,3 +390,45 @@ The project's own checks on this layout:
   10 ns for 1,954 cycles with no error and no unknown.
 - ``scripts/flat_timing.tcl`` on both levels' final netlists and SPEF
   (each slice instance with its own ``-path``): section 13.
+
+13 Flat timing of run top15
+===========================
+
+``scripts/flat_timing.tcl`` (``sta``, one session for each mode and corner)
+read both levels' final netlists of run top15 and slice run 12, the top's
+SPEF and the slice's SPEF once for each ``u_slice_K`` with its own
+``-path``; 26 drivers had no parasitics: the 24 unread sideband input bits
+(section 14) and two wires without loads. Setup at SS, hold at FF. The
+summaries and the start of each report are in ``runs/flat_timing/``.
+The shift mode runs at 100 MHz, hence its setup figures.
+
+=========================== ============ ============ ============ ============
+Figure (ps)                 func SS      func FF      shift SS     shift FF
+                            setup        hold         setup        hold
+=========================== ============ ============ ============ ============
+Worst slack                 -745.8       -371.7       +106.9       -329.5
+Total negative slack        -5,471,363   -198,719     0            -34,646
+Slot bus to the slices      -737.9       -36.7        no path      no path
+Merge grant to the slices   -558.0       +211.9       no path      no path
+Merge data from the slices  -542.2       -80.1        no path      no path
+Replay data, slice 1 to A   +113.5       +145.1       no path      no path
+Replay valid, slice 1 to A  +328.9       +28.2        +9,440.1     +28.2
+Replay data, slice 5 to B   +342.2       +99.4        no path      no path
+Replay valid, slice 5 to B  +422.9       +29.4        +9,534.1     +29.4
+=========================== ============ ============ ============ ============
+
+The worst setup path runs from ``u_link_b.u_restripe_ctrl.ack_hold``,
+clocked 848.4 ps after the clk port, to ``u_slice_7/timeout[5]``, clocked
+570.0 ps after it: 278 ps of the miss is clock skew between the top's
+registers and the slices', and 235 ps and 281 ps are two wire stages along
+the strip (``wire86720`` and the slice's input hold buffer), whose wires
+detour round the overflow. The replay paths between slices 1 and 2 and
+between 5 and 6 meet setup and hold in function mode. Worst hold in both
+modes is on scan-in pins of the top's own chains and the per-slice reset
+stages, the same as in the flow's report.
+
+The slice's port budgets (inputs at 450 ps, outputs at 500 ps of the
+888.9 ps cycle) are neither confirmed nor corrected by these figures: the
+top's wires here are those of a route with 1.1 million violations and its
+clock insertion has 494 ps of spread, so the top's side of each port path
+is not yet a figure to set a budget by.
