@@ -78,6 +78,13 @@ reason = "scan flops are swapped in and stitched after placement"
 # Until the package's bump map is given, VDD and VSS bumps alternate every
 # 50 um along the M9 straps (each rail on a 100 um pitch), in rows at y = 28.5,
 # 128.5 and 228.5 um. Each bump feeds the M9 strap under it.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.first_stage"]
+modes  = ["func"]
+reason = "rst_n is asynchronous at the pin and enters only through the two-flop synchronizer d2d_sync, whose output two register stages carry to each slice and link (the adapter's specification, section 2.2)"
+
 [[allow]]
 what   = "constant_output"
 names  = [
