@@ -432,3 +432,14 @@ The slice's port budgets (inputs at 450 ps, outputs at 500 ps of the
 top's wires here are those of a route with 1.1 million violations and its
 clock insertion has 494 ps of spread, so the top's side of each port path
 is not yet a figure to set a budget by.
+
+``scripts/flat_clock.tcl`` on the same netlists and SPEF at SS
+(``runs/flat_timing/flat_clock.txt``) fails all four of its targets on this
+layout: the H-tree's taps at the slices' clk pins arrive from 429.3 to
+554.1 ps (124.8 ps of spread, target 15 ps), the registers of both levels
+from 565.5 to 1,093.2 ps (insertion 1,093.2 ps, target 595 ps; skew
+527.7 ps, target 100 ps), and the worst clock slew is 110.4 ps at a top
+register (limit 60 ps). The clock stage's estimate on placement parasitics
+was 655.1 ps and 113.6 ps, and the taps within 5.0 ps: the routed tree
+shares the strip's shorts and detours, and the top's latest registers are
+the per-slice reset stages (``reset_slice_n[7]`` at 1,093.2 ps).

@@ -9,7 +9,7 @@ hardened once and placed eight times with four `fakeram7_64x256` macros
 each, and the top `d2d_adapter`, which holds the stripe, merge, replay and
 re-stripe logic of both links.
 
-![Placed adapter](runs/d2d_adapter_place.png)
+![Routed adapter, run top15, with the router's violations](runs/d2d_adapter_route.png)
 
 ## Status
 
@@ -32,21 +32,26 @@ slot ports; hold met). Clocks now passes, with port skew 30.5 ps at FF
 against 44.4 ps (`runs/slice_route.rst` section 12, `runs/signoff.csv`).
 The top has been placed and given its clock tree on run 12's views
 (insertion 655.1 ps and skew 113.6 ps against 595 and 100 ps, on placement
-parasitics, run top12) but does not route: the strip's horizontal tracks
-(about 4,000 after derating) must carry 2,400 to 4,900 nets across every
-line over a link, as each slice's slot, merge and replay buses run to the
-link's centre. Its global route overflowed by 1.03 million with the CUGR
-engine as placed and by 550,000 with the link logic spread over the strip,
-which cost 1.4 ns of placed setup (`runs/top_route.rst` section 8). The plan
-needs a taller strip, a chained receive merge or narrower buses. The top's
-own route stage (`flow/route_top.tcl`) takes it through detailed routing
-with that overflow: run top13 left 729,108 of global overflow, and
-1,109,040 router violations after the first detailed pass and 1,273,763
-after the second (`runs/top_route.rst` section 10); its finish stage and
-GDS have not run. No full sign-off run, flat timing or IR drop at the bump sites
-has run on the top. The same run showed the top's scan enable unbuffered
-(9.6 pF), which the clock stage of commit fcfc552 repairs (run top14,
-section 11). Every miss is listed in `signoff/pending`.
+parasitics, run top12) but does not route clean: the strip's horizontal
+tracks (about 4,000 after derating) must carry 2,400 to 4,900 nets across
+every line over a link, as each slice's slot, merge and replay buses run to
+the link's centre. Its global route overflowed by 1.03 million with the
+CUGR engine as placed and by 550,000 with the link logic spread over the
+strip, which cost 1.4 ns of placed setup (`runs/top_route.rst` section 8).
+The plan needs a taller strip, a chained receive merge or narrower buses.
+The top's route stages (`flow/grt_top.tcl`, `flow/route_top.tcl`) take it
+to a GDS with that overflow: run top15 (the clock stage of commit fcfc552,
+which buffers the scan enable, then one detailed-route pass) left 736,645 of
+global overflow and 1,106,058 router violations, and reached fill, extraction
+and GDS (`runs/top_route.rst` section 12, picture
+`runs/d2d_adapter_route.png`). On that layout the flow's extracted timing
+reads setup -651.5 ps and hold -371.7 ps, flat timing across both levels
+setup -745.8 ps in func mode and hold -371.7 ps (section 13,
+`runs/flat_timing/`), and the flat clock 1,093.2 ps of insertion and
+527.7 ps of skew. The project's own layout and scan shift checks ran on it
+(every chain of both levels shifts; only the slice's utilization fails).
+The sign-off command's run on the top is recorded in section 14 of the top
+route record. Every miss is listed in `signoff/pending`.
 
 The following table sets the specification's targets against the measured
 figures. Bench and coverage figures of the adapter come from the RTL and
@@ -84,10 +89,14 @@ recorded in `runs/`.
 | Slice detailed route | no violation | 1 after routing, 0 after the ECO's second and third rounds (run 10's ECO: 1) | `runs/slice_route.rst`, run 12 |
 | Slice timing, final (extracted) | no miss | setup -28.4 ps (SS, 324 endpoints), hold met at every corner | sign-off run of run 12 (`runs/signoff.csv`) |
 | Slice DRC, LVS, slew | clean | pass (deck on 52 of 256 windows; LVS traced, the macros as black boxes); no pin over the slew limit | sign-off run of run 12 |
-| Top global route | no overflow | 2,551,111 (FastRoute, earlier slice views); 1,033,846 (CUGR, run top10); 549,948 (FastRoute, link logic spread); 729,108 (FastRoute, 3 passes, run top13) | `runs/top_route.rst` |
-| Top detailed route | no violation | 1,109,040 after the first pass, 1,273,763 after the second (run top13) | `runs/top_route.rst` section 10 |
+| Top global route | no overflow | 2,551,111 (FastRoute, earlier slice views); 1,033,846 (CUGR, run top10); 549,948 (FastRoute, link logic spread); 729,108 (FastRoute, 3 passes, run top13); 736,645 (the same, run top15) | `runs/top_route.rst` |
+| Top detailed route | no violation | 1,106,058 after one pass (run top15); 1,109,040 after the first pass, 1,273,763 after the second (run top13) | `runs/top_route.rst` sections 10 and 12 |
 | Slice GDS and views | delivered | written (run 12), no router marker | `make slice-final slice-views` |
-| IR drop at the assumed bumps, top GDS, flat timing | specification | not yet run (the slice's own static drop passes with supplies at its pins) | |
+| Top timing, final (extracted) | no miss | setup -651.5 ps (SS), hold -371.7 ps (FF), flow's report | run top15 (`runs/d2d_adapter_route.txt`) |
+| Flat timing, both levels | no miss | func: setup -745.8 ps, hold -371.7 ps; scan shift: setup +106.9 ps, hold -329.5 ps | `scripts/flat_timing.tcl`, run top15 (`runs/flat_timing/`) |
+| Flat clock, both levels (routed) | taps within 15 ps, insertion 595 ps, skew 100 ps | 124.8 ps, 1,093.2 ps, 527.7 ps | `scripts/flat_clock.tcl`, run top15 |
+| Top GDS | delivered | written with the router's violations (run top15) | `make top-final ROUTE_ALLOW_DRC=1` |
+| IR drop at the assumed bumps | specification | see section 14 of the top route record (the slice's own static drop passes with supplies at its pins) | sign-off run on run top15 |
 
 Figures marked as estimates rest on placement parasitics at the top and on
 the slice's views written from its global route. The SRAM has a typical
@@ -107,11 +116,11 @@ input.
 | Check | Script | Bad case | Last result |
 |---|---|---|---|
 | Floorplan and scan targets of the placed slice | `scripts/check_targets.tcl` | `check_targets_bad.sh` | pass (CI) |
-| Utilization, channels, keep-out, SLVT, hold buffers, layers | `scripts/check_layout.tcl` | `check_layout_bad.sh` | final slice of run 12: fails utilization (56.5% against 50% to 56%), passes SLVT (6.1%), hold buffers (5.2%) and layers; fails at the top, which has no final database |
-| Scan shift through every chain, both levels | `scripts/scan_shift.py` | `scan_shift_bad.sh` | pass on the placed databases (36 chains) and on the final slice of run 12 (4 chains); fails at the top, which has no final database |
+| Utilization, channels, keep-out, SLVT, hold buffers, layers | `scripts/check_layout.tcl` | `check_layout_bad.sh` | both levels, run top15 on slice run 12: fails the slice's utilization (56.5% against 50% to 56%); passes channels (9.78 um), keep-out, layers, SLVT (slice 6.1%, top 4.1%, die 5.9%) and hold buffers (slice 5.2%, top 2.3%, die 4.8%) |
+| Scan shift through every chain, both levels | `scripts/scan_shift.py` | `scan_shift_bad.sh` | pass on the final databases of slice run 12 (4 chains) and run top15 (36 chains, 62,514 scan flops) |
 | No unknown control output after reset | `scripts/xprop_reset.sh` | `xprop_reset_bad.sh` | pass |
-| Flat timing across both levels | `scripts/flat_timing.tcl` | | not run: no level is routed |
-| Flat clock arrival, insertion and skew | `scripts/flat_clock.tcl` | `flat_clock_bad.sh` | pass on estimated parasitics of the top's clock stage (run topclk: insertion 584.5 ps, skew 53.0 ps); not yet on routed data |
+| Flat timing across both levels | `scripts/flat_timing.tcl` | | fails on run top15 (func setup -745.8 ps, hold -371.7 ps; shift hold -329.5 ps; shift setup passes); its failure on this layout is its first seen failure |
+| Flat clock arrival, insertion and skew | `scripts/flat_clock.tcl` | `flat_clock_bad.sh` | fails on run top15's routed data (tap spread 124.8 ps, insertion 1,093.2 ps, skew 527.7 ps, clock slew 110.4 ps); passed on estimated parasitics of the top's clock stage (run topclk) |
 
 ## Tools
 
@@ -136,7 +145,7 @@ constraint checks of both levels, and the floorplan and scan target check
 | Target | What it does |
 |---|---|
 | `make slice-place`, `make top-place` | flow of one level up to placement |
-| `make slice-cts`, `slice-route`, `slice-eco`, `slice-final` (`top-` alike) | the stages after placement: clock tree, route, ECO on the routed database, fill and extraction, GDS; `ROUTE_ALLOW_OVERFLOW=1` and `ROUTE_ALLOW_DRC=1` let a route go on past overflow or router violations; the top routes with `flow/route_top.tcl` (its overflow, `TOP_DR_PASSES` detailed passes, default 1) and has no ECO round while its route has violations |
+| `make slice-cts`, `slice-route`, `slice-eco`, `slice-final` (`top-` alike) | the stages after placement: clock tree, route, ECO on the routed database, fill and extraction, GDS; `ROUTE_ALLOW_OVERFLOW=1` and `ROUTE_ALLOW_DRC=1` let a route go on past overflow or router violations; the top routes in two stages, `top-grt` (`flow/grt_top.tcl`, global route with its overflow) and `top-route` (`flow/route_top.tcl`, `TOP_DR_PASSES` detailed passes, default 1), and has no ECO round while its route has violations; `slice-views` also writes the slice's typical-corner Liberty, which only the top's sign-off reads |
 | `make slice-synth DEPTH=8` | trial synthesis at another buffer depth |
 | `make model` | the protocol models (outside CI) |
 | `make bench` | the testbench through the sign-off command |
