@@ -443,3 +443,47 @@ register (limit 60 ps). The clock stage's estimate on placement parasitics
 was 655.1 ps and 113.6 ps, and the taps within 5.0 ps: the routed tree
 shares the strip's shorts and detours, and the top's latest registers are
 the per-slice reset stages (``reset_slice_n[7]`` at 1,093.2 ps).
+
+14 Sign-off command on run top15
+================================
+
+The sign-off command (version 1.6d) ran on run top15's final database and
+GDS in parts, each with its own output folder, since one run would not have
+ended within the session: every group but the decks
+(``--only function,logic,layout,timing,project``), then the decks
+(``--only drc,lvs``), and, after the two configuration changes below,
+``--only structure,crossings`` again. None of them is a full run, so none
+is a sign-off verdict.
+
+A first attempt stopped 17 checks with "a macro's lib has no entry for TT":
+sign-off reads every block at the typical corner too, and the slice had
+views at SS and FF only. The slice's typical view is now its own stage
+(``views_tt``, commit 14940a0), which only the top's sign-off reads.
+
+Results, as far as the runs went when the session closed:
+
+- pass: lock, design, bench (15 of 15), coverage, size, equiv (with
+  ``scan_en`` and ``scan_mode`` at 0), rtl, gatesim (24 of 24), mutants,
+  grid (7 of 7), power (3 of 3; each slice counts with the 55.91 mW of its
+  own run), and placement (4 of 4, in the first attempt, which needs no
+  Liberty).
+- not applicable: rebuilt (no view listed), frozen (nothing frozen),
+  antenna (the kit has no antenna rules).
+- structure failed on 28 constant outputs and 24 unread inputs, all sideband
+  message bits: bits 23:20 and 15:8 are no field of a message (the
+  adapter's specification, section 7) and are sent as 0, and the two
+  opcodes sent leave bits 31:30 at 0. They are listed under ``[[allow]]``
+  with that reason, and structure then passed (7 of 7).
+- crossings failed on the reset into ``d2d_sync``, which had no
+  ``[[crossing]]`` entry; with a reset entry for func mode it passed
+  (3 of 3).
+- drc: the deck cut the top's GDS into 708 windows and checked five at a
+  time, about 2.3 minutes each, so the whole deck would take some 5.5 hours;
+  the run was stopped at 18:57 to free memory (its controlling process held
+  24.5 GB, and the machine had 1.8 GB left). Five windows had finished, with
+  1,537 to 2,259 findings each (window 0: V5.M6.AUX.2 739, M5.S.2 182,
+  V4.M5.AUX.2 169, V4.S.1-2-3 146), as the router's shorts lead one to
+  expect. lvs had not started.
+- Not yet finished when the record was written: ir, the timing group
+  (corners, parasitics, slack, clocks, electrical, sdc, constrained,
+  exceptions), routing, macros, levels, goals, faults and record.

@@ -50,8 +50,12 @@ setup -745.8 ps in func mode and hold -371.7 ps (section 13,
 `runs/flat_timing/`), and the flat clock 1,093.2 ps of insertion and
 527.7 ps of skew. The project's own layout and scan shift checks ran on it
 (every chain of both levels shifts; only the slice's utilization fails).
-The sign-off command's run on the top is recorded in section 14 of the top
-route record. Every miss is listed in `signoff/pending`.
+The sign-off command ran on the top in parts, none of them a full run
+(section 14 of the top route record): lock, design, bench, coverage, size,
+equiv, rtl, gatesim, mutants, placement, grid and power pass, structure and
+crossings pass once the reserved sideband bits and the reset crossing were
+listed, drc was stopped after 5 of its 708 windows, and lvs, ir, the timing
+group, routing, macros, levels, goals, faults and record had not finished. Every miss is listed in `signoff/pending`.
 
 The following table sets the specification's targets against the measured
 figures. Bench and coverage figures of the adapter come from the RTL and
@@ -96,7 +100,7 @@ recorded in `runs/`.
 | Flat timing, both levels | no miss | func: setup -745.8 ps, hold -371.7 ps; scan shift: setup +106.9 ps, hold -329.5 ps | `scripts/flat_timing.tcl`, run top15 (`runs/flat_timing/`) |
 | Flat clock, both levels (routed) | taps within 15 ps, insertion 595 ps, skew 100 ps | 124.8 ps, 1,093.2 ps, 527.7 ps | `scripts/flat_clock.tcl`, run top15 |
 | Top GDS | delivered | written with the router's violations (run top15) | `make top-final ROUTE_ALLOW_DRC=1` |
-| IR drop at the assumed bumps | specification | see section 14 of the top route record (the slice's own static drop passes with supplies at its pins) | sign-off run on run top15 |
+| IR drop at the assumed bumps | specification | not finished on run top15 (section 14 of the top route record); the slice's own static drop passes with supplies at its pins | sign-off command, ir |
 
 Figures marked as estimates rest on placement parasitics at the top and on
 the slice's views written from its global route. The SRAM has a typical
