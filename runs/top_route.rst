@@ -484,6 +484,13 @@ Results, as far as the runs went when the session closed:
   1,537 to 2,259 findings each (window 0: V5.M6.AUX.2 739, M5.S.2 182,
   V4.M5.AUX.2 169, V4.S.1-2-3 146), as the router's shorts lead one to
   expect. lvs had not started.
-- Not yet finished when the record was written: ir, the timing group
+- ir: the VDD analysis had finished when the record was written, and its
+  log (the check's own, not a verdict) reads 0.551 W in all, a worst drop
+  of 163 mV of 0.70 V (23.2%) and an average drop of 33.7 mV, fed from the
+  39 VDD points at the assumed bump sites, against the top's share of
+  1.4%. The VSS analysis had not finished. The cause (the feed points, the
+  top's grid above the slices, or the slices' grid below M6) has not been
+  examined.
+- Not yet finished when the record was written: the timing group
   (corners, parasitics, slack, clocks, electrical, sdc, constrained,
   exceptions), routing, macros, levels, goals, faults and record.

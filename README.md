@@ -54,7 +54,8 @@ The sign-off command ran on the top in parts, none of them a full run
 (section 14 of the top route record): lock, design, bench, coverage, size,
 equiv, rtl, gatesim, mutants, placement, grid and power pass, structure and
 crossings pass once the reserved sideband bits and the reset crossing were
-listed, drc was stopped after 5 of its 708 windows, and lvs, ir, the timing
+listed, drc was stopped after 5 of its 708 windows, ir's VDD analysis reads
+23.2% of drop against 1.4%, and lvs, ir's VSS analysis, the timing
 group, routing, macros, levels, goals, faults and record had not finished. Every miss is listed in `signoff/pending`.
 
 The following table sets the specification's targets against the measured
@@ -100,7 +101,7 @@ recorded in `runs/`.
 | Flat timing, both levels | no miss | func: setup -745.8 ps, hold -371.7 ps; scan shift: setup +106.9 ps, hold -329.5 ps | `scripts/flat_timing.tcl`, run top15 (`runs/flat_timing/`) |
 | Flat clock, both levels (routed) | taps within 15 ps, insertion 595 ps, skew 100 ps | 124.8 ps, 1,093.2 ps, 527.7 ps | `scripts/flat_clock.tcl`, run top15 |
 | Top GDS | delivered | written with the router's violations (run top15) | `make top-final ROUTE_ALLOW_DRC=1` |
-| IR drop at the assumed bumps | specification | not finished on run top15 (section 14 of the top route record); the slice's own static drop passes with supplies at its pins | sign-off command, ir |
+| IR drop at the assumed bumps | within 2% per rail (top's share 1.4%) | VDD 23.2% worst (163 mV at 0.551 W), VSS not finished, no verdict (run top15, section 14 of the top route record); the slice's own static drop passes with supplies at its pins | sign-off command, ir |
 
 Figures marked as estimates rest on placement parasitics at the top and on
 the slice's views written from its global route. The SRAM has a typical
