@@ -120,30 +120,60 @@ state is ``TX_REPLAY``, ``TX_CLOSE`` or ``TX_ACTIVE``, while ``ctl_clear`` is
 registered from a next state of ``TX_WAIT`` or ``TX_DISABLED`` at the same
 edge. A slice never sees ``clear`` and ``replay_read`` together.
 
-**top 21.** When rows 0 to 3, 6 and 7 of a stored flit are in the stage and
-rows 4 and 5 are still to be read, the mutant reports the flit one cycle late
-on ``sts_rx_valid``. The state is reached when a flit's rows 6 and 7 arrive
-directly after its predecessor leaves the stage. A probe inside the checker,
-in a copy of the RTL outside the repository, finds the state with the flit
-stored in 10 of the 12 runs (344 cycles in ``workload``), every 9 cycles on a
-slice under full load with all four modules. In the runs whose cycles were
-examined (``workload``, ``restripe`` and ``credits``) the flit was granted two
-to four cycles after the unmodified report, mostly three, behind the flits of
-the other slices in sequence order and the PHY's pause, and the late report
-never moved the grant. With the mutant in all eight slices, every FDI receive
-beat and every RDI transmit row 0 keeps its cycle in all runs. A trial run
-with maps of one, two and three modules and 36 management responses at
-shifting delays did not reach the state in those maps. The report itself is a
-slice port, which the adapter's testbench cannot see. Section 5.2 of the
-datasheet gives the report condition in terms of rows in the stage, but
-neither the cycle in which a read-back starts nor its order and rate, so a
-check of the exact report cycle would need a model of the read-back that only
-the RTL defines, and it would still find no port effect in these runs. Whether
-the mutant can show at the adapter's ports at all is not argued yet, so this
-survivor stays open.
-The paragraph was written for the earlier form of the mutant (the case item
-never matches). The draw on commit d515054 places it as ``~rows_held[7]``
-stuck at 1 in the same case item, and that form has not been examined.
+**top 21.** The match of ``ready_rows`` for ``4'b0101`` compares the selector
+``{~rows_held[6], ~rows_held[4], ~rows_held[7], ~rows_held[5]}`` with a 0 in
+the place of ``~rows_held[7]``, so with that bit stuck at 1 the match never
+succeeds. The selector then takes the default arm, and ``upper_ok`` is 0 where
+it was ``fetch_now``. This is the same change as the earlier form of the
+mutant, and it is applied by hand by taking the value out of the case item.
+Each of the three calls has its own match, and only the call on ``held_keep``
+can change its result, because ``held_reset`` and ``held_dropped`` hold at
+most one arriving row and one fetched row, never rows 0 to 3 together. In that
+call the selector is ``4'b0101`` when rows 0 to 3, 6 and 7 of the stage flit
+are held and rows 4 and 5 are not. For a stored flit with ``sts_rx_valid`` low
+the unmodified checker reports in that cycle and the mutant does not. Rows 4
+and 5 lie in different macros, and neither a deferred row nor the fetch in
+flight can hold back both, so one of them is fetched in that cycle and the
+mutant reports in the next. A probe inside the checker, in a copy of the RTL
+outside the repository, finds the state 2,136 times in 10 of the 12 runs (344
+in ``workload``, and on slice 1 in 5 runs). In 2,123 of them the report rises
+exactly one cycle late, and in the other 13 a load (``ctl_rx_load``) in the
+next cycle clears it in both designs.
+
+The state is reached when rows 0 to 5 of a flit land while its predecessor
+waits for the merge, and rows 6 and 7 arrive after the predecessor's beat 1.
+In all 2,136 cases the state falls five cycles after the predecessor's beat 0
+is granted. The unmodified checker can then have the flit's beat 0 granted two
+cycles later and the mutant three. With four live modules the flits of the
+other three slices take the merge for the six cycles after the predecessor's
+beat 1, so the flit is granted no earlier than the mutant allows. With the
+mutant applied by hand to slice 1 alone, and to every slice, all 12 runs pass
+and every adapter output keeps its value in every cycle.
+
+With fewer live modules the late report can move a grant. A probe run outside
+the repository reaches it with link A on modules 0 to 2 under full load and 27
+management reads. A management response at the merge delays one flit of each
+slice by two cycles, so the flit of slice 1 is granted three cycles after its
+report. The next flit of slice 1 reaches the state while the merge is free,
+and the mutant delivers its two FDI receive beats one cycle later, after an
+idle cycle. With the mutant in slice 1 alone this is the one grant that moves,
+and no other output changes in any cycle. With the mutant in every slice 14
+grants move. The bench's checks pass on both.
+
+The datasheet (section 5.2) gives the report rule in terms of rows in the
+stage, but leaves the order and pace of the read-back to the design. This flit
+must read rows 0 to 5, six rows, as a flit that landed whole does. A read-back
+that takes rows 4 and 5 before rows 0 to 3 meets every rule of the datasheet,
+including the spacing of 9 cycles for queued flits, and reports this flit two
+cycles after the unmodified checker and one after the mutant. The mutant's FDI
+timing therefore lies inside what the datasheet allows. The bench already
+requires the flit to leave by the latest of the three bounds that the
+datasheet gives (two cycles after the flit before, 9 after the flit before on
+its slice, 8 after its row 7), and the mutant meets it. A check that fails the
+mutant at the adapter's ports would fail that read-back too. The survivor
+stays open. A check of the report cycle needs the order and pace of the
+read-back in the datasheet, or a check at the slice's ports, which the
+adapter's testbench cannot see.
 
 **slice 110.** Where the rewind target is a valid local entry, the mutant
 starts the resend one cycle late. Where the target retires in the cycle the
@@ -197,5 +227,6 @@ slice 110 ``crc_nak`` fails       cycle 3877 on link A, module 0 idle with the
                                   PHY ready between the flit begun after the
                                   NAK and the resend, in 15 resends on link A
                                   and 16 on link B
-top 21    every run passes        none, in slice 1 alone or in all slices
+top 21    every run passes        none, in slice 1 alone or in all slices, and
+                                  every adapter output keeps its cycle
 ========= ======================= ===============================================
