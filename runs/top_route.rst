@@ -612,3 +612,54 @@ difference between this session's runs and top15 is not the split alone;
 top15's global route ran at 2 threads on top14's clock stage, and the cause
 of the difference was not found. The comparison of section 15, made on
 equal views, stands, but a baseline on run 13's views was not run.
+
+The global route of top13 took 62 minutes and that of top16 19 minutes
+(``grt.log``: 00:19:08) with the same commands. The OpenROAD build on this
+machine reports version 26Q2; the version on the machine of runs top13 to
+top15 was not recorded, so a change of router between the two is possible
+and not shown.
+
+17 FDI registers in a fenced column
+===================================
+
+The plan (Floorplan section of the architecture) puts each link's FDI
+transmit and receive registers in a column at the link's centre under its
+FDI pins. In top16 the placer put link A's transmit registers
+(``slot_data``) at a median x of 477 um (403 to 492) and its receive
+registers (``fdi_a_pl_data``) at 456 um, against the centre at 340 um; link
+B's stood at 883 and 955 um, against 1,020 um. A side run at 3 threads
+repeated top16's placement with each link's 2,048 registers in an exclusive
+region 23.6 um wide over the strip's height, centred at x = 340 and
+1,020 um (a copy of ``flow/place.tcl``, outside the repository). The placer
+counts the keep-out's blockage (908 um2) as taken area inside every region,
+so a region sized for the registers alone stopped with GPL-0301
+(utilization 215.8%), and the column was widened by that area.
+
+The following table gives the nets across vertical cut lines (section 8's
+count) on the two placements.
+
+================ ======== ============
+Cut line (x, um) top16    FDI column
+================ ======== ============
+320              2,534    2,830
+340              2,666    3,733
+360              2,608    4,860
+400              2,660    4,756
+440              2,730    4,544
+460              2,957    3,936
+900              3,196    3,941
+940              3,821    4,703
+980              3,197    4,729
+1,020            2,780    4,036
+================ ======== ============
+
+The column adds 1,000 to 2,250 nets to the lines between the centre and
+the place where the registers stood, because the gates that feed and
+follow them (the merge's last OR, the transmit capture's select and the
+slot bus buffers) stayed where the slices' pins and the link control draw
+them. Setup at placement was -162.2 ps (top16: -154.5 ps). The run was
+stopped after placement and the column is not kept. On top16's placement
+the lines near link A's centre carry 2,600 to 2,700 nets, close to the
+least that the slot bus (1,024 nets over every line between the outer
+slices' pins), the merge (1,024) and the replay buses need, so the
+registers' place is not what overflows the strip.
