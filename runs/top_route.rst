@@ -663,3 +663,50 @@ the lines near link A's centre carry 2,600 to 2,700 nets, close to the
 least that the slot bus (1,024 nets over every line between the outer
 slices' pins), the merge (1,024) and the replay buses need, so the
 registers' place is not what overflows the strip.
+
+18 Run top17: the top to GDS on the views of slice run 13
+=========================================================
+
+Run ``top17`` is ``make top-final THREADS=12 ROUTE_ALLOW_DRC=1`` at commit
+aad49a8 (flow and RTL of commit d515054), taking run top16's global route
+through one detailed-route pass, the finish stage and the GDS.
+
+The detailed route took 10,490 s (2 h 55 min, 20.4 GB at most) and ended
+pass 0 with 2,001,886 violations by the router's count (top15: 1,106,058).
+The following table gives the largest classes.
+
+=============== ========= ========= ========= ========= ========= =========
+Class           M2        M3        M4        M5        M6        M7
+=============== ========= ========= ========= ========= ========= =========
+Short           61,776    52,677    84,062    131,646   136,316   78,857
+EOL keep-out    20,462    45,083    78,262    377,030   241,714   159,008
+Metal spacing   5,154     14,108    9,213     15,800    34,208    4,577
+=============== ========= ========= ========= ========= ========= =========
+
+Cut spacing adds 28,719 on V3, 86,123 on V4, 83,715 on V5 and 75,988 on
+V6. Wire length is 4,823,851 um with 2,047,222 vias. The finish stage's
+extraction reads setup -728.7 ps at SS (``u_slice_0/slot_data[846]``) and
+hold -298.3 ps at FF (the per-slice reset stage ``reset_slice_n[4]``); the
+top's registers see 500.9 to 863.9 ps of clock insertion at SS, and the
+worst clock slew is 179.0 ps. 54,414 cells, 8,255.4 um2, SLVT 2.96%, hold
+buffers 2.48% of area.
+
+The routed layout (``runs/d2d_adapter_route.png``, drawn by
+``scripts/layout_picture.py`` without V7 to M9, whose straps cover the
+die) shows where the routes lie: the signal wires fill the band from
+about 60 um below the slices' north edge to some 40 um above it, and the
+strip above y = 200 um carries little but the grid. The global route
+shows the same. In top16's congestion report the horizontal overflow peaks
+at y = 190 to 197 um, where gcells carry 42 to 65 routes against a
+capacity of 21 or 22. The nets named there are two-pin nets 110 to 150 um
+long between a buffer and an OR2 or AO22 of the merge, whose pins all lie
+between y = 164 and 173 um.
+
+The cells lie in the same band. On top16's placement, the 4 um rows from
+y = 164 um hold 20,113 cells (15,317 of them buffers, 3,053 um2), and the
+next 12 um another 20,753, while each 4 um row above y = 184 um holds 600
+to 1,100 cells (40 to 110 um2). The buffers are those that repair adds
+after global placement: they stand over the slices until legalization
+moves them to the nearest free row, which is the first row of the strip.
+The strip is thus crowded along its south edge and nearly empty above, and
+its horizontal tracks are used in a band of some 40 um out of 92.

@@ -9,7 +9,7 @@ hardened once and placed eight times with four `fakeram7_64x256` macros
 each, and the top `d2d_adapter`, which holds the stripe, merge, replay and
 re-stripe logic of both links.
 
-![Routed adapter, run top15, with the router's violations](runs/d2d_adapter_route.png)
+![Routed adapter, run top17, with the router's violations (V7 to M9 hidden)](runs/d2d_adapter_route.png)
 
 ## Status
 
