@@ -710,3 +710,92 @@ after global placement: they stand over the slices until legalization
 moves them to the nearest free row, which is the first row of the strip.
 The strip is thus crowded along its south edge and nearly empty above, and
 its horizontal tracks are used in a band of some 40 um out of 92.
+
+19 Checks on run top17
+======================
+
+``scripts/flat_timing.tcl`` read both levels' final netlists and SPEF of
+run top17 and slice run 13, each ``u_slice_K`` with its own ``-path`` (four
+sessions, 51 minutes at 4 threads). Setup at SS, hold at FF; the summaries
+and the start of each report are in ``runs/flat_timing/``.
+
+=========================== ============ ============ ============ ============
+Figure (ps)                 func SS      func FF      shift SS     shift FF
+                            setup        hold         setup        hold
+=========================== ============ ============ ============ ============
+Worst slack                 -860.9       -298.3       +226.7       -298.3
+Total negative slack        -6,399,573   -229,421     0            -28,976
+Slot bus to the slices      -802.1       +7.7         +8,566.3     +102.4
+Merge grant to the slices   -516.4       +235.2       +8,641.5     +235.2
+Merge data from the slices  -192.0       -178.7       no path      no path
+Replay data, slice 1 to A   +176.0       +104.6       no path      no path
+Replay valid, slice 1 to A  +369.0       +7.2         +9,480.2     +7.2
+Replay data, slice 5 to B   +424.7       +30.4        no path      no path
+Replay valid, slice 5 to B  +298.3       +91.3        +9,409.5     +91.3
+=========================== ============ ============ ============ ============
+
+The worst setup endpoint is ``u_slice_4/rx_exp_seq[7]`` and the worst hold
+endpoint the per-slice reset stage ``reset_slice_n[4]``, as in the flow's
+report. The replay paths between slices 1 and 2 and between 5 and 6 meet
+setup and hold in both modes. The slice's port budgets are still neither
+confirmed nor corrected, for the reason of section 13.
+
+``scripts/flat_clock.tcl`` at SS (``runs/flat_timing/flat_clock.txt``)
+fails its four targets: the taps at the slices' clk pins arrive from 303.8
+to 437.7 ps (133.9 ps of spread, target 15 ps), the registers of both levels
+from 494.4 to 922.2 ps (insertion 922.2 ps, target 595 ps; skew 427.8 ps,
+target 100 ps), and the worst clock slew is 179.0 ps at a top register.
+
+``scripts/check_layout.tcl`` passes every item at both levels but the
+slice's utilization (56.5% against 50 to 56%): channels 9.78 um, nothing in
+the keep-out on M1 to M7, no slice wire or abstract shape above M5, top
+SLVT 3.0%, top hold buffers 2.5%, die SLVT 5.8%, die hold buffers 4.9% of
+cell area. ``scripts/scan_shift.py --stage final`` passes on the final
+netlists: the slice's 4 chains alone and the top's 36 chains with their
+62,514 scan flops.
+
+The sign-off command (version 1.6d) ran on run top17 in parts, each with
+its own output folder, since a whole run with the decks would not end
+within the session: ``--only lock,design,bench,coverage,mutants,size``
+before the GDS was written, then every check but drc and lvs. Neither is a
+full run, so neither is a verdict. lock is not applicable in the build's
+clone, which has no locked copy beside it; ``signoff lock`` in the project
+passes. The results, as far as the second part went when this record was
+written:
+
+- pass: design, bench (15 of 15), coverage, mutants, size, equiv, structure,
+  gatesim (24 of 24), rtl and crossings.
+- not applicable: frozen and rebuilt (nothing listed), antenna (the kit has
+  no antenna rules).
+- not run: drc and lvs. The rest had not finished.
+
+20 Spreading the strip's cells and routes
+=========================================
+
+Section 18 places the top's cells and routes in a band along the slices'
+north edge. The following trials, each a side run on top16's placement
+inputs, tried to spread them over the strip, and were judged at placement
+or global route.
+
+- Routability-driven placement (``-routability_driven`` beside
+  ``-timing_driven``, density 0.70, 3 threads): wire length rose from 3.5 m
+  to 31 m during the routability passes, which ended "could not reach
+  target", and the run was stopped.
+- A partial blockage (35%) over the 46 um of strip above the slices during
+  global placement: setup at placement -153.9 ps (top16: -154.5 ps), and
+  the first 4 um row's cell area fell from 3,053 to 2,531 um2, since the
+  repair buffers still land there in legalization. The clock stage then
+  stopped when a balancing delay stage over slice 5 found no free site
+  within the H-tree script's search, so no global route was made.
+- The same blockage with repair's 7,580 buffers placed again by an
+  incremental global placement: the placer moved every cell, not only
+  those, and spread the strip evenly (180 to 525 um2 in each 4 um row), but
+  wire length rose from 3.39 m to 5.02 m, setup at placement fell to
+  -1,959.7 ps, and the nets across the lines over each link went from
+  2,500 to 3,800 in top16 to 3,000 to 4,000.
+- top16's global route with 12 congestion passes in place of 3: not ended
+  when this record was written (pass 11 after 2 h 45 min at one thread).
+
+None is kept. The band forms where repair's buffers are legalized, so the
+next trial is to place those buffers in the strip where their nets cross
+it, instead of at the nearest free row, without moving the other cells.

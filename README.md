@@ -54,25 +54,27 @@ top16) overflows by 1.44 million, against 0.74 million for top15 on run
 found (section 16). Its clock stage estimates 623.3 ps of insertion and
 81.7 ps of skew.
 The top's route stages (`flow/grt_top.tcl`, `flow/route_top.tcl`) take it
-to a GDS with that overflow: run top15 (the clock stage of commit fcfc552,
-which buffers the scan enable, then one detailed-route pass) left 736,645 of
-global overflow and 1,106,058 router violations, and reached fill, extraction
-and GDS (`runs/top_route.rst` section 12, picture
-`runs/d2d_adapter_route.png`). On that layout the flow's extracted timing
-reads setup -651.5 ps and hold -371.7 ps, flat timing across both levels
-setup -745.8 ps in func mode and hold -371.7 ps (section 13,
-`runs/flat_timing/`), and the flat clock 1,093.2 ps of insertion and
-527.7 ps of skew. The project's own layout and scan shift checks ran on it
-(every chain of both levels shifts; only the slice's utilization fails).
+to a GDS with that overflow. Run top17 (`make top-final ROUTE_ALLOW_DRC=1`
+on top16) left 2,001,886 router violations after one detailed-route pass and
+reached fill, extraction and GDS (`runs/top_route.rst` section 18, picture
+`runs/d2d_adapter_route.png`). Its cells and routes lie in a band along the
+slices' north edge, where repair's buffers are legalized, while the strip
+above y = 200 um stays nearly empty; fencing the FDI registers at the link
+centres, routability-driven placement, a partial blockage over the band and
+an incremental re-placement did not help (sections 17 and 20). On top17
+the flow's extracted timing reads setup -728.7 ps and hold -298.3 ps, flat
+timing across both levels setup -860.9 ps in func mode and hold -298.3 ps
+(section 19, `runs/flat_timing/`), and the flat clock 922.2 ps of insertion
+and 427.8 ps of skew. The project's own layout and scan shift checks ran on
+it (every chain of both levels shifts; only the slice's utilization fails).
 The sign-off command ran on the top in parts, none of them a full run
-(section 14 of the top route record): lock, design, bench, coverage, size,
-equiv, rtl, gatesim, mutants, placement, grid and power pass, structure and
-crossings pass once the reserved sideband bits and the reset crossing were
-listed, drc was stopped after 5 of its 708 windows, ir's VDD analysis reads
-23.2% of drop against 1.4% (the cause is the top grid's thin M8 and M9
-straps and one feed point a bump; the grid of commit 645d6c0 models at 6.0%
-for VDD and 4.8% for VSS, `runs/top_ir.rst`), and lvs, ir's VSS analysis, the timing
-group, routing, macros, levels, goals, faults and record had not finished. Every miss is listed in `signoff/pending`.
+(section 19): design, bench, coverage, mutants, size, equiv, structure,
+gatesim, rtl and crossings pass, drc and lvs were not run on top17, and the
+rest had not finished when this was written. On run top15 drc was stopped
+after 5 of its 708 windows (about 5.5 hours for the whole deck), and ir's
+VDD analysis read 23.2% of drop against 1.4%; the grid of commit 645d6c0
+models at 6.0% for VDD and 4.8% for VSS (`runs/top_ir.rst`). Every miss is
+listed in `signoff/pending`.
 
 The following table sets the specification's targets against the measured
 figures. Bench and coverage figures of the adapter come from the RTL and
@@ -110,13 +112,13 @@ recorded in `runs/`.
 | Slice detailed route | no violation | 1 after routing, 0 after the ECO's second and third rounds (run 10's ECO: 1) | `runs/slice_route.rst`, runs 12 and 13 |
 | Slice timing, final (extracted) | no miss | setup -41.8 ps (SS, 373 endpoints), hold met at every corner (run 12: -28.4 ps, 324 endpoints) | sign-off run of run 13 (`runs/signoff.csv`) |
 | Slice DRC, LVS, slew | clean | pass (deck on 52 of 256 windows; LVS traced, the macros as black boxes); no pin over the slew limit | sign-off run of run 13 |
-| Top global route | no overflow | 2,551,111 (FastRoute, earlier slice views); 1,033,846 (CUGR, run top10); 549,948 (FastRoute, link logic spread); 729,108 (FastRoute, 3 passes, run top13); 736,645 (the same, run top15); on interim slice views 1,951,428 (topz), 1,355,250 with the split merge (topx), 1,194,598 with it and a 128 um strip (topy); 1,439,836 on the views of slice run 13 (top16) | `runs/top_route.rst` |
-| Top detailed route | no violation | 1,106,058 after one pass (run top15); 1,109,040 after the first pass, 1,273,763 after the second (run top13) | `runs/top_route.rst` sections 10 and 12 |
+| Top global route | no overflow | 2,551,111 (FastRoute, earlier slice views); 1,033,846 (CUGR, run top10); 549,948 (FastRoute, link logic spread); 729,108 (FastRoute, 3 passes, run top13); 736,645 (the same, run top15); on interim slice views 1,951,428 (topz), 1,355,250 with the split merge (topx), 1,194,598 with it and a 128 um strip (topy); 1,439,836 on the views of slice run 13 (top16, the route of run top17) | `runs/top_route.rst` |
+| Top detailed route | no violation | 2,001,886 after one pass (run top17); 1,106,058 after one pass (run top15); 1,109,040 after the first pass, 1,273,763 after the second (run top13) | `runs/top_route.rst` sections 10, 12 and 18 |
 | Slice GDS and views | delivered | written (run 13), no router marker | `make slice-final slice-views` |
-| Top timing, final (extracted) | no miss | setup -651.5 ps (SS), hold -371.7 ps (FF), flow's report | run top15 (`runs/d2d_adapter_route.txt`) |
-| Flat timing, both levels | no miss | func: setup -745.8 ps, hold -371.7 ps; scan shift: setup +106.9 ps, hold -329.5 ps | `scripts/flat_timing.tcl`, run top15 (`runs/flat_timing/`) |
-| Flat clock, both levels (routed) | taps within 15 ps, insertion 595 ps, skew 100 ps | 124.8 ps, 1,093.2 ps, 527.7 ps | `scripts/flat_clock.tcl`, run top15 |
-| Top GDS | delivered | written with the router's violations (run top15) | `make top-final ROUTE_ALLOW_DRC=1` |
+| Top timing, final (extracted) | no miss | setup -728.7 ps (SS), hold -298.3 ps (FF), flow's report | run top17 (`runs/top_route.rst` section 18) |
+| Flat timing, both levels | no miss | func: setup -860.9 ps, hold -298.3 ps; scan shift: setup +226.7 ps, hold -298.3 ps | `scripts/flat_timing.tcl`, run top17 with slice run 13 (`runs/flat_timing/`) |
+| Flat clock, both levels (routed) | taps within 15 ps, insertion 595 ps, skew 100 ps | 133.9 ps, 922.2 ps, 427.8 ps | `scripts/flat_clock.tcl`, run top17 |
+| Top GDS | delivered | written with the router's violations (run top17) | `make top-final ROUTE_ALLOW_DRC=1` |
 | IR drop at the assumed bumps | within 2% per rail (top's share 1.4%) | VDD 23.2% worst (163 mV at 0.551 W), VSS not finished, no verdict (run top15, section 14 of the top route record); grid of commit 645d6c0 modelled at 6.0% VDD and 4.8% VSS, not yet checked (`runs/top_ir.rst`); the slice's own static drop passes with supplies at its pins | sign-off command, ir; OpenROAD model |
 
 Figures marked as estimates rest on placement parasitics at the top and on
@@ -137,11 +139,11 @@ input.
 | Check | Script | Bad case | Last result |
 |---|---|---|---|
 | Floorplan and scan targets of the placed slice | `scripts/check_targets.tcl` | `check_targets_bad.sh` | pass (CI) |
-| Utilization, channels, keep-out, SLVT, hold buffers, layers | `scripts/check_layout.tcl` | `check_layout_bad.sh` | both levels, run top15 on slice run 12: fails the slice's utilization (56.5% against 50% to 56%); passes channels (9.78 um), keep-out, layers, SLVT (slice 6.1%, top 4.1%, die 5.9%) and hold buffers (slice 5.2%, top 2.3%, die 4.8%) |
-| Scan shift through every chain, both levels | `scripts/scan_shift.py` | `scan_shift_bad.sh` | pass on the final databases of slice run 12 (4 chains) and run top15 (36 chains, 62,514 scan flops) |
+| Utilization, channels, keep-out, SLVT, hold buffers, layers | `scripts/check_layout.tcl` | `check_layout_bad.sh` | both levels, run top17 on slice run 13: fails the slice's utilization (56.5% against 50% to 56%); passes channels (9.78 um), keep-out, layers, SLVT (slice 6.2%, top 3.0%, die 5.8%) and hold buffers (slice 5.2%, top 2.5%, die 4.9%) |
+| Scan shift through every chain, both levels | `scripts/scan_shift.py` | `scan_shift_bad.sh` | pass on the final databases of slice run 13 (4 chains) and run top17 (36 chains, 62,514 scan flops) |
 | No unknown control output after reset | `scripts/xprop_reset.sh` | `xprop_reset_bad.sh` | pass |
-| Flat timing across both levels | `scripts/flat_timing.tcl` | | fails on run top15 (func setup -745.8 ps, hold -371.7 ps; shift hold -329.5 ps; shift setup passes); its failure on this layout is its first seen failure |
-| Flat clock arrival, insertion and skew | `scripts/flat_clock.tcl` | `flat_clock_bad.sh` | fails on run top15's routed data (tap spread 124.8 ps, insertion 1,093.2 ps, skew 527.7 ps, clock slew 110.4 ps); passed on estimated parasitics of the top's clock stage (run topclk) |
+| Flat timing across both levels | `scripts/flat_timing.tcl` | | fails on run top17 (func setup -860.9 ps, hold -298.3 ps; shift hold -298.3 ps; shift setup passes), as on run top15, whose failure was its first seen failure |
+| Flat clock arrival, insertion and skew | `scripts/flat_clock.tcl` | `flat_clock_bad.sh` | fails on run top17's routed data (tap spread 133.9 ps, insertion 922.2 ps, skew 427.8 ps, clock slew 179.0 ps); passed on estimated parasitics of the top's clock stage (run topclk) |
 
 ## Tools
 
