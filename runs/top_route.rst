@@ -793,9 +793,18 @@ or global route.
   wire length rose from 3.39 m to 5.02 m, setup at placement fell to
   -1,959.7 ps, and the nets across the lines over each link went from
   2,500 to 3,800 in top16 to 3,000 to 4,000.
+- Every buffer within 12 um of the slices' north edge or over a slice
+  (21,042) moved straight up to a y spread evenly over the strip before
+  legalization: the first 4 um row's cell area fell from 3,053 to 898 um2
+  and each row above y = 184 um holds 180 to 330 um2, but setup at
+  placement fell to -701.2 ps, and the clock stage stopped on 6 buffers
+  that legalization left in the keep-out or on a slice, so no global route
+  was made.
 - top16's global route with 12 congestion passes in place of 3: not ended
-  when this record was written (pass 11 after 2 h 45 min at one thread).
+  when this record was written (pass 12 after 3 h 30 min at one thread).
 
-None is kept. The band forms where repair's buffers are legalized, so the
-next trial is to place those buffers in the strip where their nets cross
-it, instead of at the nearest free row, without moving the other cells.
+None is kept. The band forms where repair's buffers are legalized.
+Spreading them over the strip empties the band, at 550 ps of placed setup,
+so the next trial is to place each of those buffers on its own net's path
+through the strip, with the keep-out held clear, and to judge it at global
+route.

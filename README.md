@@ -60,8 +60,9 @@ reached fill, extraction and GDS (`runs/top_route.rst` section 18, picture
 `runs/d2d_adapter_route.png`). Its cells and routes lie in a band along the
 slices' north edge, where repair's buffers are legalized, while the strip
 above y = 200 um stays nearly empty; fencing the FDI registers at the link
-centres, routability-driven placement, a partial blockage over the band and
-an incremental re-placement did not help (sections 17 and 20). On top17
+centres, routability-driven placement, a partial blockage over the band, an
+incremental re-placement and moving the band's buffers up over the strip
+did not yet give a routable placement (sections 17 and 20). On top17
 the flow's extracted timing reads setup -728.7 ps and hold -298.3 ps, flat
 timing across both levels setup -860.9 ps in func mode and hold -298.3 ps
 (section 19, `runs/flat_timing/`), and the flat clock 922.2 ps of insertion
