@@ -61,6 +61,7 @@ topy        top   glob. rt. -1,605.7 -297.5   -236.3    1.19 M   -     8,369 (ce
 top16       top   glob. rt. -1,510.0 -466.5   -311.8    1.44 M   -     8,255 (cells)
 top_column  top   placement -162.2   -5.31    -         -        -     214,310 (62%)
 top17       top   final     -728.7   -1,023.1 -298.3    1.44 M   2.00M 8,255 (cells)
+slice_skew  slice final     -902.1   -567.1   -16.0     -        0     7,852 (cells)
 =========== ===== ========= ======== ======== ========= ======== ===== =================
 
 The row ``slice_run13`` is the slice rebuilt by ``make`` on a new machine
@@ -70,7 +71,9 @@ before repair (section 15 of the top route record), and ``top16`` is the top
 on the views of slice run 13 at global route (section 16). The row
 ``top_column`` is top16's placement with the FDI registers fenced at the link
 centres, stopped after placement (section 17). The row ``top17`` is top16 taken to
-its GDS with one detailed-route pass (section 18).
+its GDS with one detailed-route pass (section 18). The row ``slice_skew``
+is run 13's ECO result with a useful-skew and long-wire round, a side run
+that is not kept (section 14 of the slice's run record).
 
 The records are ``depth_trial.rst``, ``trial_place.rst``,
 ``outline_place.rst``, ``top_place.rst``, ``top_place_gated.rst``,

@@ -583,3 +583,51 @@ hold +2.1 ps at FF. Port skew is 30.9 ps at SS, 29.7 ps at TT and 30.0 ps at
 FF, static drop 0.53% on VDD and 0.57% on VSS, the deck clean on its 52
 windows, and the mutant check catches the same 27 of 30 and 19 of 20 as
 runs 11 and 12. The figures are in ``runs/signoff.csv``.
+
+14 Useful skew and long-wire splits after the ECO stage (not kept)
+==================================================================
+
+A side run, ``slice_skew``, took run 13's ECO result (``eco.odb``) through
+one more scripted round and the finish stage, in a build folder of its own
+at 4 and 6 threads. The round's script was not committed, since the result
+below is not kept.
+
+What run 13 misses: a timing session on run 13's final database and the
+sign-off command's SS extraction lists 373 endpoints below 0 ps, every one
+on a path from an input port: ``slot_replay`` (255, one of them into a
+clock gate's enable), ``slot_select`` (14)
+and ``slot_beat`` (12) into the transmit stage rows, ``ctl_merge_beat``
+into ``merge_data`` (86), ``rst_n`` (4) and two single paths. 17 of them
+miss by more than 20 ps. The worst path spends 138 ps between a BUFx4f at
+x = 72 um and an OA211 at x = 3 um: the BUFx4f drives ten select gates
+spread over 73 by 29 um, six of them along the west edge. The registers'
+own paths onward keep 145 ps or more.
+
+The round did two things, each judged on the extraction of ``eco.odb`` with
+placement estimates on the nets it changed:
+
+- Useful skew: each register below 6 ps of setup slack was moved off its
+  leaf clock net onto a BUFx2 of its own (per leaf, at its registers'
+  centre), within its room: its paths onward keep 30 ps, and its clock
+  stays within 40 ps after the mean arrival (the specification's port
+  limit is 44.4 ps). 420 registers on 80 buffers moved by 20 to 42 ps, but
+  the worst setup only went from -41.8 to -40.0 ps. The worst registers
+  (``stage_row[54]`` to ``[62]``, ``merge_data[217]``) have no room: in the
+  midway arrival that the SDC and the port skew check count, they already
+  stand 16 to 30 ps after the mean, and the setup check meets them on the
+  early clock (derate 0.95) against a launch on the late one (1.05).
+- Long wires: on each path still below 0 ps, the wire with the largest
+  delay (41 nets, 24 to 73 ps) had its loads beyond 20 um from the driver
+  gathered in clusters, each on a BUFx4f at its centre (140 buffers). The
+  estimate read -27.3 ps.
+
+Vt swaps and hold repair followed, and the router laid the 517 changed
+nets again without a violation. The finish stage's extraction then read
+setup -902.1 ps at SS, and hold -19.4 ps at SS and -16.0 ps at FF: for a cluster of one load,
+``insert_buffer`` ignores ``-net`` (RSZ-0069), and several such buffers
+stand far from both driver and load (``split_eco_559996``: 694.9 ps on a
+5.6 fF load). The skew part alone was not routed and extracted. Not kept;
+the slice stays at run 13. A useful-skew round can close at most the
+registers with room, so the worst paths need a shorter select broadcast
+(fewer gates from the port, or the select gates placed with their rows)
+in placement, which is a full slice run.
