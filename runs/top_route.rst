@@ -808,3 +808,58 @@ Spreading them over the strip empties the band, at 550 ps of placed setup,
 so the next trial is to place each of those buffers on its own net's path
 through the strip, with the keep-out held clear, and to judge it at global
 route.
+
+21 Sign-off command on run top17: full run and the checks it left
+=================================================================
+
+A full run of the sign-off command on run top17 (``signoff run
+signoff/d2d_adapter.toml -j 10 --record``, version 1.6d) started at 07:22
+and was stopped at 09:18 by the kernel's out-of-memory handler, which took
+its controlling process at 48.7 GB of memory (the machine has 47 GB and no
+swap; a slice side run beside it held about 3 GB). The process held
+27.8 GB while the deck's windows were being cut, and it was stopped in the
+minute that the deck's last window ended. It wrote no verdict and no
+record. What it had reported by then:
+
+- pass: lock, size, design (14 of 14), equiv (6 of 6, with ``scan_en`` and
+  ``scan_mode`` at 0), structure (7 of 7), bench (15 of 15), coverage,
+  gatesim (24 of 24), rtl, placement (4 of 4), mutants, crossings (3 of 3),
+  parasitics (3 of 3) and corners (11 of 11).
+- not applicable: frozen, rebuilt and antenna.
+- fail, electrical (0 of 13 items): at SS in both modes 7,066 pins over
+  the 320 ps slew limit (worst ``place65710/A`` 1.187 ns, ``scan_out[33]``
+  1.181 ns), and 11 pins in func mode and 12 in scan shift over 92.16 fF
+  (worst ``place65711/Y`` 193.5 fF); at FF 2,487 slew misses.
+- fail, slack (13 of 30 items): func setup -728.7 ps at SS (6,626 of 23,150
+  endpoints, ``slot_data[846]`` into ``u_slice_0``), output setup
+  -218.7 ps (``fdi_b_pl_data[240]``), hold -222.3 ps at SS, -251.2 ps at
+  TT and -298.3 ps at FF (``reset_sync_n`` into ``reset_slice_n[4]``, 2,532
+  endpoints at FF), output hold -65.4 ps at FF (``rdi_b3_lp_data[160]``).
+  These agree with the flow's extraction (section 18).
+- drc: the deck had run on all 708 windows. Its window reports, read by the
+  project and not judged by the check, hold 1,121,209 markers in 62 rules:
+  V7.M8.AUX.2 475,836, V5.M6.AUX.2 195,317, V4.M5.AUX.2 121,579,
+  V2.M3.AUX.2 55,146, M4.S.5 50,612, V6.M7.AUX.2 33,463, V4.S.1-2-3 31,920,
+  V5.S.1-2-3 28,072, the rest fewer than 20,000 each. V7.M8.AUX.2 asks a
+  V7 cut to be as wide as the M8 wire across it; the grid's M8 straps are
+  2.0 um wide, so its M7 to M8 vias break the rule wherever they stand,
+  whatever the router did. This is the grid of commit 645d6c0, and its
+  cause was read from the deck's rule text, not from a marker's place.
+- not reached: lvs, ir, grid, routing, macros, power, clocks, sdc,
+  constrained, exceptions, levels, goals, faults and record.
+
+The checks that were not reached then ran without drc (``--only
+grid,ir,lvs,clocks,sdc,constrained,exceptions,routing,macros,power,levels,goals,faults``,
+-j 8, from 10:37), which is no sign-off run either:
+
+- pass: grid (7 of 7; every shape of VDD and VSS connected) and macros
+  (7 of 7).
+- not finished when this record was written (2 h 8 min into the run):
+  routing, power, ir, lvs, the timing group's clocks, sdc, constrained and
+  exceptions, levels, goals and faults. The run was stopped so that the
+  session could close.
+
+So the top still has no full sign-off run, the new grid's drop is still
+unchecked, and lvs has not run. A full run of the command on a layout with
+this many markers needs more memory than this machine has; the decks'
+share shrinks only with a routed layout that is nearly clean.

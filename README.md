@@ -68,10 +68,15 @@ timing across both levels setup -860.9 ps in func mode and hold -298.3 ps
 (section 19, `runs/flat_timing/`), and the flat clock 922.2 ps of insertion
 and 427.8 ps of skew. The project's own layout and scan shift checks ran on
 it (every chain of both levels shifts; only the slice's utilization fails).
-The sign-off command ran on the top in parts, none of them a full run
-(section 19): design, bench, coverage, mutants, size, equiv, structure,
-gatesim, rtl and crossings pass, drc and lvs were not run on top17, and the
-rest had not finished when this was written. On run top15 drc was stopped
+A full run of the sign-off command on top17 was stopped after 1 h 56 min by
+the kernel's out-of-memory handler (48.7 GB on a 47 GB machine), in the
+minute its deck ended; it wrote no verdict (section 21). By then lock,
+size, design, equiv, structure, bench, coverage, gatesim, rtl, placement,
+mutants, crossings, parasitics and corners passed, electrical and slack
+failed (setup -728.7 ps, hold -298.3 ps), and the deck's window reports
+held 1,121,209 markers, 475,836 of them V7.M8.AUX.2 at the grid's 2.0 um M8
+straps. A run of the rest without drc passed grid and macros; ir, lvs and
+the clock checks had not finished when this was written. On run top15 drc was stopped
 after 5 of its 708 windows (about 5.5 hours for the whole deck), and ir's
 VDD analysis read 23.2% of drop against 1.4%; the grid of commit 645d6c0
 models at 6.0% for VDD and 4.8% for VSS (`runs/top_ir.rst`). Every miss is
