@@ -112,26 +112,38 @@ module d2d_tx_framer #(
     assign alloc     = take_beat0;
     assign alloc_seq = slot_seq;
 
-    // Header bits 63:10 are stored as zero, so the stamped fields can be added to the CRC on their own
-    logic [255:0] beat_header_row;
+    // A beat write needs slot_replay low and a replay write needs it high, so the row's data is chosen by
+    // the slot_replay port alone and the decoded write enables stay off the data path, which is the
+    // slice's setup-critical path from the slot ports. Header bits 63:10 of a beat are stored as zero, so
+    // the stamped fields can be added to the CRC on their own; they are masked by slot_replay rather than
+    // selected against a constant, so that synthesis keeps them as enabled registers behind the row's
+    // clock gate.
+    logic [255:0] header_row;
 
-    assign beat_header_row = {slot_data[255:64], 54'd0, slot_seq, 2'b01};
+    assign header_row = {slot_data[255:64], slot_data[63:10] & {54{slot_replay}},
+                         slot_replay ? slot_data[9:0] : {slot_seq, 2'b01}};
 
     for (genvar r = 0; r < 8; r++) begin : g_stage_row
         logic         beat_write;
         logic         replay_write;
-        logic [255:0] beat_row;
+        logic [255:0] row_data;
 
         assign beat_write   = (r < 4) ? take_beat0 : take_beat1;
         assign replay_write = slot_select & slot_replay & (slot_row == 3'(r)) & ((r == 0) ? replay_first_ok : replay_more_ok);
-        assign beat_row     = (r == 0) ? beat_header_row : slot_data[256 * (r % 4) +: 256];
+
+        if (r == 0) begin : g_header
+            assign row_data = header_row;
+        end
+        else if (r == 4) begin : g_low
+            assign row_data = slot_data[255:0];
+        end
+        else begin : g_body
+            assign row_data = slot_replay ? slot_data[255:0] : slot_data[256 * (r % 4) +: 256];
+        end
 
         always_ff @(posedge clk) begin
-            if (beat_write) begin
-                stage_row[r] <= beat_row;
-            end
-            else if (replay_write) begin
-                stage_row[r] <= slot_data[255:0];
+            if (beat_write | replay_write) begin
+                stage_row[r] <= row_data;
             end
         end
     end
