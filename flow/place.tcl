@@ -16,12 +16,14 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQNx1_* SDFL* DHL*
 repair_tie_fanout -separation 5 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 5 TIEHIx1_ASAP7_75t_L/H
 
-# The slice is placed by wirelength only. Each timing-driven pass rebuffers
-# every net, and on the slice the two passes took 8 of 12.5 minutes for about
-# 8 ps of slack. The top keeps them, because its long nets cross the slices.
-# The placer spreads their buffers into the strip and channels, while buffers
-# that repair adds afterwards stand over the slices until legalization moves
-# them, which took longer than the passes.
+# Both levels are placed timing-driven. On the slice, placement by wirelength
+# alone had put the last gate before each merge register far from it, behind
+# the 1,024-load broadcast from ctl_merge_beat (-28.2 ps placed); timing-driven
+# passes, which rebuffer every net, met every path at placement (+1.6 ps)
+# for about five more minutes (slice route record, section 18). The top's long
+# nets cross the slices: the placer spreads their buffers into the strip and
+# channels, while buffers that repair adds afterwards stand over the slices
+# until legalization moves them.
 #
 # The slice's target density is 0.55. At 0.70 the logic under the slot bus
 # packed tight, and global routing on M2 to M5 overflowed there.
@@ -53,7 +55,7 @@ if {$design eq "d2d_slice"} {
         $column_east [expr {$column_top - 10}] [expr {$column_east + 8}] [expr {$column_top + 6}]]]
     lappend blockages [create_blockage -max_density 40 -region [list \
         [expr {$column_west - 8}] [expr {$column_top - 10}] $column_west [expr {$column_top + 6}]]]
-    global_placement -density 0.55 -pad_left 1 -pad_right 1
+    global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
     foreach blockage $blockages {
         odb::dbBlockage_destroy $blockage
     }
