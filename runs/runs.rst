@@ -66,6 +66,9 @@ slice_copy  slice final     -246.3   -114.8   +2.2      -        0     see recor
 slice_buf   slice final     -629.4   -88.2    +2.2      -        1     7,846 (cells)
 slice_pull  slice placement -96.3    -22.30   -         -        -     see record
 slice_ra    slice ECO rd 2  -38.5    -5.01    -20.3     -        -     see record
+slice_run14 slice placement +1.6     0        -         -        -     12,700 (51%)
+slice_run14 slice glob. rt. +5.3     0        +2.4      0        -     7,332 (cells)
+slice_run14 slice final     +2.2     0        +2.2      -        0     7,333 (54.5%)
 =========== ===== ========= ======== ======== ========= ======== ===== =================
 
 The row ``slice_run13`` is the slice rebuilt by ``make`` on a new machine
@@ -85,6 +88,10 @@ placement trial with the select decode pulled toward its ports, stopped
 after placement (section 16). The row ``slice_ra`` is run 13's clock stage
 routed with a resistance-aware global route, whose ECO stage stopped in its
 third round; its figures are those after the second round (section 17).
+The rows ``slice_run14`` are the slice with the transmit stage of commit
+06698b3 and timing-driven placement (commit 320fabc), built by ``make``:
+placement with ideal clocks, global route after repair, and the extracted
+final database (section 18); its views are the ones the build now holds.
 
 The records are ``depth_trial.rst``, ``trial_place.rst``,
 ``outline_place.rst``, ``top_place.rst``, ``top_place_gated.rst``,

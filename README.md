@@ -20,24 +20,27 @@ a failing bench check as its reason (specification section 6.2: the first
 acknowledge step after a clear must restart the slice's retry timer). Commit
 12d4353 splits the top's merge and replay ORs at each link's
 centre, with the top route record as its reason (section 15: the nets across
-the strip); the function is unchanged. Both
+the strip); the function is unchanged. Commit 06698b3 has the transmit
+stage rows take their data by the `slot_replay` port alone, with the
+decoded write enables only on the rows' clock gates, with slice run 13's
+slack report as its reason (`runs/slice_route.rst` section 18: every stage
+row miss ran through the decode); the function is unchanged. Both
 levels are synthesized at full size (8 slices, 32 macros, DEPTH 16) and
 placed on the floorplan of the specification.
 
-The slice is routed to GDS and views with no router marker left. Run 13,
-which `make` rebuilt from the committed files on a new machine (run 10's
-route reproduced exactly, the ECO stage's three rounds at 12 threads), is the
-slice that the build now holds. Its final extraction reads setup -41.8 ps
-at SS in the flow's report, against run 12's -29.7 ps, whose last two ECO
-rounds were side runs. The sign-off command's full run on run 13 passes
-every check it runs but one, which stays open: slack (setup -41.8 ps at SS,
-373 endpoints behind the slot and control ports; hold met). Port skew is
-30.9 ps at SS against 44.4 ps (`runs/slice_route.rst` sections 12 and 13,
-`runs/signoff.csv`). Rounds after the ECO stage (useful skew, and long
-wires split by buffers or driver copies) and a placement with the select
-decode pulled toward its ports did not close it, nor did a resistance-aware
-global route, whose gain at global route (+2.9 ps against -20.0 ps) did not
-reach the routed layout; none is kept (sections 14 to 17).
+The slice is **signed off**: the sign-off command's full run on slice run 14
+(`signoff run signoff/d2d_slice.toml -j 8 --record`) ends in SIGNOFF PASS
+(`runs/slice_route.rst` section 18, `runs/signoff.csv`). Run 14 is the
+build of commit 320fabc by `make` (transmit stage of commit 06698b3,
+timing-driven placement), and the build now holds it. Its final extraction
+reads setup +2.2 ps at SS and hold +2.2 ps at FF in the flow's report, and
+the sign-off run setup +2.9 ps at SS and hold +2.2 ps at FF, with no router
+marker, port skew 19.9 ps at SS against 44.4 ps, static drop 0.49% on VDD and 0.36% on VSS and the slice's utilization at 54.5% with
+macros. Run 13 (setup -41.8 ps at SS, 373 endpoints behind the slot and
+control ports) and the trials that did not close it (useful skew, split
+long wires, a decode pulled toward its ports, a resistance-aware global
+route; sections 13 to 17) are kept in the record. The top's runs below
+were made on run 13's views: the top has not yet been built on run 14's.
 The top has been placed and given its clock tree on run 12's views
 (insertion 655.1 ps and skew 113.6 ps against 595 and 100 ps, on placement
 parasitics, run top12) but does not route clean: the strip's horizontal
@@ -109,27 +112,27 @@ recorded in `runs/`.
 | Latency RDI to FDI | at most 8 cycles | 4 | bench `latency` |
 | Coverage, lines and branches | at least 90% | 99.4%, 99.3% | `signoff --only coverage` |
 | Mutants caught, adapter | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (test command on commit d515054) | `signoff --only mutants` |
-| Mutants caught, slice | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | full sign-off runs of slice runs 12 and 13 |
+| Mutants caught, slice | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | full sign-off runs of slice runs 12, 13 and 14 |
 | Slice cells at synthesis | 22,000 planned, 66,000 limit | 44,134 | slice synthesis of commit 6c5f689 |
 | Top cells at synthesis (own logic) | 18,000 planned, 54,000 limit | 24,306 | top synthesis of commit 6c5f689 |
-| Slice utilization | 52% | 52% placed, 56.5% final with macros (160 x 160 um) | `scripts/check_layout.tcl`, run 12 |
-| Slice WNS at placement (SS, 5% OCV, ideal clock) | at least -44 ps | -4.0 ps | `build/d2d_slice/place_timing.rpt`, run 10 |
+| Slice utilization | 52% | 51% placed, 54.5% final with macros (160 x 160 um; run 13: 56.5%) | `scripts/check_layout.tcl`, run 14 |
+| Slice WNS at placement (SS, 5% OCV, ideal clock) | at least -44 ps | +1.6 ps | `build/d2d_slice/place_timing.rpt`, run 14 |
 | Top WNS at placement | at least -44 ps | +5.1 ps (earlier slice views), -170.2 ps (views of slice run 12) | `runs/top_place_gated.rst`, `runs/top_cts.rst` run top12 |
 | Channels between slices | at most 10 um | 9.776 um | `scripts/check_layout.tcl` on the placed top |
-| SLVT share of cells | at most 28% | 6.09% (final slice) | flow's final report, run 12 (`runs/d2d_slice_route.txt`) |
+| SLVT share of cells | at most 28% | 1.69% (final slice) | flow's final report, run 14 (`runs/d2d_slice_route.txt`) |
 | H-tree tap arrivals | within 15 ps | 5.0 ps (estimate) | `runs/top_cts.rst`, run top12 |
 | Insertion delay | at most 595 ps | 655.1 ps (estimate; 603.7 ps on earlier slice views) | `runs/top_cts.rst`, run top12 |
 | Skew at registers, both levels | at most 100 ps | 113.6 ps (estimate; 63.7 ps on earlier slice views) | `runs/top_cts.rst`, run top12 |
-| Port skew at the slice's port registers | within 5% of the period (44.4 ps) of the mean arrival | 30.9 ps SS, 29.7 ps TT, 30.0 ps FF | sign-off run of slice run 13 |
-| Clock slew | at most 60 ps | 48.1 ps (top estimate, run top12), 34.5 ps (final slice, run 12) | `runs/top_cts.rst`, `runs/d2d_slice_route.txt` |
-| Hold buffers | under 10% of cell area | 5.17% (final slice) | flow's final report, run 12 (`runs/d2d_slice_route.txt`) |
-| Slice global route | no overflow | 0 after repair; setup -20.0 ps (run 8: -154.4 ps) | `runs/slice_route.rst`, runs 9b and 10 |
-| Slice detailed route | no violation | 1 after routing, 0 after the ECO's second and third rounds (run 10's ECO: 1) | `runs/slice_route.rst`, runs 12 and 13 |
-| Slice timing, final (extracted) | no miss | setup -41.8 ps (SS, 373 endpoints), hold met at every corner (run 12: -28.4 ps, 324 endpoints) | sign-off run of run 13 (`runs/signoff.csv`) |
-| Slice DRC, LVS, slew | clean | pass (deck on 52 of 256 windows; LVS traced, the macros as black boxes); no pin over the slew limit | sign-off run of run 13 |
+| Port skew at the slice's port registers | within 5% of the period (44.4 ps) of the mean arrival | 19.9 ps SS, 20.4 ps TT, 21.1 ps FF | sign-off run of slice run 14 |
+| Clock slew | at most 60 ps | 48.1 ps (top estimate, run top12), 43.4 ps (final slice, run 14) | `runs/top_cts.rst`, `runs/d2d_slice_route.txt` |
+| Hold buffers | under 10% of cell area | 5.21% (final slice) | flow's final report, run 14 (`runs/d2d_slice_route.txt`) |
+| Slice global route | no overflow | 0 after repair; setup +5.3 ps (run 13: -20.0 ps) | `runs/slice_route.rst`, run 14 |
+| Slice detailed route | no violation | 0 after routing and after every ECO round | `runs/slice_route.rst`, run 14 |
+| Slice timing, final (extracted) | no miss | setup +2.9 ps (SS), hold +2.2 ps (FF), met in both modes at every corner (run 13: -41.8 ps, 373 endpoints) | sign-off run of run 14 (`runs/signoff.csv`) |
+| Slice DRC, LVS, slew | clean | pass (deck on 52 of 256 windows; LVS traced, the macros as black boxes); no pin over the slew limit | sign-off run of run 14 |
 | Top global route | no overflow | 2,551,111 (FastRoute, earlier slice views); 1,033,846 (CUGR, run top10); 549,948 (FastRoute, link logic spread); 729,108 (FastRoute, 3 passes, run top13); 736,645 (the same, run top15); on interim slice views 1,951,428 (topz), 1,355,250 with the split merge (topx), 1,194,598 with it and a 128 um strip (topy); 1,439,836 on the views of slice run 13 (top16, the route of run top17) | `runs/top_route.rst` |
 | Top detailed route | no violation | 2,001,886 after one pass (run top17); 1,106,058 after one pass (run top15); 1,109,040 after the first pass, 1,273,763 after the second (run top13) | `runs/top_route.rst` sections 10, 12 and 18 |
-| Slice GDS and views | delivered | written (run 13), no router marker | `make slice-final slice-views` |
+| Slice GDS and views | delivered | written (run 14), no router marker, signed off | `make slice-final slice-views` |
 | Top timing, final (extracted) | no miss | setup -728.7 ps (SS), hold -298.3 ps (FF), flow's report | run top17 (`runs/top_route.rst` section 18) |
 | Flat timing, both levels | no miss | func: setup -860.9 ps, hold -298.3 ps; scan shift: setup +226.7 ps, hold -298.3 ps | `scripts/flat_timing.tcl`, run top17 with slice run 13 (`runs/flat_timing/`) |
 | Flat clock, both levels (routed) | taps within 15 ps, insertion 595 ps, skew 100 ps | 133.9 ps, 922.2 ps, 427.8 ps | `scripts/flat_clock.tcl`, run top17 |
@@ -154,8 +157,8 @@ input.
 | Check | Script | Bad case | Last result |
 |---|---|---|---|
 | Floorplan and scan targets of the placed slice | `scripts/check_targets.tcl` | `check_targets_bad.sh` | pass (CI) |
-| Utilization, channels, keep-out, SLVT, hold buffers, layers | `scripts/check_layout.tcl` | `check_layout_bad.sh` | both levels, run top17 on slice run 13: fails the slice's utilization (56.5% against 50% to 56%); passes channels (9.78 um), keep-out, layers, SLVT (slice 6.2%, top 3.0%, die 5.8%) and hold buffers (slice 5.2%, top 2.5%, die 4.9%) |
-| Scan shift through every chain, both levels | `scripts/scan_shift.py` | `scan_shift_bad.sh` | pass on the final databases of slice run 13 (4 chains) and run top17 (36 chains, 62,514 scan flops) |
+| Utilization, channels, keep-out, SLVT, hold buffers, layers | `scripts/check_layout.tcl` | `check_layout_bad.sh` | slice run 14 alone: pass (utilization 54.5%, SLVT 1.7%, hold buffers 5.2%, no wire above M5); both levels, run top17 on slice run 13: fails the slice's utilization (56.5% against 50% to 56%); passes channels (9.78 um), keep-out, layers, SLVT (slice 6.2%, top 3.0%, die 5.8%) and hold buffers (slice 5.2%, top 2.5%, die 4.9%) |
+| Scan shift through every chain, both levels | `scripts/scan_shift.py` | `scan_shift_bad.sh` | pass on the final databases of slice run 14 (4 chains), slice run 13 and run top17 (36 chains, 62,514 scan flops) |
 | No unknown control output after reset | `scripts/xprop_reset.sh` | `xprop_reset_bad.sh` | pass |
 | Flat timing across both levels | `scripts/flat_timing.tcl` | | fails on run top17 (func setup -860.9 ps, hold -298.3 ps; shift hold -298.3 ps; shift setup passes), as on run top15, whose failure was its first seen failure |
 | Flat clock arrival, insertion and skew | `scripts/flat_clock.tcl` | `flat_clock_bad.sh` | fails on run top17's routed data (tap spread 133.9 ps, insertion 922.2 ps, skew 427.8 ps, clock slew 179.0 ps); passed on estimated parasitics of the top's clock stage (run topclk) |
