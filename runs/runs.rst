@@ -69,6 +69,7 @@ slice_ra    slice ECO rd 2  -38.5    -5.01    -20.3     -        -     see recor
 slice_run14 slice placement +1.6     0        -         -        -     12,700 (51%)
 slice_run14 slice glob. rt. +5.3     0        +2.4      0        -     7,332 (cells)
 slice_run14 slice final     +2.2     0        +2.2      -        0     7,333 (54.5%)
+top18       top   glob. rt. -1,495.5 -437.8   -353.7    1.43 M   -     see record
 =========== ===== ========= ======== ======== ========= ======== ===== =================
 
 The row ``slice_run13`` is the slice rebuilt by ``make`` on a new machine
@@ -92,6 +93,9 @@ The rows ``slice_run14`` are the slice with the transmit stage of commit
 06698b3 and timing-driven placement (commit 320fabc), built by ``make``:
 placement with ideal clocks, global route after repair, and the extracted
 final database (section 18); its views are the ones the build now holds.
+The row ``top18`` is the top on the views of slice run 14, taken to global
+route in a build folder of its own, with slack at global route before repair
+(section 23 of the top route record).
 
 The records are ``depth_trial.rst``, ``trial_place.rst``,
 ``outline_place.rst``, ``top_place.rst``, ``top_place_gated.rst``,

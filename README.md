@@ -39,8 +39,12 @@ marker, port skew 19.9 ps at SS against 44.4 ps, static drop 0.49% on VDD and 0.
 macros. Run 13 (setup -41.8 ps at SS, 373 endpoints behind the slot and
 control ports) and the trials that did not close it (useful skew, split
 long wires, a decode pulled toward its ports, a resistance-aware global
-route; sections 13 to 17) are kept in the record. The top's runs below
-were made on run 13's views: the top has not yet been built on run 14's.
+route; sections 13 to 17) are kept in the record. The top's routed runs
+below were made on run 13's views. On run 14's views the top was taken to
+global route only (run top18, in a build folder of its own; the build keeps
+top17): its clock stage estimates 608.5 ps of insertion and 66.2 ps of skew
+(top16: 623.3 and 81.7 ps), and its global route overflows by 1,434,557,
+as top16's did (`runs/top_route.rst` section 23).
 The top has been placed and given its clock tree on run 12's views
 (insertion 655.1 ps and skew 113.6 ps against 595 and 100 ps, on placement
 parasitics, run top12) but does not route clean: the strip's horizontal
