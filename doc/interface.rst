@@ -65,7 +65,8 @@ until beat 1 is taken, so FDI closes only at a flit boundary. The state on
 
 ``fdi_L_pl_valid`` = 1 presents one beat on ``fdi_L_pl_data``. There is no
 back-pressure. Beats come in pairs, beat 0 then beat 1, on consecutive cycles.
-Data flits come in sequence order, each exactly once. Management responses
+Data flits come in sequence order, each exactly once. A data flit is
+presented as received on RDI, header and CRC included. Management responses
 come between flits.
 
 2.3 FDI status
@@ -76,7 +77,7 @@ come between flits.
 ===== ========= ===========================================================
 Code  State     Meaning
 ===== ========= ===========================================================
-0000  Reset     in reset or start-up; no data accepted
+0000  Reset     in reset or start-up; FDI closed
 0001  Active    data and management accepted
 1011  Retrain   re-stripe in progress; FDI closed
 1100  Disabled  empty map; management only
@@ -123,7 +124,8 @@ Bits   Field    Meaning
 
 The response has type 2, bit 9 set, the same address in bits 23:16, the read
 data (or for a write, the register's new value) in bits 63:32, and bit 10 set
-for an unknown address. All other bits of both beats are zero.
+and 0 in bits 63:32 for an unknown address. All other bits of both beats are
+zero.
 
 3.2 Registers
 -------------
@@ -136,13 +138,17 @@ Addr   Name           Reset Bits
 ====== ============== ===== ===========================================
 0x00   ID             RO    31:0 = 0x4A440001
 0x04   MODULE_ENABLE  0xF   3:0, bit m enables module m
-0x08   TIMEOUT        512   15:0, retry timeout in cycles (minimum 16)
+0x08   TIMEOUT        512   15:0, retry timeout in cycles (minimum 16; a
+                            write below 16 sets 16)
 0x0C   STATUS         RO    3:0 transmit map, 7:4 receive map, 9:8
                             transmit epoch, 11:10 receive epoch, 15:12
                             state, 23:16 next transmit sequence
 0x10   CRCERR         0     15:0, flits dropped for a CRC error
 0x14   SEQERR         0     15:0, flits dropped for a sequence gap
-0x18   RESTRIPES      0     15:0, transmit re-stripes begun
+0x18   RESTRIPES      0     15:0, transmit map changes begun, a change
+                            to the empty map included; start-up
+                            exchanges and replay restarts are not
+                            counted
 0x1C   TIMEOUTS       0     15:0, slice and link timer expiries
 0x20   DROPPED        0     15:0, FDI data flits dropped
 0x24   SBERR          0     15:0, sideband messages dropped

@@ -50,7 +50,6 @@ Module                 Level      Function
 ``d2d_rx_checker``     partition  RDI receive, checks, landing buffer, stage
 ``d2d_crc32``          partition  one-row CRC update function
 ``d2d_sram_64x256``    both       wrapper of ``fakeram7_64x256``
-``d2d_clock_gate``     both       wrapper of ``ICGx1_ASAP7_75t_R``
 ``d2d_sync``           both       two-flop synchronizer
 =====================  =========  ===========================================
 
@@ -90,14 +89,18 @@ after reset.
 The adapter has one clock domain, so a reset always resets the whole adapter.
 ``rst_n`` is sampled by ``d2d_sync`` and carried by two register stages, so a
 reset acts on the registers from the fourth rising edge of ``clk`` after
-``rst_n`` falls, and the last edge that resets them is the fourth after
+``rst_n`` falls, and the last edge that resets them, e4, is the fourth after
 ``rst_n`` rises. FDI, RDI and sideband transfers can still take place before
-the first of these edges. From that edge, and for the 4 cycles after the last
-one, the following hold:
+the first of these edges. From that edge until edge e4+4 the outputs keep
+their reset values:
 
 * ``fdi_L_pl_trdy`` = 0, ``fdi_L_pl_valid`` = 0, ``fdi_L_pl_state_sts`` = 0 (Reset).
-* ``rdi_Lm_lp_valid`` = 0 and RDI input is ignored.
-* ``sb_L_lp_cfg_vld`` = 0 and ``sb_L_lp_cfg_crd`` = 0. Sideband input is ignored.
+* ``rdi_Lm_lp_valid`` = 0.
+* ``sb_L_lp_cfg_vld`` = 0 and ``sb_L_lp_cfg_crd`` = 0.
+
+RDI input is taken from edge e4+1, where the PHY presents a row 0 first.
+Sideband input is taken from edge e4+5, and the initial credits follow edge
+e4+4.
 
 After reset each link runs its start-up (section 6.6). A reset of the remote
 die is seen only through the remote's start-up PROPOSE.
@@ -107,8 +110,10 @@ die is seen only through the remote's start-up PROPOSE.
 
 Scan flops replace every flop after synthesis. Each slice has four chains
 and the top four, 36 in all, stitched by placement inside their own partition.
-Clock gates are ``ICGx1`` behind ``d2d_clock_gate``, with the test enable tied
-to ``scan_en``. In the RTL the scan ports exist and ``scan_out`` is driven low.
+Synthesis inserts the clock gates as ``ICGx1`` cells with the test enable tied
+low. Scan insertion moves the test enable onto ``scan_en``, and the clock
+stage makes the gates ``ICGx2`` in SLVT. In the RTL the scan ports exist and
+``scan_out`` is driven low.
 
 Every chain is gated by ``scan_mode`` at both of its ends at the top, where it
 meets the west edge: ``scan_in`` and ``scan_out`` pass through an AND gate
@@ -150,8 +155,8 @@ Bits     Field    Meaning
 ======== ======== ============================================================
 
 A management flit (type 2) is seen only on FDI. Its header is given in the
-interface specification. A NOP carries only the ack and NAK fields, with seq 0 and the current
-transmit epoch, takes no sequence number and is never delivered.
+interface specification. A NOP carries only the ack and NAK fields, with
+seq 0 and epoch 0, takes no sequence number and is never delivered.
 
 The CRC is CRC-32 with polynomial 0x04C11DB7, initial value 0xFFFFFFFF, no
 final inversion, over flit bits 0 to 2015 in ascending order. Each bit is
@@ -380,9 +385,6 @@ every flit keeps the module that the replay order first gave it.
 
 A failure or rejoin during a replay starts a new re-stripe from step 1.
 
-A NAK that names a flit of the replay restarts the replay from that flit in
-the cycle after the NAK is registered.
-
 6.5 Re-stripe of the receive direction
 --------------------------------------
 
@@ -414,9 +416,10 @@ until both its directions are confirmed, and only then is Active.
 A side sends its flagged PROPOSE no earlier than 32 cycles after its reset
 ends, or after it learns of the remote's reset, which is longer than any flit
 can stay in the PHY, so no pre-reset flit arrives after the remote's clear.
-Its senders stay quiet for those 32 cycles. While in
-start-up the flagged PROPOSE is sent again every TIMEOUT cycles until both
-directions are confirmed. Only a flagged PROPOSE from the remote confirms the
+No data flit is sent in the quiet time; NOPs of a receive direction that is
+set up may be. While in start-up the flagged PROPOSE is sent again every
+TIMEOUT cycles, counted from when the PROPOSE was due, until both directions
+are confirmed. Only a flagged PROPOSE from the remote confirms the
 receive direction in start-up, and acknowledges are ignored until Active.
 
 The receive direction counts as set up once the CONFIRM of a flagged PROPOSE
