@@ -378,6 +378,7 @@ package d2d_ref_pkg;
     logic [31:0] sb_tx_queue [$];
     int          sb_credits;
     int          sb_credit_owed;
+    bit          sb_rule_only;
 
     // delayed old NOPs, sent ahead of anything else on their module
     header_t     stale_nops [MODULES][$];
@@ -403,6 +404,7 @@ package d2d_ref_pkg;
       stray_confirms = 0;
       sb_credits = 0;
       sb_credit_owed = 0;
+      sb_rule_only = 1'b0;
       error = "";
       reset();
       sb_credit_owed = 4;
@@ -461,8 +463,13 @@ package d2d_ref_pkg;
     endfunction
 
     // The peer's sideband receive queue restarts empty with no credits
-    // out, so every credit of the peer is withdrawn.
+    // out, so every credit of the peer is withdrawn. A remote that follows
+    // the sideband rule alone learns of it only through the credits.
     function void peer_reset();
+      last_disturbance = cycle;
+      if (sb_rule_only) begin
+        return;
+      end
       sb_tx_queue.delete();
       sb_credits = 0;
       sb_credit_owed = 4;
@@ -546,6 +553,9 @@ package d2d_ref_pkg;
         end
         if (sb_credits > 4) begin
           sb_credits = 4;
+          if (sb_rule_only) begin
+            sb_credit_owed = 4;
+          end
         end
       end
       if (sb_in_valid) begin
@@ -558,7 +568,7 @@ package d2d_ref_pkg;
     endfunction
 
     function void sideband_send();
-      if (sb_credit_owed > 0 && !sb_credit_hold) begin
+      if (sb_credit_owed > 0 && (!sb_credit_hold || sb_rule_only)) begin
         sb_credit_out = 1'b1;
         sb_credit_owed--;
       end

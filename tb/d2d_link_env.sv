@@ -233,6 +233,18 @@ module d2d_link_env
   bit          cut_armed;
   int          dut_confirms;
 
+  // The remote is reset with the adapter and released this many cycles
+  // after the adapter's reset window when the count is above 0.
+  int          remote_release_after = 0;
+  int          remote_reset_at      = NEVER;
+  int          remote_reset_length  = 12;
+
+  // sideband exchange at the adapter's pins
+  int          sb_credits_from_dut  = 0;
+  int          sb_credits_to_dut    = 0;
+  int          sb_messages_from_dut = 0;
+  int          sb_messages_to_dut   = 0;
+
   // The resend after a NAK follows the flit that the module began after
   // the NAK arrived. Phases: 0 idle, 1 NAK taken, 2 in that flit, 3 after
   // its row 7.
@@ -660,11 +672,23 @@ module d2d_link_env
     end
   end
 
+  always @(posedge clk) begin
+    if (rst_n === 1'b1) begin
+      sb_credits_from_dut += int'(sb_lp_cfg_crd === 1'b1);
+      sb_messages_from_dut += int'(sb_lp_cfg_vld === 1'b1);
+      sb_credits_to_dut += int'(sb_pl_cfg_crd);
+      sb_messages_to_dut += int'(sb_pl_cfg_vld);
+    end
+  end
+
   // ====================================================================
   // Reset of either side
   // ====================================================================
 
   task automatic track_reset();
+    if (cycle == remote_reset_at) begin
+      reset_remote(remote_reset_length);
+    end
     if (!rst_n && !reset_low) begin
       reset_low = 1'b1;
       reset_fall_cycle = cycle;
@@ -674,7 +698,7 @@ module d2d_link_env
       // Messages still on the wire are served after the reset and return
       // their own credits, so the four credits given back leave them out.
       foreach (sb_up_valid[k]) begin
-        if (sb_up_valid[k]) begin
+        if (sb_up_valid[k] && !remote.sb_rule_only) begin
           remote.sb_credit_owed--;
         end
       end
@@ -710,10 +734,16 @@ module d2d_link_env
       cut_armed = 1'b0;
       resend_phase = '{default: 0};
       clear_numbering();
+      if (remote_release_after > 0) begin
+        remote_reset_cycles = NEVER;
+      end
     end
     if (rst_n && reset_low) begin
       reset_low = 1'b0;
       reset_rise_cycle = cycle;
+      if (remote_release_after > 0) begin
+        remote_reset_cycles = RESET_SETTLE + remote_release_after;
+      end
       dut_quiet_from = cycle + QUIET;
       dut_quiet_check = 1'b1;
     end
