@@ -106,6 +106,14 @@ names  = [
 ]
 reason = "a received sideband message has no field in bits 23:20 and 15:8 (the adapter's specification, section 7); bits 31:28 are read, since an unknown opcode is dropped and counted in SBERR"
 
+# ----------------------------------------------------------------------
+# Regression runs beyond the main bench
+# ----------------------------------------------------------------------
+[[extra_bench]]
+top      = "d2d_adapter_tb"
+files    = ["tb/fakeram7_64x256.sv", "model/d2d_ref_pkg.sv", "tb/d2d_link_env.sv", "tb/d2d_adapter_tb.sv"]
+plusargs = ["+test=sb_credit_late_reset"]
+
 [power]
 sources.VDD = [
     ["M9", 75.864, 28.5], ["M9", 175.864, 28.5], ["M9", 275.864, 28.5], ["M9", 375.864, 28.5],

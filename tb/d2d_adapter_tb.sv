@@ -2050,6 +2050,95 @@ module d2d_adapter_tb;
   endtask
 
   // ====================================================================
+  // Sideband credits after a reset of either side
+  // ====================================================================
+
+  // Once the link has started, each side holds four credits, and a quiet
+  // sideband carries no credit.
+  task automatic expect_credits_settled(string why);
+    int from_a;
+    int to_a;
+    int from_b;
+    int to_b;
+    int messages;
+    wait_cycles(100);
+    from_a = env_a.sb_credits_from_dut;
+    to_a = env_a.sb_credits_to_dut;
+    from_b = env_b.sb_credits_from_dut;
+    to_b = env_b.sb_credits_to_dut;
+    messages = env_a.sb_messages_from_dut + env_a.sb_messages_to_dut + env_b.sb_messages_from_dut
+               + env_b.sb_messages_to_dut;
+    wait_cycles(300);
+    if (env_a.sb_messages_from_dut + env_a.sb_messages_to_dut + env_b.sb_messages_from_dut
+        + env_b.sb_messages_to_dut != messages) begin
+      fail($sformatf("sideband messages in the quiet window after %s", why));
+    end
+    if (env_a.sb_credits_from_dut != from_a || env_a.sb_credits_to_dut != to_a
+        || env_b.sb_credits_from_dut != from_b || env_b.sb_credits_to_dut != to_b) begin
+      fail($sformatf("%s: sideband credits still exchanged with no message, 300 cycles %s (A %0d out %0d in, B %0d out %0d in)",
+                     why, "with the link Active", env_a.sb_credits_from_dut - from_a, env_a.sb_credits_to_dut - to_a,
+                     env_b.sb_credits_from_dut - from_b, env_b.sb_credits_to_dut - to_b));
+    end
+    if (env_a.remote.sb_credits != 4 || env_a.adapter_credits != 4 || env_b.remote.sb_credits != 4
+        || env_b.adapter_credits != 4) begin
+      fail($sformatf("%s: sideband credits held A adapter %0d remote %0d, B adapter %0d remote %0d, 4 each expected",
+                     why, env_a.adapter_credits, env_a.remote.sb_credits, env_b.adapter_credits,
+                     env_b.remote.sb_credits));
+    end
+  endtask
+
+  // Some credit on each side 300 cycles after both have left reset
+  task automatic expect_credits_restored(string why);
+    while (rst_n !== 1'b1 || env_a.remote_reset_cycles > 0 || env_b.remote_reset_cycles > 0) begin
+      wait_cycles(1);
+    end
+    wait_cycles(300);
+    if (env_a.remote.sb_credits == 0 || env_a.adapter_credits == 0 || env_b.remote.sb_credits == 0
+        || env_b.adapter_credits == 0) begin
+      fail($sformatf("%s: sideband credits held A adapter %0d remote %0d, B adapter %0d remote %0d, %s",
+                     why, env_a.adapter_credits, env_a.remote.sb_credits, env_b.adapter_credits,
+                     env_b.remote.sb_credits, "300 cycles after both sides left reset"));
+    end
+  endtask
+
+  // The remote is reset with the adapter and released later, so the
+  // adapter's first credits reach it in reset. Then the reverse order, with
+  // a remote that knows of the adapter's reset only through the credits.
+  task automatic run_sb_credit_late_reset();
+    int lag [4] = '{40, 3, 17, 90};
+    string why;
+    traffic(1'b1);
+    wait_cycles(200);
+
+    foreach (lag[i]) begin
+      why = $sformatf("the remote's release %0d and %0d cycles after the adapter's reset window", lag[i],
+                      lag[i] + 5);
+      env_a.remote_release_after = lag[i];
+      env_b.remote_release_after = lag[i] + 5;
+      pulse_reset(8);
+      expect_credits_restored(why);
+      wait_active(LONG_WAIT, why);
+      expect_credits_settled(why);
+    end
+    env_a.remote_release_after = 0;
+    env_b.remote_release_after = 0;
+
+    // adapter released after the remote
+    env_a.remote.sb_rule_only = 1'b1;
+    env_b.remote.sb_rule_only = 1'b1;
+    foreach (lag[i]) begin
+      why = $sformatf("the adapter's release %0d cycles after the remote's", lag[i]);
+      env_a.remote_reset_at = env_a.cycle + 2;
+      env_b.remote_reset_at = env_b.cycle + 3;
+      pulse_reset(14 + lag[i]);
+      expect_credits_restored(why);
+      wait_active(LONG_WAIT, why);
+      expect_credits_settled(why);
+    end
+    drain("sb_credit_late_reset");
+  endtask
+
+  // ====================================================================
   // Main sequence and watchdog
   // ====================================================================
 
@@ -2075,6 +2164,7 @@ module d2d_adapter_tb;
       "credits":       run_credits();
       "rejoin":        run_rejoin();
       "startup":       run_startup();
+      "sb_credit_late_reset": run_sb_credit_late_reset();
       default:         fail($sformatf("unknown test %s", test));
     endcase
 
