@@ -112,7 +112,7 @@ reason = "a received sideband message has no field in bits 23:20 and 15:8 (the a
 [[extra_bench]]
 top      = "d2d_adapter_tb"
 files    = ["tb/fakeram7_64x256.sv", "model/d2d_ref_pkg.sv", "tb/d2d_link_env.sv", "tb/d2d_adapter_tb.sv"]
-plusargs = ["+test=sb_credit_late_reset"]
+plusargs = ["+test=sb_credit_late_reset", "+test=sb_credit_reset_mid"]
 
 [power]
 sources.VDD = [

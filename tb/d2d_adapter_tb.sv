@@ -2138,6 +2138,45 @@ module d2d_adapter_tb;
     drain("sb_credit_late_reset");
   endtask
 
+  // A remote that knows of the adapter's reset only through the credits,
+  // with the adapter and then the remote reset in mid-traffic
+  task automatic run_sb_credit_reset_mid();
+    int offset [3] = '{0, 7, 25};
+    string why;
+    env_a.remote.sb_rule_only = 1'b1;
+    env_b.remote.sb_rule_only = 1'b1;
+    traffic(1'b1);
+    wait_cycles(300);
+
+    why = "a reset of the adapter in mid-traffic";
+    pulse_reset(8);
+    wait_active(LONG_WAIT, why);
+    expect_credits_settled(why);
+    traffic(1'b1);
+    wait_cycles(100);
+
+    why = "a reset of the remote in mid-traffic";
+    env_a.reset_remote(12);
+    env_b.reset_remote(12);
+    wait_cycles(30);
+    wait_active(LONG_WAIT, why);
+    expect_credits_settled(why);
+
+    // both, the remote's reset starting inside the adapter's
+    foreach (offset[i]) begin
+      why = $sformatf("a reset of the remote %0d cycles into the adapter's", offset[i]);
+      traffic(1'b1);
+      wait_cycles(100);
+      env_a.remote_reset_at = env_a.cycle + 1 + offset[i];
+      env_b.remote_reset_at = env_b.cycle + 2 + offset[i];
+      pulse_reset(8);
+      wait_cycles(40);
+      wait_active(LONG_WAIT, why);
+      expect_credits_settled(why);
+    end
+    drain("sb_credit_reset_mid");
+  endtask
+
   // ====================================================================
   // Main sequence and watchdog
   // ====================================================================
@@ -2165,6 +2204,7 @@ module d2d_adapter_tb;
       "rejoin":        run_rejoin();
       "startup":       run_startup();
       "sb_credit_late_reset": run_sb_credit_late_reset();
+      "sb_credit_reset_mid":  run_sb_credit_reset_mid();
       default:         fail($sformatf("unknown test %s", test));
     endcase
 
