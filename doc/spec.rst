@@ -455,9 +455,10 @@ state returns to Active.
 
 Each link has a 32-bit message port in each direction with credits. The
 adapter sends a message only with a credit and starts with none. Every cycle
-with ``sb_L_pl_cfg_crd`` = 1 returns one. The adapter has a four-message
-receive queue and returns a credit on ``sb_L_lp_cfg_crd`` as each entry is
-freed, and its four initial credits in the first four cycles after reset.
+with ``sb_L_pl_cfg_crd`` = 1 returns one, and the count never exceeds four.
+The adapter has a four-message receive queue and returns a credit on
+``sb_L_lp_cfg_crd`` as each entry is freed. How the credits are restored
+after a reset of either die is given below.
 
 The messages are as follows.
 
@@ -477,15 +478,39 @@ arrives when none is pending, is dropped and counted in SBERR. An unknown
 opcode is dropped and counted likewise. A PROPOSE that has no CONFIRM within
 TIMEOUT cycles is sent again.
 
-A credit count that would exceed four means that the far end has been reset.
-The count is then set to four and the four receive credits are returned
-again, which gives a side that leaves reset alone its credits back.
+Either die can be reset alone, and in any order with the other, so both
+sides follow one rule to restore the credits. Credits are returned in sets,
+one credit a cycle. A set is four credits less one for each message waiting
+in the receive queue, and the credits of those messages follow as they are
+served.
 
-This rule has two known gaps, found by the testbench and not yet closed. A
-reset of the far end goes unnoticed when this side holds no credit at that
-moment, and two sides that both follow the rule can return credits to each
-other again after a reset. The testbench's remote holds its count at four for
-150 cycles after its own reset and does not return credits again.
+* A side returns its first set when its quiet time after reset ends
+  (section 2.2).
+* Until its count has reached four since its reset, a side returns another
+  set 64 cycles after the start of the last one, at most three more times.
+  This replaces a set that reached the far end while it was still in reset.
+* A credit that would raise the count above four is an excess credit. The
+  count stays at four, and the side returns a set unless it started one in
+  the last 48 cycles. Excess credits on consecutive cycles therefore bring
+  back one set, and the answer to a set brings back nothing.
+
+A reset of the far end is seen as an excess credit in its first set. When
+that set finds this side's count at zero it brings no excess, and the far
+end's repeat does. The following table gives the timing of the rule.
+
+=================================================  ======
+Quantity                                           Cycles
+=================================================  ======
+Quiet time after reset, sideband input ignored     4
+Spacing of repeated sets                           64
+Excess credits ignored after the start of a set    48
+=================================================  ======
+
+The exchange stops because every answer reaches the side that provoked it
+within 48 cycles of that side's set, which holds for sideband paths of up
+to 16 cycles each way. After a set the count can exceed the free entries
+of the far end's queue by the messages sent before the set arrived, until
+they are served.
 
 8 Management
 ============

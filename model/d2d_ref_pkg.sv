@@ -23,6 +23,10 @@ package d2d_ref_pkg;
   localparam int ACK_SETTLE = 32;
   localparam int NEVER      = 32'h7FFF_FFFF;
 
+  localparam int SB_SET_SPACING    = 64;
+  localparam int SB_ANSWER_HOLDOFF = 48;
+  localparam int SB_SET_REPEATS    = 3;
+
   typedef logic [FLIT_BITS-1:0] flit_t;
   typedef logic [ROW_BITS-1:0]  row_t;
   typedef logic [BEAT_BITS-1:0] beat_t;
@@ -379,6 +383,10 @@ package d2d_ref_pkg;
     int          sb_credits;
     int          sb_credit_owed;
     bit          sb_rule_only;
+    bit          sb_full_seen;
+    bit          sb_set_due;
+    int          sb_since_set;
+    int          sb_repeats_left;
 
     // delayed old NOPs, sent ahead of anything else on their module
     header_t     stale_nops [MODULES][$];
@@ -457,6 +465,7 @@ package d2d_ref_pkg;
       sb_credit_owed += sb_rx_queue.size();
       sb_rx_queue.delete();
       sb_tx_queue.delete();
+      restart_credit_sets();
       last_disturbance = cycle;
       tx_cleared = 1'b1;
       rx_cleared = 1'b1;
@@ -474,7 +483,14 @@ package d2d_ref_pkg;
       sb_credits = 0;
       sb_credit_owed = 4;
       sb_rx_queue.delete();
-      last_disturbance = cycle;
+      restart_credit_sets();
+    endfunction
+
+    function void restart_credit_sets();
+      sb_full_seen = 1'b0;
+      sb_set_due = 1'b0;
+      sb_since_set = 0;
+      sb_repeats_left = SB_SET_REPEATS;
     endfunction
 
     function void clear_transmit();
@@ -542,10 +558,9 @@ package d2d_ref_pkg;
     // Sideband
     // ==================================================================
 
+    // A credit beyond four after a reset of either side is answered with
+    // a set of credits. Once the link has settled there is none.
     function void sideband_receive();
-      // After a reset of this side the peer sees more than four credits
-      // and returns its four again, once for each credit over, so the
-      // count is held at four for a while.
       if (sb_credit_in) begin
         sb_credits++;
         if (sb_credits > 4 && settled()) begin
@@ -553,8 +568,8 @@ package d2d_ref_pkg;
         end
         if (sb_credits > 4) begin
           sb_credits = 4;
-          if (sb_rule_only) begin
-            sb_credit_owed = 4;
+          if (sb_since_set >= SB_ANSWER_HOLDOFF) begin
+            sb_set_due = 1'b1;
           end
         end
       end
@@ -567,10 +582,29 @@ package d2d_ref_pkg;
       end
     endfunction
 
+    // A set is four credits less the queued messages, whose credits follow
+    // as they are served. Until the count has reached four a set is
+    // repeated SB_SET_SPACING cycles after the last.
     function void sideband_send();
+      bit set_repeat;
+      set_repeat = !sb_full_seen && sb_since_set >= SB_SET_SPACING - 1 && sb_repeats_left > 0;
       if (sb_credit_owed > 0 && (!sb_credit_hold || sb_rule_only)) begin
         sb_credit_out = 1'b1;
         sb_credit_owed--;
+      end
+      if (sb_set_due || set_repeat) begin
+        sb_credit_owed = 4 - sb_rx_queue.size() - int'(sb_credit_out);
+        if (sb_credit_owed < 0) begin
+          sb_credit_owed = 0;
+        end
+        sb_repeats_left -= int'(set_repeat);
+        sb_since_set = 0;
+        sb_set_due = 1'b0;
+      end else if (sb_since_set < SB_SET_SPACING - 1) begin
+        sb_since_set++;
+      end
+      if (sb_credits == 4) begin
+        sb_full_seen = 1'b1;
       end
       if (sb_tx_queue.size() > 0 && sb_credits > 0) begin
         sb_out_valid = 1'b1;

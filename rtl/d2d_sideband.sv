@@ -28,8 +28,11 @@ module d2d_sideband (
     input  logic         head_pop
 );
 
-    localparam logic [2:0] QUIET_CYCLES = 3'd4;
-    localparam logic [2:0] QUEUE_CREDITS = 3'd4;
+    localparam logic [2:0] QUIET_CYCLES   = 3'd4;
+    localparam logic [2:0] QUEUE_CREDITS  = 3'd4;
+    localparam logic [5:0] SET_SPACING    = 6'd63;
+    localparam logic [5:0] ANSWER_HOLDOFF = 6'd48;
+    localparam logic [1:0] SET_REPEATS    = 2'd3;
 
     // ------------------------------------------------------------------
     // Quiet time after reset
@@ -54,7 +57,8 @@ module d2d_sideband (
 
     logic [3:0]  send_credits;
     logic [3:0]  credits_granted;
-    logic        remote_restarted;
+    logic        excess_credit;
+    logic        credits_full_seen;
     logic        propose_pending;
     logic [31:0] propose_held;
     logic        confirm_pending;
@@ -65,19 +69,26 @@ module d2d_sideband (
     assign send_confirm = awake & (send_credits != 4'd0) & confirm_pending;
     assign send_propose = awake & (send_credits != 4'd0) & propose_pending & ~confirm_pending;
 
-    // The remote never grants more than its queue holds, so a fifth credit
-    // means it has been reset and lost the credits it held. Its queue is
-    // then empty, and its own initial credits are returned again below.
+    // A credit beyond four comes from a remote that was reset, or that
+    // answers or repeats a set of credits. The count stays at four.
     assign credits_granted = send_credits + 4'(sb_pl_cfg_crd) - 4'(send_confirm | send_propose);
-    assign remote_restarted = awake & (credits_granted > 4'(QUEUE_CREDITS));
+    assign excess_credit = awake & (credits_granted > 4'(QUEUE_CREDITS));
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             send_credits <= 4'd0;
-        end else if (remote_restarted) begin
+        end else if (excess_credit) begin
             send_credits <= 4'(QUEUE_CREDITS);
         end else if (awake) begin
             send_credits <= credits_granted;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            credits_full_seen <= 1'b0;
+        end else if (send_credits == 4'(QUEUE_CREDITS)) begin
+            credits_full_seen <= 1'b1;
         end
     end
 
@@ -165,20 +176,52 @@ module d2d_sideband (
 
     logic [2:0] credits_owed;
     logic       credit_out;
+    logic [2:0] queue_next;
+    logic [2:0] set_credits;
+    logic [5:0] since_set;
+    logic [1:0] repeats_left;
+    logic       set_repeat;
+    logic       set_answer;
+    logic       set_start;
 
     assign credit_out = awake & (credits_owed != 3'd0);
+    assign queue_next = queue_count + 3'(push) - 3'(pop);
+    assign set_credits = (queue_next + 3'(credit_out) >= QUEUE_CREDITS) ? 3'd0
+                       : QUEUE_CREDITS - queue_next - 3'(credit_out);
+
+    // A set is four credits less the queued messages, whose credits follow
+    // as they are served. The first set leaves at the end of the quiet time.
+    assign set_repeat = awake & ~credits_full_seen & (since_set == SET_SPACING) & (repeats_left != 2'd0);
+    assign set_answer = excess_credit & (since_set >= ANSWER_HOLDOFF);
+    assign set_start = set_repeat | set_answer;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             credits_owed <= QUEUE_CREDITS;
             sb_lp_cfg_crd <= 1'b0;
         end else begin
-            if (remote_restarted) begin
-                credits_owed <= QUEUE_CREDITS;
+            if (set_start) begin
+                credits_owed <= set_credits;
             end else begin
                 credits_owed <= credits_owed + 3'(pop) - 3'(credit_out);
             end
             sb_lp_cfg_crd <= credit_out;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            since_set <= 6'd0;
+            repeats_left <= SET_REPEATS;
+        end else begin
+            if (set_start) begin
+                since_set <= 6'd0;
+            end else if (awake && since_set != SET_SPACING) begin
+                since_set <= since_set + 6'd1;
+            end
+            if (set_repeat) begin
+                repeats_left <= repeats_left - 2'd1;
+            end
         end
     end
 
