@@ -510,7 +510,8 @@ The exchange stops because every answer reaches the side that provoked it
 within 48 cycles of that side's set, which holds for sideband paths of up
 to 16 cycles each way. After a set the count can exceed the free entries
 of the far end's queue by the messages sent before the set arrived, until
-they are served.
+they are served. A message that finds the queue full is dropped, and the
+resend of the PROPOSE after TIMEOUT recovers it.
 
 8 Management
 ============

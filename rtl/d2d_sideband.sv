@@ -186,11 +186,13 @@ module d2d_sideband (
 
     assign credit_out = awake & (credits_owed != 3'd0);
     assign queue_next = queue_count + 3'(push) - 3'(pop);
-    assign set_credits = (queue_next + 3'(credit_out) >= QUEUE_CREDITS) ? 3'd0
-                       : QUEUE_CREDITS - queue_next - 3'(credit_out);
 
     // A set is four credits less the queued messages, whose credits follow
     // as they are served. The first set leaves at the end of the quiet time.
+    // The queue is full with a credit still owed only after a set let the
+    // remote overrun it, and the set is then empty instead of wrapping.
+    assign set_credits = (queue_next + 3'(credit_out) >= QUEUE_CREDITS) ? 3'd0
+                       : QUEUE_CREDITS - queue_next - 3'(credit_out);
     assign set_repeat = awake & ~credits_full_seen & (since_set == SET_SPACING) & (repeats_left != 2'd0);
     assign set_answer = excess_credit & (since_set >= ANSWER_HOLDOFF);
     assign set_start = set_repeat | set_answer;
