@@ -10,13 +10,18 @@ set block    [ord::get_db_block]
 set failures {}
 
 # ----------------------------------------------------------------------
-# Constraints that match nothing
+# Constraints of each mode
 # ----------------------------------------------------------------------
-# Every mode's SDC is read with its messages captured, and any STA warning
-# (an object not found, an empty -from) counts as a failure.
-foreach mode {scan_shift func} {
+# The timer keeps case analysis from one SDC to the next, so each mode is read
+# and judged in a session of its own. Any STA warning while the SDC is read
+# (an object not found, an empty -from) counts as a failure, and so does an
+# endpoint that the mode leaves unconstrained.
+set constraints [expr {[info exists env(CHECK_CONSTRAINTS)] ? $env(CHECK_CONSTRAINTS) : "constraints"}]
+
+if {[info exists env(CHECK_MODE)]} {
+    set mode $env(CHECK_MODE)
     utl::redirectStringBegin
-    if {[catch {read_sdc constraints/$design.$mode.sdc} error]} {
+    if {[catch {read_sdc $constraints/$design.$mode.sdc} error]} {
         lappend failures "$mode sdc: $error"
     }
     set messages [utl::redirectStringEnd]
@@ -26,16 +31,25 @@ foreach mode {scan_shift func} {
             lappend failures "$mode sdc: $line"
         }
     }
+
+    estimate_parasitics -placement
+    if {![check_setup -verbose -unconstrained_endpoints -no_clock]} {
+        lappend failures "$mode: unconstrained endpoints or unclocked registers"
+    }
+    report_worst_slack -max
+    report_worst_slack -min
+
+    foreach failure $failures {
+        puts "FAIL $failure"
+    }
+    exit [expr {[llength $failures] > 0}]
 }
 
-# ----------------------------------------------------------------------
-# Unconstrained endpoints
-# ----------------------------------------------------------------------
-# Func is read last and is the mode judged here. OpenSTA passes no clock through
-# an ICG whose SE is held at 1, so shift mode would list the gated flops.
-estimate_parasitics -placement
-if {![check_setup -verbose -unconstrained_endpoints -no_clock]} {
-    lappend failures "func: unconstrained endpoints or unclocked registers"
+foreach mode {func scan_shift} {
+    puts "check_place: mode $mode"
+    if {[catch {exec env CHECK_MODE=$mode openroad -no_splash -exit [info script] >@ stdout 2>@ stderr}]} {
+        lappend failures "$mode: constraints or endpoints, see above"
+    }
 }
 
 # ----------------------------------------------------------------------

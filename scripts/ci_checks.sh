@@ -39,6 +39,7 @@ function_checks() {
 # ----------------------------------------------------------------------
 flow_checks() {
     step slice-place make slice-place slice-check THREADS=8
+    step slice-check-bad bash tests/cases/check_place_bad.sh
     step slice-targets openroad -no_splash -exit -threads 4 scripts/check_targets.tcl
     step slice-targets-bad bash tests/cases/check_targets_bad.sh
     step slice-early signoff run signoff/d2d_slice.toml -j 4 \
@@ -60,7 +61,7 @@ wait $function_job $flow_job
 # ----------------------------------------------------------------------
 passed=0
 failed=0
-for name in top-function slice-function xprop slice-place slice-targets slice-targets-bad slice-early slice-scan top-synth top-early; do
+for name in top-function slice-function xprop slice-place slice-check-bad slice-targets slice-targets-bad slice-early slice-scan top-synth top-early; do
     echo "=== $name"
     if [ ! -f "$logs/$name.status" ]; then
         echo "did not run"
