@@ -10,8 +10,16 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Shift held on
-set_case_analysis 1 [get_ports scan_en]
+# Shift held on at the scan flops' SE pins. The clock gates' SE stays on the
+# free scan_en port, because OpenSTA passes no clock edge through a gate whose
+# SE is held at 1 and would leave every gated flop untimed.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*" *]
+if {[llength $scan_flops]} {
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+} else {
+    # Before scan insertion the gates' SE is tied low, so the port is held.
+    set_case_analysis 1 [get_ports scan_en]
+}
 set_case_analysis 1 [get_ports scan_mode]
 
 # On-chip variation
@@ -38,9 +46,9 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Scan chains, at a fifth of the shift period each way
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_input_delay {*}$outside -max 2000 [get_ports scan_in*]
+# Scan chains and scan_en, at a fifth of the shift period each way
+set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en}]
+set_input_delay {*}$outside -max 2000 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 set_output_delay {*}$outside -max 2000 [get_ports scan_out*]
 

@@ -65,12 +65,16 @@ clock and no crossing between clocks.
 
 The following modes are timed, each with an SDC of its own.
 
-============== ======= ========= ====================== =================================
+============== ======= ========= ====================== ================================================
 Mode           Clock   Period    Uncertainty            Case analysis
-============== ======= ========= ====================== =================================
+============== ======= ========= ====================== ================================================
 ``func``       ``clk`` 888.8 ps  27 ps setup, 8 ps hold ``scan_en`` = 0, ``scan_mode`` = 0
-``scan_shift`` ``clk`` 10 ns     27 ps setup, 8 ps hold ``scan_en`` = 1, ``scan_mode`` = 1
-============== ======= ========= ====================== =================================
+``scan_shift`` ``clk`` 10 ns     27 ps setup, 8 ps hold ``SE`` of every scan flop = 1, ``scan_mode`` = 1
+============== ======= ========= ====================== ================================================
+
+In ``scan_shift`` the clock gates' test enable is not held, so that the clock
+reaches the registers behind them. ``scan_en`` is timed to the gates instead,
+with the input delay of the scan inputs.
 
 2.2 Reset
 ---------

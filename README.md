@@ -161,7 +161,7 @@ input.
 | Check | Script | Bad case | Last result |
 |---|---|---|---|
 | Floorplan and scan targets of the placed slice | `scripts/check_targets.tcl` | `check_targets_bad.sh` | pass (CI) |
-| Constraints of both modes, macros and supplies at placement (no name that matches nothing, no unconstrained endpoint in func or scan shift) | `flow/check_place.tcl` (`make slice-check`) | `check_place_bad.sh` | fails on the placed slice in scan shift (6,122 unconstrained endpoints, the flops behind clock gates and the outputs they drive) |
+| Constraints of both modes, macros and supplies at placement (no name that matches nothing, no unconstrained endpoint in func or scan shift) | `flow/check_place.tcl` (`make slice-check`) | `check_place_bad.sh` | pass on the placed slice in both modes; scan shift times the same 16,735 register and output endpoints as func (6,067 with `scan_en` held at the port) |
 | Utilization, channels, keep-out, SLVT, hold buffers, layers | `scripts/check_layout.tcl` | `check_layout_bad.sh` | slice run 14 alone: pass (utilization 54.5%, SLVT 1.7%, hold buffers 5.2%, no wire above M5); both levels, run top17 on slice run 13: fails the slice's utilization (56.5% against 50% to 56%); passes channels (9.78 um), keep-out, layers, SLVT (slice 6.2%, top 3.0%, die 5.8%) and hold buffers (slice 5.2%, top 2.5%, die 4.9%) |
 | Scan shift through every chain, both levels | `scripts/scan_shift.py` | `scan_shift_bad.sh` | pass on the final databases of slice run 14 (4 chains), slice run 13 and run top17 (36 chains, 62,514 scan flops) |
 | No unknown control output after reset | `scripts/xprop_reset.sh` | `xprop_reset_bad.sh` | pass |
