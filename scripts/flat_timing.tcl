@@ -517,11 +517,6 @@ foreach {link from to} {a 1 2 b 5 6 a 0 3} {
 set handle [open $out/$name.summary w]
 puts $handle "$mode $corner, $check[expr {$parasitics eq "spef" ? "" : ", no parasitics (development only)"}]"
 
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in
-# shift the gated registers are untimed here, while signoff times them.
-if {$mode eq "scan_shift"} {
-    puts $handle "  registers behind clock gates are not timed in this mode"
-}
 puts $handle [join $summary \n]
 close $handle
 puts [join $summary \n]

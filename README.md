@@ -138,7 +138,7 @@ recorded in `runs/`.
 | Top detailed route | no violation | 2,001,886 after one pass (run top17); 1,106,058 after one pass (run top15); 1,109,040 after the first pass, 1,273,763 after the second (run top13) | `runs/top_route.rst` sections 10, 12 and 18 |
 | Slice GDS and views | delivered | written (run 14), no router marker, signed off | `make slice-final slice-views` |
 | Top timing, final (extracted) | no miss | setup -728.7 ps (SS), hold -298.3 ps (FF), flow's report | run top17 (`runs/top_route.rst` section 18) |
-| Flat timing, both levels | no miss | func: setup -860.9 ps, hold -298.3 ps; scan shift: setup +226.7 ps, hold -298.3 ps | `scripts/flat_timing.tcl`, run top17 with slice run 13 (`runs/flat_timing/`) |
+| Flat timing, both levels | no miss | func: setup -860.9 ps, hold -298.3 ps; scan shift, with the flops behind clock gates untimed: setup +226.7 ps, hold -298.3 ps (not yet run with them timed) | `scripts/flat_timing.tcl`, run top17 with slice run 13 (`runs/flat_timing/`) |
 | Flat clock, both levels (routed) | taps within 15 ps, insertion 595 ps, skew 100 ps | 133.9 ps, 922.2 ps, 427.8 ps | `scripts/flat_clock.tcl`, run top17 |
 | Top GDS | delivered | written with the router's violations (run top17) | `make top-final ROUTE_ALLOW_DRC=1` |
 | IR drop at the assumed bumps | within 2% per rail (top's share 1.4%) | VDD 23.2% worst (163 mV at 0.551 W), VSS not finished, no verdict (run top15, section 14 of the top route record); grid of commit 645d6c0 modelled at 6.0% VDD and 4.8% VSS (`runs/top_ir.rst`), and on run top17 the ir check's VDD analysis reads 6.08% (42.6 mV), VSS not run to the end, no verdict (section 22); the slice's own static drop passes with supplies at its pins | sign-off command, ir; OpenROAD model |
@@ -165,7 +165,7 @@ input.
 | Utilization, channels, keep-out, SLVT, hold buffers, layers | `scripts/check_layout.tcl` | `check_layout_bad.sh` | slice run 14 alone: pass (utilization 54.5%, SLVT 1.7%, hold buffers 5.2%, no wire above M5); both levels, run top17 on slice run 13: fails the slice's utilization (56.5% against 50% to 56%); passes channels (9.78 um), keep-out, layers, SLVT (slice 6.2%, top 3.0%, die 5.8%) and hold buffers (slice 5.2%, top 2.5%, die 4.9%) |
 | Scan shift through every chain, both levels | `scripts/scan_shift.py` | `scan_shift_bad.sh` | pass on the final databases of slice run 14 (4 chains), slice run 13 and run top17 (36 chains, 62,514 scan flops) |
 | No unknown control output after reset | `scripts/xprop_reset.sh` | `xprop_reset_bad.sh` | pass |
-| Flat timing across both levels | `scripts/flat_timing.tcl` | | fails on run top17 (func setup -860.9 ps, hold -298.3 ps; shift hold -298.3 ps; shift setup passes), as on run top15, whose failure was its first seen failure |
+| Flat timing across both levels | `scripts/flat_timing.tcl` | | fails on run top17 (func setup -860.9 ps, hold -298.3 ps; shift hold -298.3 ps; shift setup passes, with the flops behind clock gates untimed), as on run top15, whose failure was its first seen failure |
 | Flat clock arrival, insertion and skew | `scripts/flat_clock.tcl` | `flat_clock_bad.sh` | fails on run top17's routed data (tap spread 133.9 ps, insertion 922.2 ps, skew 427.8 ps, clock slew 179.0 ps); passed on estimated parasitics of the top's clock stage (run topclk) |
 
 ## Tools
