@@ -36,8 +36,6 @@ if {[info exists env(CHECK_MODE)]} {
     if {![check_setup -verbose -unconstrained_endpoints -no_clock]} {
         lappend failures "$mode: unconstrained endpoints or unclocked registers"
     }
-    report_worst_slack -max
-    report_worst_slack -min
 
     foreach failure $failures {
         puts "FAIL $failure"
