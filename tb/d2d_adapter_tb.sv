@@ -2050,6 +2050,172 @@ module d2d_adapter_tb;
   endtask
 
   // ====================================================================
+  // Full rate at the longest acknowledge loop
+  // ====================================================================
+
+  // The window is DEPTH x N flits beyond the acknowledge, so at full width
+  // full rate holds up to a loop of DEPTH x 9 cycles. The loop runs from
+  // FDI taking a flit to FDI taking the flit that its acknowledge lets in.
+  // It is measured in two parts: from the take to the acknowledge's
+  // arrival at RDI, the worst over the flits of the rate measurement, and
+  // from that arrival to the next take while the window is closed.
+  localparam int LOOP_DELAY    = 52;
+  localparam int LOOP_SHORTEST = 140;
+  localparam int LOOP_LONGEST  = 144;
+  localparam int LOOP_FOLLOW   = 300;
+  localparam int WINDOW_QUIET  = 300;
+
+  int take_cycle [2][256];
+  int take_last  [2];
+
+  // cycle of each take, counted at beat 1 like the environment's numbering
+  function automatic void note_take(int link, int next_seq, int now);
+    if (next_seq != take_last[link]) begin
+      take_cycle[link][(next_seq + 255) % 256] = now;
+      take_last[link] = next_seq;
+    end
+  endfunction
+
+  function automatic int ack_path(int link, ref int covered_at [int], input int first, input int count);
+    int worst;
+    int s;
+    worst = 0;
+    for (int i = 0; i < count; i++) begin
+      s = (first + i) % 256;
+      if (!covered_at.exists(s)) begin
+        fail($sformatf("link %0d: flit %0d taken at cycle %0d was never acknowledged", link, s, take_cycle[link][s]));
+      end
+      if (covered_at[s] - take_cycle[link][s] > worst) begin
+        worst = covered_at[s] - take_cycle[link][s];
+      end
+    end
+    return worst;
+  endfunction
+
+  task automatic run_window_full_loop();
+    int    first [2];
+    int    count [2];
+    int    start [4];
+    real   rate [4];
+    real   lowest;
+    int    path [2];
+    int    reopen [2];
+    int    loop [2];
+    int    beyond [2];
+    int    acked [2];
+    int    quiet;
+    int    waited;
+    string misses;
+
+    env_a.phy_delay = LOOP_DELAY;
+    env_b.phy_delay = LOOP_DELAY;
+    wait_cycles(2 * LOOP_DELAY);
+    traffic(1'b1);
+    wait_cycles(400);
+
+    // rate, and take to acknowledge over its first part
+    take_last[0] = env_a.dut_next_seq;
+    take_last[1] = env_b.dut_next_seq;
+    first = take_last;
+    start[0] = env_a.fdi_tx_count;
+    start[1] = env_a.fdi_rx_count;
+    start[2] = env_b.fdi_tx_count;
+    start[3] = env_b.fdi_rx_count;
+    for (int i = 0; i < WINDOW; i++) begin
+      wait_cycles(1);
+      note_take(0, env_a.dut_next_seq, env_a.cycle);
+      note_take(1, env_b.dut_next_seq, env_b.cycle);
+      if (i == LOOP_FOLLOW) begin
+        count[0] = (take_last[0] - first[0] + 256) % 256;
+        count[1] = (take_last[1] - first[1] + 256) % 256;
+      end
+    end
+    rate[0] = 9.0 * (env_a.fdi_tx_count - start[0]) / WINDOW;
+    rate[1] = 9.0 * (env_a.fdi_rx_count - start[1]) / WINDOW;
+    rate[2] = 9.0 * (env_b.fdi_tx_count - start[2]) / WINDOW;
+    rate[3] = 9.0 * (env_b.fdi_rx_count - start[3]) / WINDOW;
+    lowest = rate[0];
+    foreach (rate[k]) begin
+      if (rate[k] < lowest) begin
+        lowest = rate[k];
+      end
+    end
+    path[0] = ack_path(0, env_a.covered_at, first[0], count[0]);
+    path[1] = ack_path(1, env_b.covered_at, first[1], count[1]);
+
+    // the remote's acknowledge held
+    env_a.deliver_hold = 1'b1;
+    env_b.deliver_hold = 1'b1;
+    quiet = 0;
+    waited = 0;
+    while (quiet < WINDOW_QUIET) begin
+      wait_cycles(1);
+      waited++;
+      quiet++;
+      if (env_a.dut_next_seq != take_last[0] || env_b.dut_next_seq != take_last[1]) begin
+        quiet = 0;
+      end
+      note_take(0, env_a.dut_next_seq, env_a.cycle);
+      note_take(1, env_b.dut_next_seq, env_b.cycle);
+      if (waited > LONG_WAIT) begin
+        fail("FDI did not close with the remote's acknowledge held");
+      end
+    end
+    acked[0] = env_a.ack_to_dut;
+    acked[1] = env_b.ack_to_dut;
+    beyond[0] = seq_distance(seq_t'(acked[0]), seq_t'(env_a.dut_next_seq - 1));
+    beyond[1] = seq_distance(seq_t'(acked[1]), seq_t'(env_b.dut_next_seq - 1));
+
+    // acknowledge to the take it lets in
+    env_a.deliver_hold = 1'b0;
+    env_b.deliver_hold = 1'b0;
+    reopen = '{default: -1};
+    waited = 0;
+    while (reopen[0] < 0 || reopen[1] < 0) begin
+      wait_cycles(1);
+      waited++;
+      if (reopen[0] < 0 && env_a.dut_next_seq != take_last[0]) begin
+        reopen[0] = env_a.cycle - env_a.covered_at[(acked[0] + 1) % 256];
+      end
+      if (reopen[1] < 0 && env_b.dut_next_seq != take_last[1]) begin
+        reopen[1] = env_b.cycle - env_b.covered_at[(acked[1] + 1) % 256];
+      end
+      if (waited > LONG_WAIT) begin
+        fail("FDI did not open after the remote's acknowledge was released");
+      end
+    end
+    loop[0] = path[0] + reopen[0];
+    loop[1] = path[1] + reopen[1];
+
+    $display("acknowledge loop A %0d (%0d + %0d) and B %0d (%0d + %0d) cycles, over %0d and %0d flits", loop[0],
+             path[0], reopen[0], loop[1], path[1], reopen[1], count[0], count[1]);
+    $display("at that loop: flits per 9 cycles over %0d cycles, A out %0.3f in %0.3f, B out %0.3f in %0.3f", WINDOW,
+             rate[0], rate[1], rate[2], rate[3]);
+    $display("flits taken beyond the last acknowledge: A %0d (ack %0d), B %0d (ack %0d)", beyond[0], acked[0],
+             beyond[1], acked[1]);
+
+    misses = "";
+    if (beyond[0] != 4 * DEPTH || beyond[1] != 4 * DEPTH) begin
+      misses = {misses, $sformatf("; %0d and %0d flits taken beyond the last acknowledge, where DEPTH x N is %0d",
+                                  beyond[0], beyond[1], 4 * DEPTH)};
+    end
+    if (lowest < 4.0) begin
+      misses = {misses, $sformatf("; %0.3f flits per 9 cycles at a loop of %0d and %0d cycles, full width gives 4",
+                                  lowest, loop[0], loop[1])};
+    end
+
+    // a pass only counts inside the loop range
+    if (loop[0] < LOOP_SHORTEST || loop[0] > LOOP_LONGEST || loop[1] < LOOP_SHORTEST || loop[1] > LOOP_LONGEST) begin
+      misses = {misses, $sformatf("; acknowledge loops of %0d and %0d cycles, outside %0d to %0d", loop[0], loop[1],
+                                  LOOP_SHORTEST, LOOP_LONGEST)};
+    end
+    if (misses != "") begin
+      fail(misses.substr(2, misses.len() - 1));
+    end
+    drain("window_full_loop");
+  endtask
+
+  // ====================================================================
   // Main sequence and watchdog
   // ====================================================================
 
@@ -2075,6 +2241,7 @@ module d2d_adapter_tb;
       "credits":       run_credits();
       "rejoin":        run_rejoin();
       "startup":       run_startup();
+      "window_full_loop": run_window_full_loop();
       default:         fail($sformatf("unknown test %s", test));
     endcase
 

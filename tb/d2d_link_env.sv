@@ -57,6 +57,12 @@ module d2d_link_env
   } expectation_t;
 
   typedef struct {
+    bit   valid;
+    row_t row;
+    int   index;
+  } phy_slot_t;
+
+  typedef struct {
     bit          write;
     logic [7:0]  address;
     logic [31:0] data;
@@ -94,6 +100,7 @@ module d2d_link_env
   int          corrupt_nop_to_remote [4];
   int          beat1_gap;
   int          phy_jitter;
+  int          phy_delay;
   int          hold_tx   [4];
   int          hold_rx   [4];
   int          seq_fault_kind;
@@ -132,6 +139,10 @@ module d2d_link_env
   int          to_dut_fault     [4];
   bit          to_dut_aligned   [4];
   int          to_dut_serial    [4];
+
+  // further PHY latency, the same both ways
+  phy_slot_t   delay_to_remote  [4][$];
+  phy_slot_t   delay_to_dut     [4][$];
 
   // sideband channel
   logic [31:0] sb_up_message [SB_LATENCY];
@@ -553,6 +564,7 @@ module d2d_link_env
     driver_gap = 0;
     beat1_gap = 0;
     phy_jitter = 0;
+    phy_delay = 0;
     driver_flit = '0;
     driver_beat0_state = '0;
     serial_next = LINK * 1000000;
@@ -812,6 +824,15 @@ module d2d_link_env
     for (int m = 0; m < 4; m++) begin
       remote.rx_valid[m] = to_remote_valid[m][PHY_LATENCY-1];
       remote.rx_row[m] = to_remote_row[m][PHY_LATENCY-1];
+      if (phy_delay > 0) begin
+        delay_to_remote[m].push_back('{valid: remote.rx_valid[m], row: remote.rx_row[m], index: 0});
+        remote.rx_valid[m] = 1'b0;
+        if (delay_to_remote[m].size() > phy_delay) begin
+          remote.rx_valid[m] = delay_to_remote[m][0].valid;
+          remote.rx_row[m] = delay_to_remote[m][0].row;
+          void'(delay_to_remote[m].pop_front());
+        end
+      end
       for (int k = PHY_LATENCY - 1; k > 0; k--) begin
         to_remote_valid[m][k] = to_remote_valid[m][k-1];
         to_remote_row[m][k] = to_remote_row[m][k-1];
@@ -819,6 +840,7 @@ module d2d_link_env
       to_remote_valid[m][0] = 1'b0;
 
       if (rdi_pl_state_sts[m] != STATE_ACTIVE) begin
+        delay_to_remote[m].delete();
         to_remote_index[m] = 0;
         presenting[m] = 1'b0;
         wire_busy[m] = 1'b0;
@@ -1168,6 +1190,16 @@ module d2d_link_env
       valid = to_dut_valid[m][PHY_LATENCY-1];
       row = to_dut_row[m][PHY_LATENCY-1];
       index = to_dut_row_index[m][PHY_LATENCY-1];
+      if (phy_delay > 0) begin
+        delay_to_dut[m].push_back('{valid: valid, row: row, index: index});
+        valid = 1'b0;
+        if (delay_to_dut[m].size() > phy_delay) begin
+          valid = delay_to_dut[m][0].valid;
+          row = delay_to_dut[m][0].row;
+          index = delay_to_dut[m][0].index;
+          void'(delay_to_dut[m].pop_front());
+        end
+      end
       for (int k = PHY_LATENCY - 1; k > 0; k--) begin
         to_dut_valid[m][k] = to_dut_valid[m][k-1];
         to_dut_row[m][k] = to_dut_row[m][k-1];
@@ -1176,6 +1208,7 @@ module d2d_link_env
       to_dut_valid[m][0] = 1'b0;
 
       if (rdi_pl_state_sts[m] != STATE_ACTIVE) begin
+        delay_to_dut[m].delete();
         to_dut_index[m] = 0;
         for (int k = 0; k < PHY_LATENCY; k++) begin
           to_dut_valid[m][k] = 1'b0;
