@@ -163,8 +163,8 @@ effect of one 256-bit row in one cycle. A row-7 update covers bits 223:0 only.
 -----------------------
 
 Sequence numbers are 8 bits. "a is before b" means (b - a) mod 256 lies in
-1 to 127. A link never holds more than 64 flits unacknowledged, so every
-comparison falls inside that half of the space.
+1 to 127. A link never holds more than DEPTH x N = 64 flits unacknowledged,
+and every comparison then falls inside that half of the space (section 14.1).
 
 4 Transmit path
 ===============
@@ -200,17 +200,30 @@ drained straight to RDI could not do at full rate (section 11).
 all of the following hold for the slice of the next stripe turn:
 
 * its ``sts_tx_ready`` is 1,
-* the next sequence number s satisfies (s - a - 1) mod 256 <= (DEPTH - 1) x N,
+* the next sequence number s satisfies (s - a - 1) mod 256 < DEPTH x N,
   where a is the last acknowledged number and N the live modules of the map,
 * no management response is waiting (section 8).
 
 The window bound is the credit rule. The receiver frees a landing-buffer entry
 only by delivering its flit in sequence order, or by discarding it at a
-re-stripe, so the acknowledge is also the credit return. At most
-ceil((s - a - 1) / N) flits of the window lie on any one module, so each
-module holds at most DEPTH - 1 undelivered flits before s is sent. A flit that
-never lands holds no credit. Full rate holds while the acknowledge returns
-within (DEPTH - 1) x 9 cycles.
+re-stripe, so the acknowledge is also the credit return. The flits a + 1 to s
+are at most DEPTH x N consecutive numbers. Since the last clear or re-stripe
+the stripe turn has given every N-th number to the same module, and the
+receiver has delivered every flit up to a, so a module holds at most DEPTH
+undelivered flits once s lands, and no accepted flit finds its landing buffer
+full. A flit that never lands holds no credit. The replay keeps to the same
+bound on the new map (section 6.4). Full rate holds while the acknowledge
+loop stays within DEPTH x 9 = 144 cycles (section 14.2).
+
+The retry buffer needs no bound of its own. ``sts_tx_ready`` is 0 while the
+entry at the head of the slice's retry buffer is in use, and FDI then waits at
+that stripe turn, so the stage never takes a flit without a free entry. Apart
+from replay-owned entries, the window leaves a slice at most DEPTH
+unacknowledged flits, so the head is in use when s is due only while an
+acknowledged entry has not yet retired. Retirement follows the acknowledge by
+3 cycles more than the window does, and an entry acknowledged while its slice
+sends it stays until the flit ends or is cut (M10 in section 15). FDI waits in
+both cases, and no entry is written while it is read.
 
 Once beat 0 of a flit is taken its beat 1 is always taken, so FDI closes
 only at a flit boundary. A beat accepted while the link is not Active, or a
@@ -638,15 +651,41 @@ Slice ports                             Input delay  Output delay
 -------------------
 
 With DEPTH = 16 and four modules the window of section 4.2 holds at most
-(16 - 1) x 4 + 1 = 61 flits, under the 64 that the space of 128 allows.
+16 x 4 = 64 flits. On a module the oldest unacknowledged flit f and the
+expected number are at most DEPTH x N = 64 apart, since the window ends before
+f + DEPTH x N. An arriving data flit therefore lies at most 63 numbers after
+the module's expected number, and a duplicate at most 64 before it. A
+received acknowledge lies at most 64 numbers ahead of the current one. Each
+distance stays within the 127 of section 3.2. At DEPTH = 32 a duplicate's
+distance would reach 128, so DEPTH is at most 16 (M3).
 
 14.2 Throughput
 ---------------
 
 A module takes one row in 8 of 9 cycles, so a flit every 9 cycles. The stage
 drains in 8 cycles, the stripe turn gives each slice one flit in N, and FDI
-takes 2 beats a flit, so a link moves N flits every 9 cycles when the
-acknowledge returns within (DEPTH - 1) x 9 = 135 cycles.
+takes 2 beats a flit, so a link moves N flits every 9 cycles while the window
+of section 4.2 stays open. At that rate the DEPTH x N flits of the window
+leave in DEPTH x 9 = 144 cycles, so full rate holds while the acknowledge loop
+stays within 144 cycles. The loop runs from the edge that takes beat 0 of a
+flit at FDI to the edge that takes beat 0 of the flit that its acknowledge
+lets in.
+
+The loop is made up as follows, with the cycles counted as in section 10.
+
+==================================================  ======
+Part                                                Cycles
+==================================================  ======
+FDI to RDI, to row 0 of the flit presented          5
+PHY and remote, to row 7 of the acknowledge taken   130
+Acknowledge to the take of beat 0                   9
+Loop                                                144
+==================================================  ======
+
+The middle part is the budget of the PHY and the remote. The last part is set
+by retirement in the slice, whose retry buffer is full when the window opens
+(section 4.2). Bench run ``window_full_loop`` keeps 4 flits every 9 cycles at
+a loop of 144 cycles.
 
 14.3 Slice area
 ---------------

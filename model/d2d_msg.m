@@ -749,7 +749,7 @@ ruleset i: side_t do
     & Fresh()
     & tx[i].state = TX_ACTIVE
     & rx[i].ready
-    & (tx[i].next + LAPS - tx[i].acked - 1) % LAPS <= (DEPTH - 1) * Live(tx[i].map)
+    & (tx[i].next + LAPS - tx[i].acked - 1) % LAPS < DEPTH * Live(tx[i].map)
     & tx[i].retry[tx[i].turn].count < DEPTH
   ==>
   var m: module_t;
@@ -770,7 +770,7 @@ ruleset i: side_t do
     tx[i].replay
     & (tx[i].state = TX_REPLAY | tx[i].state = TX_ACTIVE)
     & (!Pending(i, tx[i].replay_next)
-       | ((tx[i].replay_next + LAPS - tx[i].acked - 1) % LAPS <= (DEPTH - 1) * Live(tx[i].map)
+       | ((tx[i].replay_next + LAPS - tx[i].acked - 1) % LAPS < DEPTH * Live(tx[i].map)
           & seen[i][ReplayDest(i)]
           & lane[i][ReplayDest(i)].count < LANES))
   ==>

@@ -856,7 +856,7 @@ package d2d_ref_pkg;
     endfunction
 
     function bit window_open(seq_t s);
-      return seq_distance(seq_t'(ack_last + 8'd1), s) <= (depth - 1) * map_count(tx_map);
+      return seq_distance(seq_t'(ack_last + 8'd1), s) < depth * map_count(tx_map);
     endfunction
 
     function void transmit_control();

@@ -195,7 +195,7 @@ end;
 
 function Window(n: num_t): boolean;
 begin
-  return (n + LAPS - acked - 1) % LAPS <= (DEPTH - 1) * Live(map);
+  return (n + LAPS - acked - 1) % LAPS < DEPTH * Live(map);
 end;
 
 function Inbound(k: module_t): boolean;

@@ -25,13 +25,19 @@ model-tool:
 	command -v rumur > /dev/null
 
 # ----------------------------------------------------------------------
-# Messages, run as two fault sets
+# Messages, run as three fault sets
 # ----------------------------------------------------------------------
 
-# all three fault kinds together outrun the time limit
-$(MODEL_DIR)/d2d_msg_loss_reset.m: model/d2d_msg.m | $(MODEL_DIR)
-	sed 's/^\(  FAILS *\): 1;/\1: 0;/' $< > $@
+# any two fault kinds together outrun the time limit
+$(MODEL_DIR)/d2d_msg_loss.m: model/d2d_msg.m | $(MODEL_DIR)
+	sed 's/^\(  FAILS *\): 1;/\1: 0;/; s/^\(  RESETS *\): 1;/\1: 0;/' $< > $@
 	grep -q '^  FAILS *: 0;' $@
+	grep -q '^  RESETS *: 0;' $@
+
+$(MODEL_DIR)/d2d_msg_reset.m: model/d2d_msg.m | $(MODEL_DIR)
+	sed 's/^\(  FAILS *\): 1;/\1: 0;/; s/^\(  LOSSES *\): 1;/\1: 0;/' $< > $@
+	grep -q '^  FAILS *: 0;' $@
+	grep -q '^  LOSSES *: 0;' $@
 
 $(MODEL_DIR)/d2d_msg_failure.m: model/d2d_msg.m | $(MODEL_DIR)
 	sed 's/^\(  LOSSES *\): 1;/\1: 0;/; s/^\(  RESETS *\): 1;/\1: 0;/' $< > $@
@@ -42,8 +48,9 @@ $(MODEL_DIR)/d2d_msg_failure.m: model/d2d_msg.m | $(MODEL_DIR)
 # Runs
 # ----------------------------------------------------------------------
 
-model: model-tool $(MODEL_DIR)/d2d_msg_loss_reset.m $(MODEL_DIR)/d2d_msg_failure.m
-	$(call model_run,$(MODEL_DIR)/d2d_msg_loss_reset.m,d2d_msg_loss_reset)
+model: model-tool $(MODEL_DIR)/d2d_msg_loss.m $(MODEL_DIR)/d2d_msg_reset.m $(MODEL_DIR)/d2d_msg_failure.m
+	$(call model_run,$(MODEL_DIR)/d2d_msg_loss.m,d2d_msg_loss)
+	$(call model_run,$(MODEL_DIR)/d2d_msg_reset.m,d2d_msg_reset)
 	$(call model_run,$(MODEL_DIR)/d2d_msg_failure.m,d2d_msg_failure)
 	$(call model_run,model/d2d_txpipe.m,d2d_txpipe)
 

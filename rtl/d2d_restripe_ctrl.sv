@@ -894,8 +894,8 @@ module d2d_restripe_ctrl #(
 
     // credit window on the new map
     assign window_used = replay_cursor - acknowledged - 8'd1;
-    assign window_limit = 8'(DEPTH - 1) * 8'(live_count(tx_map));
-    assign window_open = (window_used <= window_limit);
+    assign window_limit = 8'(DEPTH) * 8'(live_count(tx_map));
+    assign window_open = (window_used < window_limit);
 
     always_comb begin
         advance_cursor = 1'b0;

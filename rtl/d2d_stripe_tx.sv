@@ -151,8 +151,8 @@ module d2d_stripe_tx #(
     assign mgmt_busy_next = first_mgmt | (mgmt_busy & ~mgmt_done);
 
     assign window_used = sequence_count - ack_seq - 8'd1;
-    assign window_limit = 8'(DEPTH - 1) * 8'(live_count(tx_map));
-    assign window_ok = (window_used <= window_limit);
+    assign window_limit = 8'(DEPTH) * 8'(live_count(tx_map));
+    assign window_ok = (window_used < window_limit);
 
     assign slice_ok = tx_ready[turn_next] & pace_clear[turn_next];
 
