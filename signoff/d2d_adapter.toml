@@ -112,7 +112,7 @@ reason = "a received sideband message has no field in bits 23:20 and 15:8 (the a
 [[extra_bench]]
 top      = "d2d_adapter_tb"
 files    = ["tb/fakeram7_64x256.sv", "model/d2d_ref_pkg.sv", "tb/d2d_link_env.sv", "tb/d2d_adapter_tb.sv"]
-plusargs = ["+test=sb_credit_late_reset", "+test=sb_credit_reset_mid"]
+plusargs = ["+test=sb_credit_late_reset", "+test=sb_credit_reset_mid", "+test=window_full_loop"]
 
 [power]
 sources.VDD = [
@@ -140,3 +140,7 @@ sources.VSS = [
     ["M9", 825.864, 228.5], ["M9", 925.864, 228.5], ["M9", 1025.864, 228.5], ["M9", 1125.864, 228.5],
     ["M9", 1225.864, 228.5], ["M9", 1325.864, 228.5],
 ]
+
+# ----------------------------------------------------------------------
+# Regression runs beyond the main bench
+# ----------------------------------------------------------------------
