@@ -140,7 +140,3 @@ sources.VSS = [
     ["M9", 825.864, 228.5], ["M9", 925.864, 228.5], ["M9", 1025.864, 228.5], ["M9", 1125.864, 228.5],
     ["M9", 1225.864, 228.5], ["M9", 1325.864, 228.5],
 ]
-
-# ----------------------------------------------------------------------
-# Regression runs beyond the main bench
-# ----------------------------------------------------------------------
