@@ -66,6 +66,14 @@ lef  = "build/d2d_slice/views/d2d_slice.lef"
 gds  = "build/d2d_slice/final.gds"
 lib  = { slow = "build/d2d_slice/views/d2d_slice_ss.lib", fast = "build/d2d_slice/views/d2d_slice_ff.lib", typical = "build/d2d_slice/views/d2d_slice_tt.lib" }
 
+# ----------------------------------------------------------------------
+# Regression runs
+# ----------------------------------------------------------------------
+[[extra_bench]]
+top      = "d2d_adapter_tb"
+files    = ["tb/fakeram7_64x256.sv", "model/d2d_ref_pkg.sv", "tb/d2d_link_env.sv", "tb/d2d_adapter_tb.sv"]
+plusargs = ["+test=replay_short_timeout"]
+
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]

@@ -1489,6 +1489,34 @@ module d2d_adapter_tb;
     drain("replay_faults");
   endtask
 
+  // With TIMEOUT at its minimum, under the acknowledge round trip, the
+  // link timer expires during nearly every replay, and each restart walks
+  // from the CONFIRM's number over the flits acknowledged since. The
+  // replay must still finish after every outage. Outages start at 26
+  // cycles, so that both ends propose the same map after each one.
+  task automatic run_replay_short_timeout();
+    env_a.mgmt_write(REG_TIMEOUT, 32'd16);
+    env_b.mgmt_write(REG_TIMEOUT, 32'd16);
+    mgmt_wait("minimum timeout");
+    traffic(1'b1);
+    wait_cycles(200);
+
+    for (int outage = 0; outage < 8; outage++) begin
+      env_a.set_module(3, 1'b0);
+      wait_cycles(26 + 2 * outage);
+      env_a.set_module(3, 1'b1);
+      wait_restripe($sformatf("outage %0d of module 3, %0d cycles, TIMEOUT 16", outage, 26 + 2 * outage));
+      wait_cycles(60);
+    end
+    env_a.mgmt_expect(REG_TIMEOUTS, CHECK_AT_LEAST, 32'd8);
+    mgmt_wait("timeout counters");
+
+    env_a.mgmt_write(REG_TIMEOUT, 32'd200);
+    env_b.mgmt_write(REG_TIMEOUT, 32'd200);
+    mgmt_wait("timeout setting");
+    drain("replay_short_timeout");
+  endtask
+
   task automatic run_mgmt();
     int          seen;
     int          waited;
@@ -2075,6 +2103,7 @@ module d2d_adapter_tb;
       "credits":       run_credits();
       "rejoin":        run_rejoin();
       "startup":       run_startup();
+      "replay_short_timeout": run_replay_short_timeout();
       default:         fail($sformatf("unknown test %s", test));
     endcase
 
