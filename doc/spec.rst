@@ -374,7 +374,10 @@ Replay-owned entries are never sent by their slice's own go-back-N, so a
 slice timeout cannot resend them onto the old map. One link timer in the
 controller covers them. It restarts whenever the acknowledge advances and
 expires after TIMEOUT cycles. Its expiry, or a NAK that names a replayed
-flit, restarts the replay from the oldest unacknowledged flit. The receiver
+flit, restarts the replay from the oldest unacknowledged flit. A restarted
+replay passes the flits acknowledged since n_e at one a cycle, and the link
+timer restarts in each of those cycles, so the replay reaches the oldest
+unacknowledged flit whatever the TIMEOUT. The receiver
 drops duplicates silently, so a restarted replay needs no other state, and
 every flit keeps the module that the replay order first gave it.
 

@@ -844,6 +844,7 @@ module d2d_restripe_ctrl #(
     logic        timer_clear;
     logic [15:0] timer_count;
     logic [15:0] timeout_limit;
+    logic        passing_acked;
 
     assign timer_run = (tx_state == TX_START) | (tx_state == TX_PROPOSE) | (running & replay_outstanding);
     assign timer_clear = link_expired | ~timer_run | start_resend;
@@ -852,12 +853,14 @@ module d2d_restripe_ctrl #(
 
     // State changes and acknowledges restart the timer through this flop,
     // which keeps them off the 16-bit counter. In the cycle after a restart
-    // link_timer is stale and is read as zero.
+    // link_timer is stale and is read as zero. The replay's walk over
+    // acknowledged flits restarts it as well, because at one flit a cycle
+    // the walk can outlast a short TIMEOUT and no flit would be read again.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             timer_restart <= 1'b0;
         end else begin
-            timer_restart <= state_leaving | ack_moved;
+            timer_restart <= state_leaving | ack_moved | passing_acked;
         end
     end
 
@@ -890,6 +893,7 @@ module d2d_restripe_ctrl #(
 
     assign replay_walking = (tx_state == TX_REPLAY) & ~want_changed & ~restart_request;
     assign cursor_acked = ~precedes(acknowledged, replay_cursor);
+    assign passing_acked = (replay_phase == REPLAY_NEXT) & advance_cursor;
     assign destination_idle = idle_seen[replay_turn] & tx_map[replay_turn];
 
     // credit window on the new map
