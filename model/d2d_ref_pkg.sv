@@ -276,6 +276,10 @@ package d2d_ref_pkg;
     bit    strict;
     int    startup_delay;
 
+    // A sender whose flit waits for the PHY counts as idle at a freeze, as
+    // in a remote whose idle status leaves out rows held at RDI.
+    bit    idle_ignores_rdi;
+
     // inputs of one cycle
     bit          active   [MODULES];
     bit          rx_valid [MODULES];
@@ -390,6 +394,7 @@ package d2d_ref_pkg;
       timeout = 256;
       strict = 1'b1;
       startup_delay = 40;
+      idle_ignores_rdi = 1'b0;
       deliver_period = 2;
       cycle = 0;
       foreach (active[m]) begin
@@ -902,7 +907,7 @@ package d2d_ref_pkg;
         TX_FREEZE: begin
           all_idle = 1'b1;
           foreach (sending[m]) begin
-            all_idle = all_idle & ~sending[m];
+            all_idle = all_idle & (~sending[m] | (idle_ignores_rdi & ~tx_ready[m]));
           end
           if (all_idle) begin
             finish_freeze();

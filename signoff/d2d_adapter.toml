@@ -72,7 +72,7 @@ lib  = { slow = "build/d2d_slice/views/d2d_slice_ss.lib", fast = "build/d2d_slic
 [[extra_bench]]
 top      = "d2d_adapter_tb"
 files    = ["tb/fakeram7_64x256.sv", "model/d2d_ref_pkg.sv", "tb/d2d_link_env.sv", "tb/d2d_adapter_tb.sv"]
-plusargs = ["+test=replay_short_timeout"]
+plusargs = ["+test=replay_short_timeout", "+test=ack_stale", "+test=ack_old_session"]
 
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }

@@ -12,6 +12,7 @@ module d2d_adapter_tb;
   localparam int BACKLOG_WAIT = 60;
   localparam int TX_LATENCY_LIMIT = 6;
   localparam int STEP_TIMEOUT = 200;
+  localparam int STALE_AGES [2] = '{160, 220};
 
   // ====================================================================
   // Clock, reset and ports
@@ -1775,6 +1776,135 @@ module d2d_adapter_tb;
     drain("timer restart after a clear");
   endtask
 
+  // ====================================================================
+  // Old acknowledges
+  // ====================================================================
+
+  task automatic wait_stall_taken(string why);
+    int waited;
+    waited = 0;
+    while (env_a.stall_armed()) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("no flit took the PHY stall %s", why));
+      end
+    end
+  endtask
+
+  task automatic expect_fdi_open(string why);
+    int taken;
+    taken = env_a.fdi_tx_count;
+    wait_cycles(300);
+    if (env_a.fdi_tx_count - taken < 60) begin
+      fail($sformatf("link A took %0d flits in the 300 cycles after %s, state %b", env_a.fdi_tx_count - taken,
+                     why, fdi_a_pl_state_sts));
+    end
+  endtask
+
+  // A NOP whose row 0 has gone waits at RDI while the other modules carry
+  // newer acknowledges, so its own arrives far behind. The adapter must
+  // ignore one that reads as ahead of every flit it has numbered, and must
+  // end its own such NOP with an inverted CRC.
+  task automatic run_ack_stale();
+    int waited;
+    env_a.dut_traffic = 1'b1;
+    wait_cycles(100);
+
+    // the remote's NOP on module 0
+    for (int m = 1; m < 4; m++) begin
+      env_a.corrupt_to_remote[m] = 2;
+    end
+    env_a.stall_nop_to_dut[0] = 2000;
+    wait_stall_taken("of the remote's NOP");
+    waited = 0;
+    while (seq_distance(env_a.stalled_ack_to_dut[0], seq_t'(env_a.remote.expected_link - 8'd1)) < 160) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 1500) begin
+        fail("the remote's acknowledge did not move 160 past the stalled NOP");
+      end
+    end
+    env_a.hold_rx[0] = 0;
+    expect_fdi_open("the remote's NOP arrived 160 acknowledges late");
+
+    // the adapter's NOP on module 0
+    env_a.dut_traffic = 1'b0;
+    wait_remote_bound("adapter's NOP stall set-up", LONG_WAIT);
+    env_a.remote_traffic = 1'b1;
+    wait_cycles(100);
+    foreach (STALE_AGES[k]) begin
+      env_a.stall_nop_to_remote[0] = 2000;
+      wait_stall_taken("of the adapter's NOP");
+      waited = 0;
+      while (seq_distance(env_a.stalled_ack_to_remote[0], env_a.last_delivered_seq) < STALE_AGES[k]) begin
+        wait_cycles(1);
+        waited++;
+        if (waited > 1500) begin
+          fail($sformatf("the adapter's acknowledge did not move %0d past the stalled NOP", STALE_AGES[k]));
+        end
+      end
+      env_a.hold_tx[0] = 0;
+      wait_cycles(100);
+    end
+    if (env_a.stale_acks_voided != 2) begin
+      fail($sformatf("%0d of 2 NOPs 64 acknowledges behind ended with an inverted CRC", env_a.stale_acks_voided));
+    end
+    drain("ack_stale");
+  endtask
+
+  // The adapter alone is reset while the remote sends. A data flit that the
+  // remote begins after the reset window, before it learns of the reset,
+  // waits at the remote's RDI until the adapter has sent a number of flits
+  // in the new session, and then arrives with the old session's
+  // acknowledge, 49. With 20 sent it names a flit not yet sent. With 60
+  // sent and the remote's deliveries held it names flits not delivered.
+  task automatic old_session_flit(int sent, bit held);
+    int waited;
+    pulse_reset(8);
+    wait_active(LONG_WAIT, "reset before the old session");
+    env_a.dut_burst = 50;
+    wait_remote_bound("old session", LONG_WAIT);
+    env_a.remote_traffic = 1'b1;
+    wait_cycles(40);
+
+    env_a.remote.idle_ignores_rdi = 1'b1;
+    pulse_reset(8);
+    while (env_a.in_reset_window()) begin
+      wait_cycles(1);
+    end
+    env_a.stall_data_to_dut[0] = 2000;
+    wait_stall_taken("of the remote's data flit");
+    if (env_a.stalled_ack_to_dut[0] != 8'd49) begin
+      fail($sformatf("the stalled flit carries acknowledge %0d, not the old session's 49",
+                     env_a.stalled_ack_to_dut[0]));
+    end
+    env_a.deliver_hold = held;
+    env_a.dut_traffic = 1'b1;
+    waited = 0;
+    while (env_a.dut_next_seq < sent) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 1000) begin
+        fail($sformatf("the adapter did not send %0d flits in the new session", sent));
+      end
+    end
+    env_a.hold_rx[0] = 0;
+    if (held) begin
+      wait_cycles(200);
+      env_a.deliver_hold = 1'b0;
+    end
+    expect_fdi_open($sformatf("the old session's acknowledge arrived with %0d flits sent", sent));
+    env_a.remote.idle_ignores_rdi = 1'b0;
+    wait_active(LONG_WAIT, "reset with an old flit held");
+    drain("old session");
+  endtask
+
+  task automatic run_ack_old_session();
+    old_session_flit(20, 1'b0);
+    old_session_flit(60, 1'b1);
+  endtask
+
   task automatic run_credits();
     real slow;
     int  before_a;
@@ -2104,6 +2234,8 @@ module d2d_adapter_tb;
       "rejoin":        run_rejoin();
       "startup":       run_startup();
       "replay_short_timeout": run_replay_short_timeout();
+      "ack_stale":     run_ack_stale();
+      "ack_old_session": run_ack_old_session();
       default:         fail($sformatf("unknown test %s", test));
     endcase
 

@@ -48,6 +48,8 @@ module d2d_link_env
   localparam int SLICE_SPACING    = 9;
   localparam int SERVE_LIMIT      = 12;
   localparam int ACK_GRACE        = 30;
+  localparam int STALE_ACK        = 64;
+  localparam int STALE_SLACK      = 8;
   localparam logic [3:0] PHY_DOWN = 4'b1011;
 
   typedef struct {
@@ -272,6 +274,15 @@ module d2d_link_env
   int          violations;
   int          rules_broken [string];
 
+  // PHY stalls taken by the next flit of a type on a module once its row 0
+  // has gone, with the acknowledge that the stalled flit carries
+  int          stall_nop_to_dut    [4] = '{default: 0};
+  int          stall_data_to_dut   [4] = '{default: 0};
+  int          stall_nop_to_remote [4] = '{default: 0};
+  seq_t        stalled_ack_to_dut    [4];
+  seq_t        stalled_ack_to_remote [4];
+  int          stale_acks_voided = 0;
+
   // ====================================================================
   // Utilities
   // ====================================================================
@@ -462,6 +473,15 @@ module d2d_link_env
     header.nak = nak;
     header.nakseq = nakseq;
     remote.stale_nops[m].push_back(header);
+  endfunction
+
+  function automatic bit stall_armed();
+    for (int m = 0; m < 4; m++) begin
+      if (stall_nop_to_dut[m] > 0 || stall_data_to_dut[m] > 0 || stall_nop_to_remote[m] > 0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
   endfunction
 
   function automatic int sends(seq_t s);
@@ -877,6 +897,11 @@ module d2d_link_env
         end
         if (header.flit_type == TYPE_NOP) begin
           nop_flits_to_remote++;
+          if (stall_nop_to_remote[m] > 0) begin
+            hold_tx[m] = stall_nop_to_remote[m];
+            stall_nop_to_remote[m] = 0;
+            stalled_ack_to_remote[m] = header.ack;
+          end
           if (corrupt_nop_to_remote[m] > 0) begin
             to_remote_fault[m] = FAULT_CORRUPT;
             corrupt_nop_to_remote[m]--;
@@ -991,6 +1016,7 @@ module d2d_link_env
       end
     end
     if (index == ROWS - 1) begin
+      check_carried_ack(m);
       wire_busy[m] = 1'b0;
       s = wire_seq[m];
       if (resend_phase[m] == 2) begin
@@ -1005,6 +1031,29 @@ module d2d_link_env
       end
     end
   endtask
+
+  // A flit whose acknowledge fell 64 behind the delivered number while it
+  // waited must end with an inverted CRC, which the remote then counts. An
+  // acknowledge a few numbers ahead of the bench's is still in the merge.
+  function automatic void check_carried_ack(int m);
+    header_t header;
+    int      age;
+    if (!remote.settled()) begin
+      return;
+    end
+    header = header_of(wire_flit[m]);
+    age = seq_distance(header.ack, last_delivered_seq);
+    if (age >= 256 - STALE_SLACK) begin
+      age = 0;
+    end
+    if (!crc_good(wire_flit[m]) && age >= STALE_ACK - STALE_SLACK) begin
+      injected_to_remote++;
+      stale_acks_voided++;
+    end else if (crc_good(wire_flit[m]) && age >= STALE_ACK + STALE_SLACK) begin
+      violation("no acknowledge 64 behind", $sformatf("module %0d sent acknowledge %0d, %0d behind the delivered %0d",
+                                                      m, header.ack, age, last_delivered_seq));
+    end
+  endfunction
 
   // The acknowledge that the adapter may use, from every good flit with
   // the adapter's transmit epoch that reaches it outside the settle time.
@@ -1239,6 +1288,16 @@ module d2d_link_env
         end
         if (header.flit_type == TYPE_DATA) begin
           data_flits_to_dut[m]++;
+        end
+        if (header.flit_type == TYPE_NOP && stall_nop_to_dut[m] > 0) begin
+          hold_rx[m] = stall_nop_to_dut[m];
+          stall_nop_to_dut[m] = 0;
+          stalled_ack_to_dut[m] = header.ack;
+        end
+        if (header.flit_type == TYPE_DATA && stall_data_to_dut[m] > 0) begin
+          hold_rx[m] = stall_data_to_dut[m];
+          stall_data_to_dut[m] = 0;
+          stalled_ack_to_dut[m] = header.ack;
         end
         if (drop_nak_to_dut[m] > 0 && header.nak) begin
           to_dut_fault[m] = FAULT_DROP;
