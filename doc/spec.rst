@@ -259,7 +259,9 @@ module not in the receive map      drop data; use the ack and NAK fields
 A NAK is sent once for each error. It is re-armed only when the expected flit
 has been accepted. A lost NAK is recovered by the sender's timeout. The ack
 and NAK fields of a flit with a good CRC are used when its repoch equals the
-local transmit epoch and are ignored otherwise.
+local transmit epoch and are ignored otherwise. A flit whose row 0 arrived
+before a receive load (section 6.5) is dropped, its ack and NAK fields
+included, because they may belong to a session that has ended.
 
 5.2 Landing buffer and stage
 ----------------------------
@@ -311,6 +313,10 @@ Acknowledges are link level and cumulative. Each slice reports the ack of the
 last usable flit on its module. The link takes the latest of the four in
 sequence order and broadcasts it as ``ctl_retire_seq``. Every slice retires the
 retry entries whose sequence number is at or before it.
+
+A received acknowledge is applied only when it is after the current one and
+before the next sequence number to be assigned. One that names a flit not yet
+numbered is ignored.
 
 6.2 Go-back-N on a module
 -------------------------

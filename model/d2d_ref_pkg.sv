@@ -372,6 +372,7 @@ package d2d_ref_pkg;
     bit         nak_pending  [MODULES];
     seq_t       nak_seq      [MODULES];
     int         rx_row_index [MODULES];
+    bit         rx_before_load [MODULES];
     flit_t      rx_assembly  [MODULES];
     int         deliver_gap;
     int         deliver_period;
@@ -453,6 +454,7 @@ package d2d_ref_pkg;
         nak_pending[m] = 1'b0;
         nak_seq[m] = '0;
         rx_row_index[m] = 0;
+        rx_before_load[m] = 1'b0;
         stale_nops[m].delete();
       end
       deliver_gap = 0;
@@ -621,6 +623,7 @@ package d2d_ref_pkg;
         landing[m].delete();
         nak_armed[m] = 1'b1;
         nak_pending[m] = 1'b0;
+        rx_before_load[m] = rx_row_index[m] != 0;
       end
       rx_map = proposal.map;
       if (proposal.clear) begin
@@ -1079,6 +1082,9 @@ package d2d_ref_pkg;
         if (!rx_valid[m]) begin
           continue;
         end
+        if (rx_row_index[m] == 0) begin
+          rx_before_load[m] = 1'b0;
+        end
         rx_assembly[m][rx_row_index[m]*ROW_BITS +: ROW_BITS] = rx_row[m];
         if (rx_row_index[m] == ROWS - 1) begin
           rx_row_index[m] = 0;
@@ -1103,6 +1109,11 @@ package d2d_ref_pkg;
       if (!crc_good(flit)) begin
         crc_errors++;
         raise_nak(m);
+        return;
+      end
+
+      // begun before a receive load, so its fields may be of an ended session
+      if (rx_before_load[m]) begin
         return;
       end
 

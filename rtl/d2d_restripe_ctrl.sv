@@ -461,10 +461,14 @@ module d2d_restripe_ctrl #(
 
     // The furthest candidate ahead of acknowledged wins. Candidates are
     // ranked against each other directly, so no compare waits on a step sum.
+    // A received acknowledge must also name a numbered flit, because one
+    // held long at a PHY can read as ahead of acknowledged and of every
+    // flit sent.
     always_comb begin
         for (int m = 0; m < 4; m++) begin
             ack_candidate_seq[m] = ack_seq_seen[m];
-            ack_candidate_valid[m] = ack_usable & ack_valid_seen[m] & precedes(acknowledged, ack_seq_seen[m]);
+            ack_candidate_valid[m] = ack_usable & ack_valid_seen[m] & precedes(acknowledged, ack_seq_seen[m])
+                                   & precedes(ack_seq_seen[m], next_seq);
         end
         ack_candidate_seq[4] = head_seq - 8'd1;
         ack_candidate_valid[4] = confirm_restripe & precedes(acknowledged, head_seq - 8'd1);

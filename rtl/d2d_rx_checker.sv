@@ -225,6 +225,7 @@ module d2d_rx_checker #(
     logic [7:0]            expected;
     logic                  nak_armed;
     logic                  arrival_drop;
+    logic                  arrival_before_load;
     logic                  flush;
     logic                  accept_ready;
     logic                  gap_ready;
@@ -267,7 +268,7 @@ module d2d_rx_checker #(
         end
     end
 
-    assign usable    = verdict_pending & crc_good & (header_repoch == tx_epoch);
+    assign usable    = verdict_pending & crc_good & (header_repoch == tx_epoch) & ~arrival_before_load;
     assign accept    = verdict_pending & crc_good & accept_ready & ~flush;
     assign gap       = verdict_pending & crc_good & gap_ready;
     assign crc_error = verdict_pending & ~crc_good;
@@ -426,6 +427,7 @@ module d2d_rx_checker #(
             count_full         <= 1'b0;
             arrival_entry      <= '0;
             arrival_drop       <= 1'b1;
+            arrival_before_load <= 1'b1;
         end
         else begin
             write_pointer      <= write_pointer_next;
@@ -447,6 +449,15 @@ module d2d_rx_checker #(
             end
             else if (flush || !rdi_active) begin
                 arrival_drop <= 1'b1;
+            end
+
+            // A flit begun before a receive load may carry the fields of an
+            // ended session, so its ack and NAK are dropped with its data.
+            if (new_flit) begin
+                arrival_before_load <= flush;
+            end
+            else if (flush) begin
+                arrival_before_load <= 1'b1;
             end
         end
     end
