@@ -163,8 +163,9 @@ effect of one 256-bit row in one cycle. A row-7 update covers bits 223:0 only.
 -----------------------
 
 Sequence numbers are 8 bits. "a is before b" means (b - a) mod 256 lies in
-1 to 127. A link never holds more than 64 flits unacknowledged, so every
-comparison falls inside that half of the space.
+1 to 127. A link never holds more than 64 flits unacknowledged, and a flit
+whose acknowledge falls 64 behind while it is sent is voided (section 6.1),
+so every comparison falls inside that half of the space.
 
 4 Transmit path
 ===============
@@ -317,6 +318,13 @@ retry entries whose sequence number is at or before it.
 A received acknowledge is applied only when it is after the current one and
 before the next sequence number to be assigned. One that names a flit not yet
 numbered is ignored.
+
+The stamping stage counts the changes of the link acknowledge from the cycle
+in which a flit's row 0 is loaded into the RDI register. If it has changed 64
+times by the time the flit's row 7 is loaded, the flit ends with an inverted
+CRC, so the receiver drops it and no acknowledge 64 or more behind is used.
+An acknowledge that ages while row 7 itself waits for ``pl_trdy`` is sent as
+stamped.
 
 6.2 Go-back-N on a module
 -------------------------

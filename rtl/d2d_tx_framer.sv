@@ -552,6 +552,8 @@ module d2d_tx_framer #(
     logic [7:0]   ack_carried;
     logic [1:0]   repoch_carried;
     logic         carried_valid;
+    logic [7:0]   ack_before;
+    logic [6:0]   ack_steps;
     logic [255:0] stamped_row;
     logic [31:0]  crc_running;
     logic [31:0]  crc_row;
@@ -593,8 +595,8 @@ module d2d_tx_framer #(
         .crc_out (crc_last)
     );
 
-    // A flit cut by ctl_clear ends with an inverted CRC, so the receiver drops it
-    assign rdi_next = queue_last[0] ? {crc_last ^ {32{queue_poison[0]}}, queue_data[0][223:0]} : stamped_row;
+    // A flit cut by ctl_clear, or whose acknowledge went stale, ends with an inverted CRC, so the receiver drops it
+    assign rdi_next = queue_last[0] ? {crc_last ^ {32{queue_poison[0] | ack_steps[6]}}, queue_data[0][223:0]} : stamped_row;
 
     always_ff @(posedge clk) begin
         if (!rst_n || !active) begin
@@ -640,6 +642,25 @@ module d2d_tx_framer #(
     end
 
     assign nop_needed = ~header_in_flight & (~carried_valid | (ack_carried != ack_seq) | (repoch_carried != rx_epoch) | nak_pending);
+
+    // A row held long at RDI lets the acknowledge move on, and one 64 or more behind can read as new at the
+    // remote, so such a flit is voided at row 7. Changes are counted rather than the distance taken, because a
+    // clear of the receive direction makes the acknowledge jump.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            ack_before <= 8'hFF;
+            ack_steps  <= '0;
+        end
+        else begin
+            ack_before <= ack_seq;
+            if (!active || header_loaded) begin
+                ack_steps <= '0;
+            end
+            else if (ack_seq != ack_before && !ack_steps[6]) begin
+                ack_steps <= ack_steps + 7'd1;
+            end
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
