@@ -55,6 +55,7 @@ type
     nak    : boolean;
     nakseq : seq_t;
     old    : boolean;
+    begun  : boolean;
     born   : num_t;
   end;
 
@@ -453,6 +454,7 @@ begin
   f.life := tx[i].life;
   f.epoch := tx[i].epoch;
   f.old := false;
+  f.begun := false;
   Stamp(f, i, m);
   PushLane(i, m, f);
 end;
@@ -902,6 +904,7 @@ ruleset i: side_t; m: module_t do
     undefine f;
     f.data := false;
     f.old := false;
+    f.begun := false;
     Stamp(f, i, m);
     PushLane(i, m, f);
   endrule;
@@ -933,7 +936,7 @@ ruleset i: side_t; m: module_t do
     f := lane[i][m].flit[0];
     PopLane(i, m);
     j := 1 - i;
-    if seen[j][m] then
+    if seen[j][m] & !f.begun then
       if f.data & rx[j].ready & rx[j].map[m] then
         Accept(j, m, f);
         Deliver(j);
@@ -965,12 +968,38 @@ endruleset;
 -- Sideband rules
 -- ======================================================================
 
-ruleset j: side_t do
+-- A flit in flight toward the serving side may have begun before its
+-- receive load, and is then dropped with its ack and NAK fields. The
+-- choice is made for each module.
+function CutHas(cut: 0..3; m: module_t): boolean;
+var d: 0..3;
+begin
+  d := cut;
+  for k: module_t do
+    if k < m then
+      d := d / 2;
+    endif;
+  endfor;
+  return d % 2 = 1;
+end;
+
+function Begun(j: side_t; cut: 0..3): boolean;
+begin
+  for m: module_t do
+    if CutHas(cut, m) & lane[1-j][m].count = 0 then
+      return false;
+    endif;
+  endfor;
+  return true;
+end;
+
+ruleset j: side_t; cut: 0..3 do
 
   rule "serve PROPOSE"
     sideband[1-j].count > 0
     & sideband[1-j].msg[0].propose
     & sideband[j].count < SIDEBAND
+    & Begun(j, cut)
   ==>
   var msg: msg_t; answer: msg_t;
   begin
@@ -981,6 +1010,12 @@ ruleset j: side_t do
     if !msg.flag & !rx[j].ready then
       return;
     endif;
+
+    for m: module_t do
+      if CutHas(cut, m) then
+        lane[1-j][m].flit[0].begun := true;
+      endif;
+    endfor;
 
     -- receive direction
     if msg.flag then
@@ -1018,6 +1053,10 @@ ruleset j: side_t do
       endif;
     endif;
   endrule;
+
+endruleset;
+
+ruleset j: side_t do
 
   rule "serve CONFIRM"
     sideband[1-j].count > 0
