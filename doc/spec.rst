@@ -173,7 +173,9 @@ effect of one 256-bit row in one cycle. A row-7 update covers bits 223:0 only.
 
 Sequence numbers are 8 bits. "a is before b" means (b - a) mod 256 lies in
 1 to 127. A link never holds more than DEPTH x N = 64 flits unacknowledged,
-and every comparison then falls inside that half of the space (section 14.1).
+and a flit whose acknowledge falls 64 behind while it is sent is voided
+(section 6.1), so every comparison falls inside that half of the space
+(section 14.1).
 
 4 Transmit path
 ===============
@@ -281,7 +283,9 @@ module not in the receive map      drop data; use the ack and NAK fields
 A NAK is sent once for each error. It is re-armed only when the expected flit
 has been accepted. A lost NAK is recovered by the sender's timeout. The ack
 and NAK fields of a flit with a good CRC are used when its repoch equals the
-local transmit epoch and are ignored otherwise.
+local transmit epoch and are ignored otherwise. A flit whose row 0 arrived
+before a receive load (section 6.5) is dropped, its ack and NAK fields
+included, because they may belong to a session that has ended.
 
 5.2 Landing buffer and stage
 ----------------------------
@@ -333,6 +337,17 @@ Acknowledges are link level and cumulative. Each slice reports the ack of the
 last usable flit on its module. The link takes the latest of the four in
 sequence order and broadcasts it as ``ctl_retire_seq``. Every slice retires the
 retry entries whose sequence number is at or before it.
+
+A received acknowledge is applied only when it is after the current one and
+before the next sequence number to be assigned. One that names a flit not yet
+numbered is ignored.
+
+The stamping stage counts the changes of the link acknowledge from the cycle
+in which a flit's row 0 is loaded into the RDI register. If it has changed 64
+times by the time the flit's row 7 is loaded, the flit ends with an inverted
+CRC, so the receiver drops it and no acknowledge 64 or more behind is used.
+An acknowledge that ages while row 7 itself waits for ``pl_trdy`` is sent as
+stamped.
 
 6.2 Go-back-N on a module
 -------------------------
@@ -396,7 +411,10 @@ Replay-owned entries are never sent by their slice's own go-back-N, so a
 slice timeout cannot resend them onto the old map. One link timer in the
 controller covers them. It restarts whenever the acknowledge advances and
 expires after TIMEOUT cycles. Its expiry, or a NAK that names a replayed
-flit, restarts the replay from the oldest unacknowledged flit. The receiver
+flit, restarts the replay from the oldest unacknowledged flit. A restarted
+replay passes the flits acknowledged since n_e at one a cycle, and the link
+timer restarts in each of those cycles, so the replay reaches the oldest
+unacknowledged flit whatever the TIMEOUT. The receiver
 drops duplicates silently, so a restarted replay needs no other state, and
 every flit keeps the module that the replay order first gave it.
 

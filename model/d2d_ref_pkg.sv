@@ -280,6 +280,10 @@ package d2d_ref_pkg;
     bit    strict;
     int    startup_delay;
 
+    // A sender whose flit waits for the PHY counts as idle at a freeze, as
+    // in a remote whose idle status leaves out rows held at RDI.
+    bit    idle_ignores_rdi;
+
     // inputs of one cycle
     bit          active   [MODULES];
     bit          rx_valid [MODULES];
@@ -372,6 +376,7 @@ package d2d_ref_pkg;
     bit         nak_pending  [MODULES];
     seq_t       nak_seq      [MODULES];
     int         rx_row_index [MODULES];
+    bit         rx_before_load [MODULES];
     flit_t      rx_assembly  [MODULES];
     int         deliver_gap;
     int         deliver_period;
@@ -399,6 +404,7 @@ package d2d_ref_pkg;
       timeout = 256;
       strict = 1'b1;
       startup_delay = 40;
+      idle_ignores_rdi = 1'b0;
       deliver_period = 2;
       cycle = 0;
       foreach (active[m]) begin
@@ -458,6 +464,7 @@ package d2d_ref_pkg;
         nak_pending[m] = 1'b0;
         nak_seq[m] = '0;
         rx_row_index[m] = 0;
+        rx_before_load[m] = 1'b0;
         stale_nops[m].delete();
       end
       deliver_gap = 0;
@@ -660,6 +667,7 @@ package d2d_ref_pkg;
         landing[m].delete();
         nak_armed[m] = 1'b1;
         nak_pending[m] = 1'b0;
+        rx_before_load[m] = rx_row_index[m] != 0;
       end
       rx_map = proposal.map;
       if (proposal.clear) begin
@@ -946,7 +954,7 @@ package d2d_ref_pkg;
         TX_FREEZE: begin
           all_idle = 1'b1;
           foreach (sending[m]) begin
-            all_idle = all_idle & ~sending[m];
+            all_idle = all_idle & (~sending[m] | (idle_ignores_rdi & ~tx_ready[m]));
           end
           if (all_idle) begin
             finish_freeze();
@@ -1118,6 +1126,9 @@ package d2d_ref_pkg;
         if (!rx_valid[m]) begin
           continue;
         end
+        if (rx_row_index[m] == 0) begin
+          rx_before_load[m] = 1'b0;
+        end
         rx_assembly[m][rx_row_index[m]*ROW_BITS +: ROW_BITS] = rx_row[m];
         if (rx_row_index[m] == ROWS - 1) begin
           rx_row_index[m] = 0;
@@ -1142,6 +1153,11 @@ package d2d_ref_pkg;
       if (!crc_good(flit)) begin
         crc_errors++;
         raise_nak(m);
+        return;
+      end
+
+      // begun before a receive load, so its fields may be of an ended session
+      if (rx_before_load[m]) begin
         return;
       end
 

@@ -66,6 +66,21 @@ lef  = "build/d2d_slice/views/d2d_slice.lef"
 gds  = "build/d2d_slice/final.gds"
 lib  = { slow = "build/d2d_slice/views/d2d_slice_ss.lib", fast = "build/d2d_slice/views/d2d_slice_ff.lib", typical = "build/d2d_slice/views/d2d_slice_tt.lib" }
 
+# ----------------------------------------------------------------------
+# Regression runs
+# ----------------------------------------------------------------------
+[[extra_bench]]
+top      = "d2d_adapter_tb"
+files    = ["tb/fakeram7_64x256.sv", "model/d2d_ref_pkg.sv", "tb/d2d_link_env.sv", "tb/d2d_adapter_tb.sv"]
+plusargs = [
+    "+test=replay_short_timeout",
+    "+test=ack_stale",
+    "+test=ack_old_session",
+    "+test=sb_credit_late_reset",
+    "+test=sb_credit_reset_mid",
+    "+test=window_full_loop",
+]
+
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
@@ -109,11 +124,6 @@ reason = "a received sideband message has no field in bits 23:20 and 15:8 (the a
 # ----------------------------------------------------------------------
 # Regression runs beyond the main bench
 # ----------------------------------------------------------------------
-[[extra_bench]]
-top      = "d2d_adapter_tb"
-files    = ["tb/fakeram7_64x256.sv", "model/d2d_ref_pkg.sv", "tb/d2d_link_env.sv", "tb/d2d_adapter_tb.sv"]
-plusargs = ["+test=sb_credit_late_reset", "+test=sb_credit_reset_mid", "+test=window_full_loop"]
-
 [power]
 sources.VDD = [
     ["M9", 75.864, 28.5], ["M9", 175.864, 28.5], ["M9", 275.864, 28.5], ["M9", 375.864, 28.5],
