@@ -2050,6 +2050,75 @@ module d2d_adapter_tb;
   endtask
 
   // ====================================================================
+  // Retry engine at the shortest timeout
+  // ====================================================================
+
+  task automatic shortest_timeout();
+    env_a.mgmt_write(REG_TIMEOUT, 32'd16);
+    env_b.mgmt_write(REG_TIMEOUT, 32'd16);
+    env_a.mgmt_expect(REG_TIMEOUT, CHECK_EXACT, 32'd16);
+    env_b.mgmt_expect(REG_TIMEOUT, CHECK_EXACT, 32'd16);
+    mgmt_wait("shortest timeout");
+  endtask
+
+  // A PHY that takes rows in 70% of cycles leaves each slice with flits it
+  // has not sent yet, and a timer expiry often leaves a rewind to the oldest
+  // entry waiting for the flit in progress while that entry retires and a
+  // new flit takes it. The sender must still resend in entry order and never
+  // pass an entry that it has not sent (datasheet, sections 4.1 and 6.2).
+  task automatic run_retry_rewind_lap();
+    shortest_timeout();
+    env_a.order_watch = 1'b1;
+    env_b.order_watch = 1'b1;
+    env_a.phy_ready_percent = 70;
+    env_b.phy_ready_percent = 70;
+    env_a.corrupt_to_remote_rate = 10;
+    env_b.corrupt_to_remote_rate = 10;
+    env_a.corrupt_to_dut_rate = 10;
+    env_b.corrupt_to_dut_rate = 10;
+    traffic(1'b1);
+    wait_cycles(4000);
+    env_a.corrupt_to_remote_rate = 0;
+    env_b.corrupt_to_remote_rate = 0;
+    env_a.corrupt_to_dut_rate = 0;
+    env_b.corrupt_to_dut_rate = 0;
+    env_a.phy_ready_percent = 100;
+    env_b.phy_ready_percent = 100;
+    drain("retry_rewind_lap");
+    $display("first sends checked for entry order: A %0d, B %0d", env_a.order_checked, env_b.order_checked);
+    if (env_a.order_checked == 0 || env_b.order_checked == 0) begin
+      fail("no first send was checked for entry order");
+    end
+  endtask
+
+  // With CRC errors on 1% of the adapter's rows at full rate, acknowledges
+  // often arrive while a slice resends the flit they cover, with a timer
+  // rewind to that entry waiting. The entry retires when the send ends and
+  // must not be started again, or the next flit's rows are written into it
+  // while it is read (datasheet, section 15, M10).
+  task automatic run_retry_acked_resend();
+    shortest_timeout();
+    env_a.order_watch = 1'b1;
+    env_b.order_watch = 1'b1;
+    env_a.sent_while_acked = '{default: 0};
+    env_b.sent_while_acked = '{default: 0};
+    env_a.corrupt_to_remote_rate = 10;
+    env_b.corrupt_to_remote_rate = 10;
+    traffic(1'b1);
+    wait_cycles(4000);
+    env_a.corrupt_to_remote_rate = 0;
+    env_b.corrupt_to_remote_rate = 0;
+    drain("retry_acked_resend");
+    $display("acknowledges during a send of their flit, per module: A %p, B %p", env_a.sent_while_acked,
+             env_b.sent_while_acked);
+    for (int m = 0; m < 4; m++) begin
+      if (env_a.sent_while_acked[m] == 0 || env_b.sent_while_acked[m] == 0) begin
+        fail($sformatf("no acknowledge arrived on module %0d while its flit was sent", m));
+      end
+    end
+  endtask
+
+  // ====================================================================
   // Main sequence and watchdog
   // ====================================================================
 
@@ -2075,6 +2144,8 @@ module d2d_adapter_tb;
       "credits":       run_credits();
       "rejoin":        run_rejoin();
       "startup":       run_startup();
+      "retry_rewind_lap":   run_retry_rewind_lap();
+      "retry_acked_resend": run_retry_acked_resend();
       default:         fail($sformatf("unknown test %s", test));
     endcase
 

@@ -272,6 +272,13 @@ module d2d_link_env
   int          violations;
   int          rules_broken [string];
 
+  // random faults and PHY pauses, off unless a test sets them
+  int          corrupt_to_remote_rate = 0;   // per thousand rows
+  int          corrupt_to_dut_rate    = 0;   // per thousand rows
+  int          phy_ready_percent      = 100;
+  bit          order_watch            = 1'b0;
+  int          order_checked          = 0;
+
   // ====================================================================
   // Utilities
   // ====================================================================
@@ -915,6 +922,12 @@ module d2d_link_env
       if (to_remote_fault[m] == FAULT_CORRUPT && to_remote_index[m] == 5) begin
         row[77] = ~row[77];
       end
+      if (corrupt_to_remote_rate > 0 && to_remote_fault[m] == FAULT_NONE
+          && $urandom_range(999, 0) < corrupt_to_remote_rate) begin
+        to_remote_fault[m] = FAULT_CORRUPT;
+        injected_to_remote++;
+        row[77] = ~row[77];
+      end
       to_remote_valid[m][0] = to_remote_fault[m] != FAULT_DROP && to_remote_aligned[m]
                               && remote_reset_cycles == 0;
       to_remote_row[m][0] = row;
@@ -965,6 +978,9 @@ module d2d_link_env
         end else begin
           sends_of_seq[int'(s)] = 1;
         end
+        if (order_watch && sends_of_seq[int'(s)] == 1) begin
+          check_entry_order(m, s);
+        end
         if (resend_armed[m] && sends_of_seq[int'(s)] >= 2) begin
           hold_tx[m] = resend_stall;
           resend_armed[m] = 1'b0;
@@ -1005,6 +1021,22 @@ module d2d_link_env
       end
     end
   endtask
+
+  // A slice sends its retry entries in entry order. With a steady map the
+  // flit N numbers back went to the same slice, so on the first send of s
+  // that flit must have been sent or acknowledged already.
+  function automatic void check_entry_order(int m, seq_t s);
+    seq_t earlier;
+    earlier = seq_t'(s - 8'(map_count(remote.rx_map)));
+    if (numbering_uncertain || !numbered.exists(int'(earlier))) begin
+      return;
+    end
+    order_checked++;
+    if (sends(earlier) == 0 && !covered_at.exists(int'(earlier))) begin
+      violation("entry order", $sformatf("module %0d sent flit %0d before flit %0d, which it never sent %s", m, s,
+                                         earlier, "and which was not acknowledged"));
+    end
+  endfunction
 
   // The acknowledge that the adapter may use, from every good flit with
   // the adapter's transmit epoch that reaches it outside the settle time.
@@ -1253,6 +1285,11 @@ module d2d_link_env
         end
       end
       if (to_dut_fault[m] == FAULT_CORRUPT && to_dut_index[m] == 3) begin
+        row[141] = ~row[141];
+      end
+      if (corrupt_to_dut_rate > 0 && to_dut_fault[m] == FAULT_NONE && $urandom_range(999, 0) < corrupt_to_dut_rate) begin
+        to_dut_fault[m] = FAULT_CORRUPT;
+        injected_to_dut++;
         row[141] = ~row[141];
       end
       to_dut_valid[m][0] = to_dut_fault[m] != FAULT_DROP;
@@ -1778,6 +1815,9 @@ module d2d_link_env
         hold_tx[m] = $urandom_range(4, 1);
       end
       rdi_pl_trdy[m] <= module_up[m] && ((cycle + 1) % 9 != 2 * m) && hold_tx[m] == 0;
+      if (phy_ready_percent < 100) begin
+        rdi_pl_trdy[m] <= module_up[m] && hold_tx[m] == 0 && $urandom_range(99, 0) < phy_ready_percent;
+      end
     end
   endtask
 
