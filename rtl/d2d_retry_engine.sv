@@ -242,6 +242,15 @@ module d2d_retry_engine #(
         end
     end
 
+    // The held entry is already acknowledged, so neither the next send choice nor a NAK may name it
+    logic [DEPTH-1:0] entry_deferred;
+
+    always_comb begin
+        for (int e = 0; e < DEPTH; e++) begin
+            entry_deferred[e] = retire_deferred & (send_index == ENTRY_BITS'(e));
+        end
+    end
+
     // ------------------------------------------------------------------
     // Next entry state
     // ------------------------------------------------------------------
@@ -292,7 +301,7 @@ module d2d_retry_engine #(
             rewind_pending_next = 1'b1;
             rewind_entry_next   = oldest_local[ENTRY_BITS-1:0];
         end
-        else if (nak_valid && nak_match != '0) begin
+        else if (nak_valid && (nak_match & ~entry_deferred) != '0) begin
             rewind_pending_next = 1'b1;
             rewind_entry_next   = nak_entry;
         end
@@ -360,7 +369,7 @@ module d2d_retry_engine #(
     logic             pending_clamp;
     logic             pending_selected;
 
-    assign entry_ok_next = entry_valid & ~retire_hit & entry_local & {DEPTH{~own_replay}};
+    assign entry_ok_next = entry_valid & ~retire_hit & ~entry_deferred & entry_local & {DEPTH{~own_replay}};
 
     assign pending_stay    = (send_pointer == head) ? alloc : entry_ok_next[send_index];
     assign pending_advance = (send_pointer_plus == head) ? alloc : entry_ok_next[send_pointer_plus[ENTRY_BITS-1:0]];
