@@ -139,6 +139,18 @@ module d2d_retry_engine #(
         end
     end
 
+    // Lap of a valid entry, taken from head
+    logic [DEPTH-1:0] entry_lap;
+    logic             nak_lap;
+
+    always_comb begin
+        for (int e = 0; e < DEPTH; e++) begin
+            entry_lap[e] = (ENTRY_BITS'(e) < head[ENTRY_BITS-1:0]) ? head[ENTRY_BITS] : ~head[ENTRY_BITS];
+        end
+    end
+
+    assign nak_lap = |(nak_match & entry_lap);
+
     // ------------------------------------------------------------------
     // Retry timer
     // ------------------------------------------------------------------
@@ -184,7 +196,6 @@ module d2d_retry_engine #(
     // Send pointer and rewind
     // ------------------------------------------------------------------
 
-    logic [ENTRY_BITS-1:0] rewind_entry;
     logic [ENTRY_BITS:0]   rewind_pointer;
     logic [ENTRY_BITS:0]   send_pointer_plus;
     logic [ENTRY_BITS-1:0] send_index;
@@ -193,9 +204,6 @@ module d2d_retry_engine #(
     logic                  apply_rewind;
     logic                  rewind_now;
     logic                  clamp;
-
-    // The rewind entry lies one lap back unless its index is below head's
-    assign rewind_pointer = {(rewind_entry < head[ENTRY_BITS-1:0]) ? head[ENTRY_BITS] : ~head[ENTRY_BITS], rewind_entry};
 
     assign send_index    = send_pointer[ENTRY_BITS-1:0];
     assign send_at_head  = send_pointer == head;
@@ -242,14 +250,18 @@ module d2d_retry_engine #(
         end
     end
 
-    // The held entry is already acknowledged, so neither the next send choice nor a NAK may name it
+    // The held entry is already acknowledged, so the next send choice must not name it
     logic [DEPTH-1:0] entry_deferred;
+    logic             nak_rewind;
 
     always_comb begin
         for (int e = 0; e < DEPTH; e++) begin
             entry_deferred[e] = retire_deferred & (send_index == ENTRY_BITS'(e));
         end
     end
+
+    // A NAK of an entry that retires now or is held names a delivered flit
+    assign nak_rewind = nak_valid & ((nak_match & ~retire_hit & ~entry_deferred) != '0);
 
     // ------------------------------------------------------------------
     // Next entry state
@@ -260,7 +272,8 @@ module d2d_retry_engine #(
     logic [ENTRY_BITS:0]   send_pointer_plus_next;
     logic [ENTRY_BITS:0]   oldest_local_next;
     logic                  rewind_pending_next;
-    logic [ENTRY_BITS-1:0] rewind_entry_next;
+    logic [ENTRY_BITS:0]   rewind_pointer_next;
+    logic                  rewind_step;
     logic [DEPTH-1:0]      valid_next;
     logic [DEPTH-1:0]      local_next;
     logic [DEPTH-1:0]      sent_next;
@@ -295,15 +308,15 @@ module d2d_retry_engine #(
         send_pointer_next      = send_done ? pointer_if_done : pointer_if_not;
         send_pointer_plus_next = send_done ? pointer_plus_if_done : pointer_plus_if_not;
         rewind_pending_next    = rewind_pending;
-        rewind_entry_next      = rewind_entry;
+        rewind_pointer_next    = rewind_step ? rewind_pointer + (ENTRY_BITS+1)'(1) : rewind_pointer;
 
         if (timer_expired) begin
             rewind_pending_next = 1'b1;
-            rewind_entry_next   = oldest_local[ENTRY_BITS-1:0];
+            rewind_pointer_next = oldest_local_next;
         end
-        else if (nak_valid && (nak_match & ~entry_deferred) != '0) begin
+        else if (nak_rewind) begin
             rewind_pending_next = 1'b1;
-            rewind_entry_next   = nak_entry;
+            rewind_pointer_next = {nak_lap, nak_entry};
         end
         else if (apply_rewind) begin
             rewind_pending_next = 1'b0;
@@ -337,15 +350,16 @@ module d2d_retry_engine #(
             send_pointer_next      = '0;
             send_pointer_plus_next = (ENTRY_BITS+1)'(1);
             rewind_pending_next    = 1'b0;
-            rewind_entry_next      = '0;
+            rewind_pointer_next    = '0;
             valid_next             = '0;
             local_next             = '0;
             sent_next              = '0;
         end
     end
 
-    // The oldest local entry steps forward one entry a cycle as entries retire, so after a large retirement
-    // the sender waits on the clamp for a few cycles
+    // The oldest local entry and the rewind target step one entry a cycle, already in the cycle an entry
+    // retires. A free entry at head can be allocated in the next cycle, and a pointer left on it would name
+    // the new flit one lap ahead.
     always_comb begin
         if (clear) begin
             oldest_local_next = '0;
@@ -353,13 +367,16 @@ module d2d_retry_engine #(
         else if (own_replay) begin
             oldest_local_next = head;
         end
-        else if (oldest_local != head && !entry_valid[oldest_local[ENTRY_BITS-1:0]]) begin
+        else if (oldest_local != head && (!entry_valid[oldest_local[ENTRY_BITS-1:0]] || retire_match[oldest_local[ENTRY_BITS-1:0]])) begin
             oldest_local_next = oldest_local + (ENTRY_BITS+1)'(1);
         end
         else begin
             oldest_local_next = oldest_local;
         end
     end
+
+    assign rewind_step = (rewind_pointer != head)
+                       & (~entry_valid[rewind_pointer[ENTRY_BITS-1:0]] | retire_match[rewind_pointer[ENTRY_BITS-1:0]]);
 
     // Pending flag candidates
     logic [DEPTH-1:0] entry_ok_next;
@@ -399,7 +416,7 @@ module d2d_retry_engine #(
             send_pointer      <= '0;
             send_pointer_plus <= (ENTRY_BITS+1)'(1);
             rewind_pending    <= 1'b0;
-            rewind_entry      <= '0;
+            rewind_pointer    <= '0;
             entry_valid       <= '0;
             entry_local       <= '0;
             entry_sent        <= '0;
@@ -411,7 +428,7 @@ module d2d_retry_engine #(
             send_pointer      <= send_pointer_next;
             send_pointer_plus <= send_pointer_plus_next;
             rewind_pending    <= rewind_pending_next;
-            rewind_entry      <= rewind_entry_next;
+            rewind_pointer    <= rewind_pointer_next;
             entry_valid       <= valid_next;
             entry_local       <= local_next;
             entry_sent        <= sent_next;
