@@ -320,7 +320,11 @@ an owner flag. Entries written from the stage are local, and the sender sends
 only local entries. On a NAK naming sequence s that is a local entry, the
 sender completes the flit it is sending, because RDI has no flit marker, and
 then resends from s in entry order. A NAK that names no local entry is passed to the link controller and
-otherwise ignored.
+otherwise ignored. A NAK of an entry that is acknowledged in the same cycle, or
+that is held for the end of its send (section 15, M10), names a delivered flit
+and starts no resend. The target of a rewind that waits for the flit in
+progress moves past every entry that retires meanwhile, so the resend starts
+from the oldest entry not acknowledged when the rewind is applied.
 
 The retry timer of a slice runs while it holds a sent local entry, and
 restarts whenever the acknowledge advances. When it reaches the programmed
@@ -699,5 +703,5 @@ today.
      - Once beat 0 is taken, beat 1 is taken, also in a freeze.
      - in the RTL, bench run ``restripe``
    * - M10
-     - An entry acknowledged while its slice sends it stays until the flit ends or is cut by a failure. It retires in the cycle in which its row 7 is read, or when the send ends early (module not Active, clear). Other entries acknowledged in that cycle retire at once. The flit is sent whole, and the receiver drops it as a duplicate.
-     - in the RTL (``d2d_retry_engine``); bench run ``timeout``
+     - An entry acknowledged while its slice sends it stays until the flit ends or is cut by a failure. It retires in the cycle in which its row 7 is read, or when the send ends early (module not Active, clear). Other entries acknowledged in that cycle retire at once. The flit is sent whole and is not started again, and the receiver drops it as a duplicate.
+     - in the RTL (``d2d_retry_engine``); bench runs ``timeout`` and ``retry_acked_resend``
