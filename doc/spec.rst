@@ -320,11 +320,11 @@ an owner flag. Entries written from the stage are local, and the sender sends
 only local entries. On a NAK naming sequence s that is a local entry, the
 sender completes the flit it is sending, because RDI has no flit marker, and
 then resends from s in entry order. A NAK that names no local entry is passed to the link controller and
-otherwise ignored. A NAK of an entry that is acknowledged in the same cycle, or
-that is held for the end of its send (section 15, M10), names a delivered flit
-and starts no resend. The target of a rewind that waits for the flit in
-progress moves past every entry that retires meanwhile, so the resend starts
-from the oldest entry not acknowledged when the rewind is applied.
+otherwise ignored. A NAK of an entry that is acknowledged in the same cycle
+names a delivered flit and starts no resend. The target of a rewind that waits
+for the flit in progress moves past every entry that retires meanwhile, and
+past an entry held for the end of its send (section 15, M10), so the resend
+starts from the oldest entry not acknowledged when the rewind is applied.
 
 The retry timer of a slice runs while it holds a sent local entry, and
 restarts whenever the acknowledge advances. When it reaches the programmed

@@ -126,13 +126,15 @@ module d2d_retry_engine #(
     assign retire_hit = retire_match & entry_valid;
 
     // NAK lookup
+    logic [DEPTH-1:0]      nak_seq_equal;
     logic [DEPTH-1:0]      nak_match;
     logic [ENTRY_BITS-1:0] nak_entry;
 
     always_comb begin
         nak_entry = '0;
         for (int e = 0; e < DEPTH; e++) begin
-            nak_match[e] = entry_valid[e] & entry_local[e] & (entry_seq[e] == nak_seq);
+            nak_seq_equal[e] = entry_seq[e] == nak_seq;
+            nak_match[e]     = entry_valid[e] & entry_local[e] & nak_seq_equal[e];
             if (nak_match[e]) begin
                 nak_entry = ENTRY_BITS'(e);
             end
@@ -250,18 +252,23 @@ module d2d_retry_engine #(
         end
     end
 
-    // The held entry is already acknowledged, so the next send choice must not name it
-    logic [DEPTH-1:0] entry_deferred;
+    // The held entry is already acknowledged, so neither a send choice nor a pointer may rest on it
+    logic             held_at_rewind;
+    logic             held_at_oldest;
+    logic [DEPTH-1:0] entry_gone;
+    logic [DEPTH-1:0] nak_open;
     logic             nak_rewind;
 
-    always_comb begin
-        for (int e = 0; e < DEPTH; e++) begin
-            entry_deferred[e] = retire_deferred & (send_index == ENTRY_BITS'(e));
-        end
-    end
+    assign held_at_rewind = retire_deferred & (rewind_pointer[ENTRY_BITS-1:0] == send_index);
+    assign held_at_oldest = retire_deferred & (oldest_local[ENTRY_BITS-1:0] == send_index);
 
-    // A NAK of an entry that retires now or is held names a delivered flit
-    assign nak_rewind = nak_valid & ((nak_match & ~retire_hit & ~entry_deferred) != '0);
+    // Entries free or retiring now
+    assign entry_gone = ~entry_valid | retire_match;
+
+    // A NAK of an entry that retires now names a delivered flit and is ignored. A NAK of the held entry
+    // leaves a target that steps past it, and the send choice masks it.
+    assign nak_open   = entry_valid & entry_local & ~retire_match;
+    assign nak_rewind = nak_valid & ((nak_open & nak_seq_equal) != '0);
 
     // ------------------------------------------------------------------
     // Next entry state
@@ -357,9 +364,9 @@ module d2d_retry_engine #(
         end
     end
 
-    // The oldest local entry and the rewind target step one entry a cycle, already in the cycle an entry
-    // retires. A free entry at head can be allocated in the next cycle, and a pointer left on it would name
-    // the new flit one lap ahead.
+    // The oldest local entry and the rewind target step one entry a cycle past entries that are free,
+    // retiring or held. A free entry at head can be allocated in the next cycle, and a pointer left on it
+    // would name the new flit one lap ahead.
     always_comb begin
         if (clear) begin
             oldest_local_next = '0;
@@ -367,7 +374,7 @@ module d2d_retry_engine #(
         else if (own_replay) begin
             oldest_local_next = head;
         end
-        else if (oldest_local != head && (!entry_valid[oldest_local[ENTRY_BITS-1:0]] || retire_match[oldest_local[ENTRY_BITS-1:0]])) begin
+        else if (oldest_local != head && (entry_gone[oldest_local[ENTRY_BITS-1:0]] || held_at_oldest)) begin
             oldest_local_next = oldest_local + (ENTRY_BITS+1)'(1);
         end
         else begin
@@ -375,8 +382,7 @@ module d2d_retry_engine #(
         end
     end
 
-    assign rewind_step = (rewind_pointer != head)
-                       & (~entry_valid[rewind_pointer[ENTRY_BITS-1:0]] | retire_match[rewind_pointer[ENTRY_BITS-1:0]]);
+    assign rewind_step = (rewind_pointer != head) & (entry_gone[rewind_pointer[ENTRY_BITS-1:0]] | held_at_rewind);
 
     // Pending flag candidates
     logic [DEPTH-1:0] entry_ok_next;
@@ -386,12 +392,13 @@ module d2d_retry_engine #(
     logic             pending_clamp;
     logic             pending_selected;
 
-    assign entry_ok_next = entry_valid & ~retire_hit & ~entry_deferred & entry_local & {DEPTH{~own_replay}};
+    assign entry_ok_next = entry_valid & ~retire_hit & entry_local & {DEPTH{~own_replay}};
 
-    assign pending_stay    = (send_pointer == head) ? alloc : entry_ok_next[send_index];
+    // The held entry is masked after each lookup, as a decoded mask ahead of it would lengthen the lookup
+    assign pending_stay    = (send_pointer == head) ? alloc : entry_ok_next[send_index] & ~retire_deferred;
     assign pending_advance = (send_pointer_plus == head) ? alloc : entry_ok_next[send_pointer_plus[ENTRY_BITS-1:0]];
-    assign pending_rewind  = (rewind_pointer == head) ? alloc : entry_ok_next[rewind_pointer[ENTRY_BITS-1:0]];
-    assign pending_clamp   = (oldest_local == head) ? alloc : entry_ok_next[oldest_local[ENTRY_BITS-1:0]];
+    assign pending_rewind  = (rewind_pointer == head) ? alloc : entry_ok_next[rewind_pointer[ENTRY_BITS-1:0]] & ~held_at_rewind;
+    assign pending_clamp   = (oldest_local == head) ? alloc : entry_ok_next[oldest_local[ENTRY_BITS-1:0]] & ~held_at_oldest;
 
     always_comb begin
         if (send_done) begin
