@@ -126,18 +126,32 @@ module d2d_retry_engine #(
     assign retire_hit = retire_match & entry_valid;
 
     // NAK lookup
+    logic [DEPTH-1:0]      nak_seq_equal;
     logic [DEPTH-1:0]      nak_match;
     logic [ENTRY_BITS-1:0] nak_entry;
 
     always_comb begin
         nak_entry = '0;
         for (int e = 0; e < DEPTH; e++) begin
-            nak_match[e] = entry_valid[e] & entry_local[e] & (entry_seq[e] == nak_seq);
+            nak_seq_equal[e] = entry_seq[e] == nak_seq;
+            nak_match[e]     = entry_valid[e] & entry_local[e] & nak_seq_equal[e];
             if (nak_match[e]) begin
                 nak_entry = ENTRY_BITS'(e);
             end
         end
     end
+
+    // Lap of a valid entry, taken from head
+    logic [DEPTH-1:0] entry_lap;
+    logic             nak_lap;
+
+    always_comb begin
+        for (int e = 0; e < DEPTH; e++) begin
+            entry_lap[e] = (ENTRY_BITS'(e) < head[ENTRY_BITS-1:0]) ? head[ENTRY_BITS] : ~head[ENTRY_BITS];
+        end
+    end
+
+    assign nak_lap = |(nak_match & entry_lap);
 
     // ------------------------------------------------------------------
     // Retry timer
@@ -184,7 +198,6 @@ module d2d_retry_engine #(
     // Send pointer and rewind
     // ------------------------------------------------------------------
 
-    logic [ENTRY_BITS-1:0] rewind_entry;
     logic [ENTRY_BITS:0]   rewind_pointer;
     logic [ENTRY_BITS:0]   send_pointer_plus;
     logic [ENTRY_BITS-1:0] send_index;
@@ -193,9 +206,6 @@ module d2d_retry_engine #(
     logic                  apply_rewind;
     logic                  rewind_now;
     logic                  clamp;
-
-    // The rewind entry lies one lap back unless its index is below head's
-    assign rewind_pointer = {(rewind_entry < head[ENTRY_BITS-1:0]) ? head[ENTRY_BITS] : ~head[ENTRY_BITS], rewind_entry};
 
     assign send_index    = send_pointer[ENTRY_BITS-1:0];
     assign send_at_head  = send_pointer == head;
@@ -242,6 +252,24 @@ module d2d_retry_engine #(
         end
     end
 
+    // The held entry is already acknowledged, so neither a send choice nor a pointer may rest on it
+    logic             held_at_rewind;
+    logic             held_at_oldest;
+    logic [DEPTH-1:0] entry_gone;
+    logic [DEPTH-1:0] nak_open;
+    logic             nak_rewind;
+
+    assign held_at_rewind = retire_deferred & (rewind_pointer[ENTRY_BITS-1:0] == send_index);
+    assign held_at_oldest = retire_deferred & (oldest_local[ENTRY_BITS-1:0] == send_index);
+
+    // Entries free or retiring now
+    assign entry_gone = ~entry_valid | retire_match;
+
+    // A NAK of an entry that retires now names a delivered flit and is ignored. A NAK of the held entry
+    // leaves a target that steps past it, and the send choice masks it.
+    assign nak_open   = entry_valid & entry_local & ~retire_match;
+    assign nak_rewind = nak_valid & ((nak_open & nak_seq_equal) != '0);
+
     // ------------------------------------------------------------------
     // Next entry state
     // ------------------------------------------------------------------
@@ -251,7 +279,8 @@ module d2d_retry_engine #(
     logic [ENTRY_BITS:0]   send_pointer_plus_next;
     logic [ENTRY_BITS:0]   oldest_local_next;
     logic                  rewind_pending_next;
-    logic [ENTRY_BITS-1:0] rewind_entry_next;
+    logic [ENTRY_BITS:0]   rewind_pointer_next;
+    logic                  rewind_step;
     logic [DEPTH-1:0]      valid_next;
     logic [DEPTH-1:0]      local_next;
     logic [DEPTH-1:0]      sent_next;
@@ -286,15 +315,15 @@ module d2d_retry_engine #(
         send_pointer_next      = send_done ? pointer_if_done : pointer_if_not;
         send_pointer_plus_next = send_done ? pointer_plus_if_done : pointer_plus_if_not;
         rewind_pending_next    = rewind_pending;
-        rewind_entry_next      = rewind_entry;
+        rewind_pointer_next    = rewind_step ? rewind_pointer + (ENTRY_BITS+1)'(1) : rewind_pointer;
 
         if (timer_expired) begin
             rewind_pending_next = 1'b1;
-            rewind_entry_next   = oldest_local[ENTRY_BITS-1:0];
+            rewind_pointer_next = oldest_local_next;
         end
-        else if (nak_valid && nak_match != '0) begin
+        else if (nak_rewind) begin
             rewind_pending_next = 1'b1;
-            rewind_entry_next   = nak_entry;
+            rewind_pointer_next = {nak_lap, nak_entry};
         end
         else if (apply_rewind) begin
             rewind_pending_next = 1'b0;
@@ -328,15 +357,16 @@ module d2d_retry_engine #(
             send_pointer_next      = '0;
             send_pointer_plus_next = (ENTRY_BITS+1)'(1);
             rewind_pending_next    = 1'b0;
-            rewind_entry_next      = '0;
+            rewind_pointer_next    = '0;
             valid_next             = '0;
             local_next             = '0;
             sent_next              = '0;
         end
     end
 
-    // The oldest local entry steps forward one entry a cycle as entries retire, so after a large retirement
-    // the sender waits on the clamp for a few cycles
+    // The oldest local entry and the rewind target step one entry a cycle past entries that are free,
+    // retiring or held. A free entry at head can be allocated in the next cycle, and a pointer left on it
+    // would name the new flit one lap ahead.
     always_comb begin
         if (clear) begin
             oldest_local_next = '0;
@@ -344,13 +374,15 @@ module d2d_retry_engine #(
         else if (own_replay) begin
             oldest_local_next = head;
         end
-        else if (oldest_local != head && !entry_valid[oldest_local[ENTRY_BITS-1:0]]) begin
+        else if (oldest_local != head && (entry_gone[oldest_local[ENTRY_BITS-1:0]] || held_at_oldest)) begin
             oldest_local_next = oldest_local + (ENTRY_BITS+1)'(1);
         end
         else begin
             oldest_local_next = oldest_local;
         end
     end
+
+    assign rewind_step = (rewind_pointer != head) & (entry_gone[rewind_pointer[ENTRY_BITS-1:0]] | held_at_rewind);
 
     // Pending flag candidates
     logic [DEPTH-1:0] entry_ok_next;
@@ -362,10 +394,11 @@ module d2d_retry_engine #(
 
     assign entry_ok_next = entry_valid & ~retire_hit & entry_local & {DEPTH{~own_replay}};
 
-    assign pending_stay    = (send_pointer == head) ? alloc : entry_ok_next[send_index];
+    // The held entry is masked after each lookup, as a decoded mask ahead of it would lengthen the lookup
+    assign pending_stay    = (send_pointer == head) ? alloc : entry_ok_next[send_index] & ~retire_deferred;
     assign pending_advance = (send_pointer_plus == head) ? alloc : entry_ok_next[send_pointer_plus[ENTRY_BITS-1:0]];
-    assign pending_rewind  = (rewind_pointer == head) ? alloc : entry_ok_next[rewind_pointer[ENTRY_BITS-1:0]];
-    assign pending_clamp   = (oldest_local == head) ? alloc : entry_ok_next[oldest_local[ENTRY_BITS-1:0]];
+    assign pending_rewind  = (rewind_pointer == head) ? alloc : entry_ok_next[rewind_pointer[ENTRY_BITS-1:0]] & ~held_at_rewind;
+    assign pending_clamp   = (oldest_local == head) ? alloc : entry_ok_next[oldest_local[ENTRY_BITS-1:0]] & ~held_at_oldest;
 
     always_comb begin
         if (send_done) begin
@@ -390,7 +423,7 @@ module d2d_retry_engine #(
             send_pointer      <= '0;
             send_pointer_plus <= (ENTRY_BITS+1)'(1);
             rewind_pending    <= 1'b0;
-            rewind_entry      <= '0;
+            rewind_pointer    <= '0;
             entry_valid       <= '0;
             entry_local       <= '0;
             entry_sent        <= '0;
@@ -402,7 +435,7 @@ module d2d_retry_engine #(
             send_pointer      <= send_pointer_next;
             send_pointer_plus <= send_pointer_plus_next;
             rewind_pending    <= rewind_pending_next;
-            rewind_entry      <= rewind_entry_next;
+            rewind_pointer    <= rewind_pointer_next;
             entry_valid       <= valid_next;
             entry_local       <= local_next;
             entry_sent        <= sent_next;

@@ -79,6 +79,8 @@ plusargs = [
     "+test=sb_credit_late_reset",
     "+test=sb_credit_reset_mid",
     "+test=window_full_loop",
+    "+test=retry_rewind_lap",
+    "+test=retry_acked_resend",
 ]
 
 [[inserted]]
@@ -121,9 +123,6 @@ names  = [
 ]
 reason = "a received sideband message has no field in bits 23:20 and 15:8 (the adapter's specification, section 7); bits 31:28 are read, since an unknown opcode is dropped and counted in SBERR"
 
-# ----------------------------------------------------------------------
-# Regression runs beyond the main bench
-# ----------------------------------------------------------------------
 [power]
 sources.VDD = [
     ["M9", 75.864, 28.5], ["M9", 175.864, 28.5], ["M9", 275.864, 28.5], ["M9", 375.864, 28.5],

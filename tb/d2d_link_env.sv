@@ -305,6 +305,12 @@ module d2d_link_env
   seq_t        stalled_ack_to_dut    [4];
   seq_t        stalled_ack_to_remote [4];
   int          stale_acks_voided = 0;
+  // random faults and PHY pauses, off unless a test sets them
+  int          corrupt_to_remote_rate = 0;   // per thousand rows
+  int          corrupt_to_dut_rate    = 0;   // per thousand rows
+  int          phy_ready_percent      = 100;
+  bit          order_watch            = 1'b0;
+  int          order_checked          = 0;
 
   // ====================================================================
   // Utilities
@@ -992,6 +998,12 @@ module d2d_link_env
       if (to_remote_fault[m] == FAULT_CORRUPT && to_remote_index[m] == 5) begin
         row[77] = ~row[77];
       end
+      if (corrupt_to_remote_rate > 0 && to_remote_fault[m] == FAULT_NONE
+          && $urandom_range(999, 0) < corrupt_to_remote_rate) begin
+        to_remote_fault[m] = FAULT_CORRUPT;
+        injected_to_remote++;
+        row[77] = ~row[77];
+      end
       to_remote_valid[m][0] = to_remote_fault[m] != FAULT_DROP && to_remote_aligned[m]
                               && remote_reset_cycles == 0;
       to_remote_row[m][0] = row;
@@ -1041,6 +1053,9 @@ module d2d_link_env
           sends_of_seq[int'(s)]++;
         end else begin
           sends_of_seq[int'(s)] = 1;
+        end
+        if (order_watch && sends_of_seq[int'(s)] == 1) begin
+          check_entry_order(m, s);
         end
         if (resend_armed[m] && sends_of_seq[int'(s)] >= 2) begin
           hold_tx[m] = resend_stall;
@@ -1104,6 +1119,22 @@ module d2d_link_env
     end else if (crc_good(wire_flit[m]) && age >= STALE_ACK + STALE_SLACK) begin
       violation("no acknowledge 64 behind", $sformatf("module %0d sent acknowledge %0d, %0d behind the delivered %0d",
                                                       m, header.ack, age, last_delivered_seq));
+    end
+  endfunction
+
+  // A slice sends its retry entries in entry order. With a steady map the
+  // flit N numbers back went to the same slice, so on the first send of s
+  // that flit must have been sent or acknowledged already.
+  function automatic void check_entry_order(int m, seq_t s);
+    seq_t earlier;
+    earlier = seq_t'(s - 8'(map_count(remote.rx_map)));
+    if (numbering_uncertain || !numbered.exists(int'(earlier))) begin
+      return;
+    end
+    order_checked++;
+    if (sends(earlier) == 0 && !covered_at.exists(int'(earlier))) begin
+      violation("entry order", $sformatf("module %0d sent flit %0d before flit %0d, which it never sent %s", m, s,
+                                         earlier, "and which was not acknowledged"));
     end
   endfunction
 
@@ -1375,6 +1406,11 @@ module d2d_link_env
         end
       end
       if (to_dut_fault[m] == FAULT_CORRUPT && to_dut_index[m] == 3) begin
+        row[141] = ~row[141];
+      end
+      if (corrupt_to_dut_rate > 0 && to_dut_fault[m] == FAULT_NONE && $urandom_range(999, 0) < corrupt_to_dut_rate) begin
+        to_dut_fault[m] = FAULT_CORRUPT;
+        injected_to_dut++;
         row[141] = ~row[141];
       end
       to_dut_valid[m][0] = to_dut_fault[m] != FAULT_DROP;
@@ -1900,6 +1936,9 @@ module d2d_link_env
         hold_tx[m] = $urandom_range(4, 1);
       end
       rdi_pl_trdy[m] <= module_up[m] && ((cycle + 1) % 9 != 2 * m) && hold_tx[m] == 0;
+      if (phy_ready_percent < 100) begin
+        rdi_pl_trdy[m] <= module_up[m] && hold_tx[m] == 0 && $urandom_range(99, 0) < phy_ready_percent;
+      end
     end
   endtask
 
