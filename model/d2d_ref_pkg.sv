@@ -275,6 +275,7 @@ package d2d_ref_pkg;
     int    timeout;
     bit    strict;
     int    startup_delay;
+    bit    nop_fill;
 
     // inputs of one cycle
     bit          active   [MODULES];
@@ -390,6 +391,7 @@ package d2d_ref_pkg;
       timeout = 256;
       strict = 1'b1;
       startup_delay = 40;
+      nop_fill = 1'b0;
       deliver_period = 2;
       cycle = 0;
       foreach (active[m]) begin
@@ -1030,6 +1032,12 @@ package d2d_ref_pkg;
       if (rx_confirmed && tx_phase != TX_FREEZE && tx_phase != TX_WAIT
           && (nak_pending[m] || !carried_valid[m]
               || ack_carried[m] != seq_t'(expected_link - 8'd1) || repoch_carried[m] != rx_epoch)) begin
+        send_flit[m] = stamped(m, '0, TYPE_NOP, 8'd0);
+        sending[m] = 1'b1;
+      end
+
+      // idle turns filled with NOPs
+      if (!sending[m] && nop_fill && rx_confirmed && tx_phase != TX_FREEZE && tx_phase != TX_WAIT) begin
         send_flit[m] = stamped(m, '0, TYPE_NOP, 8'd0);
         sending[m] = 1'b1;
       end

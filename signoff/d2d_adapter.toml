@@ -132,3 +132,11 @@ sources.VSS = [
     ["M9", 825.864, 228.5], ["M9", 925.864, 228.5], ["M9", 1025.864, 228.5], ["M9", 1125.864, 228.5],
     ["M9", 1225.864, 228.5], ["M9", 1325.864, 228.5],
 ]
+
+# ----------------------------------------------------------------------
+# Regression runs
+# ----------------------------------------------------------------------
+[[extra_bench]]
+top      = "d2d_adapter_tb"
+files    = ["tb/fakeram7_64x256.sv", "model/d2d_ref_pkg.sv", "tb/d2d_link_env.sv", "tb/d2d_adapter_tb.sv"]
+plusargs = ["+test=rx_dropped_row +dropped=nop", "+test=rx_dropped_row +dropped=gap"]

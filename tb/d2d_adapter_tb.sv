@@ -2050,6 +2050,132 @@ module d2d_adapter_tb;
   endtask
 
   // ====================================================================
+  // Regression runs
+  // ====================================================================
+
+  task automatic set_latencies(int latency_a [4], int latency_b [4]);
+    int waited;
+    waited = 0;
+    while (!(env_a.phy_to_dut_empty(0) && env_a.phy_to_dut_empty(1) && env_a.phy_to_dut_empty(2)
+             && env_a.phy_to_dut_empty(3) && env_b.phy_to_dut_empty(0) && env_b.phy_to_dut_empty(1)
+             && env_b.phy_to_dut_empty(2) && env_b.phy_to_dut_empty(3))) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 400) begin
+        fail("the remote kept sending rows after its traffic stopped");
+      end
+    end
+    for (int m = 0; m < 4; m++) begin
+      env_a.set_latency_to_dut(m, latency_a[m]);
+      env_b.set_latency_to_dut(m, latency_b[m]);
+    end
+  endtask
+
+  // Right after reset no stage has fetched a row, so the first fetch of a
+  // dropped flit takes its row 0. Module 0 runs a few cycles behind module 1,
+  // so flit n + 1 waits in the stage of module 1 while a NOP follows it, and
+  // the NOP's verdict falls in the cycle in which n + 1 leaves. Flit n + 5
+  // follows the NOP. After that, remote data at 30% to 60% of full rate with
+  // a NOP in every turn that has no data, PHY latencies that differ per
+  // module and short PHY pauses.
+  task automatic dropped_after_nop();
+    int latency_a [2][4] = '{'{4, 8, 2, 10}, '{9, 2, 6, 3}};
+    int latency_b [2][4] = '{'{3, 8, 2, 10}, '{1, 6, 10, 4}};
+    int percent   [2]    = '{30, 60};
+    set_latencies('{8, 3, 3, 3}, '{6, 1, 3, 3});
+    while (cycle % 9 != 5) begin
+      wait_cycles(1);
+    end
+    env_a.remote_burst = 4;
+    env_b.remote_burst = 4;
+    wait_cycles(4);
+    env_a.remote.nop_fill = 1'b1;
+    env_b.remote.nop_fill = 1'b1;
+    wait_cycles(10);
+    env_a.remote_burst = 4;
+    env_b.remote_burst = 4;
+    wait_cycles(100);
+    env_a.remote.nop_fill = 1'b0;
+    env_b.remote.nop_fill = 1'b0;
+    drain("NOP after a held flit");
+
+    for (int phase = 0; phase < 2; phase++) begin
+      set_latencies(latency_a[phase], latency_b[phase]);
+      env_a.remote.nop_fill = 1'b1;
+      env_b.remote.nop_fill = 1'b1;
+      env_a.phy_jitter = 5;
+      env_b.phy_jitter = 5;
+      env_a.dut_traffic = 1'b1;
+      env_b.dut_traffic = 1'b1;
+      repeat (700) begin
+        if ($urandom_range(899, 0) < 4 * percent[phase]) begin
+          env_a.remote_burst++;
+        end
+        if ($urandom_range(899, 0) < 4 * percent[1 - phase]) begin
+          env_b.remote_burst++;
+        end
+        wait_cycles(1);
+      end
+      env_a.remote.nop_fill = 1'b0;
+      env_b.remote.nop_fill = 1'b0;
+      env_a.phy_jitter = 0;
+      env_b.phy_jitter = 0;
+      drain($sformatf("NOPs between data flits, phase %0d", phase));
+    end
+  endtask
+
+  // Flit s is lost on one module and s + 9 on the next, which then holds
+  // s + 1 and s + 5 and drops every later flit for the gap until the resend
+  // of s + 9. The start phase and the latencies step through the cases in
+  // which the verdict of the last dropped flit falls in the cycle in which
+  // s + 5 leaves. Link A loses s on module 0 and link B on module 2.
+  task automatic dropped_after_gap();
+    int trials [8][3] = '{'{2, 1, 5}, '{3, 2, 6}, '{4, 3, 7}, '{5, 4, 8}, '{1, 2, 6}, '{6, 2, 6},
+                          '{3, 2, 5}, '{4, 2, 7}};
+    int latency [4];
+    int ahead;
+    for (int t = 0; t < 8; t++) begin
+      latency = '{3, 3, 3, 3};
+      latency[0] = trials[t][1];
+      latency[1] = trials[t][2];
+      set_latencies(latency, '{3, 3, latency[0], latency[1]});
+      while (cycle % 9 != trials[t][0]) begin
+        wait_cycles(1);
+      end
+      env_a.remote_traffic = 1'b1;
+      env_b.remote_traffic = 1'b1;
+      wait_cycles(60);
+
+      ahead = 8;
+      while ((env_a.remote.tx_turn + ahead) % 4 != 0) begin
+        ahead++;
+      end
+      env_a.drop_seq_to_dut.push_back(seq_t'(env_a.remote.next_seq + ahead));
+      env_a.drop_seq_to_dut.push_back(seq_t'(env_a.remote.next_seq + ahead + 9));
+      ahead = 8;
+      while ((env_b.remote.tx_turn + ahead) % 4 != 2) begin
+        ahead++;
+      end
+      env_b.drop_seq_to_dut.push_back(seq_t'(env_b.remote.next_seq + ahead));
+      env_b.drop_seq_to_dut.push_back(seq_t'(env_b.remote.next_seq + ahead + 9));
+      wait_cycles(200);
+      drain($sformatf("flits dropped for a gap, trial %0d", t));
+    end
+  endtask
+
+  task automatic run_rx_dropped_row();
+    string dropped;
+    if (!$value$plusargs("dropped=%s", dropped)) begin
+      dropped = "nop";
+    end
+    case (dropped)
+      "nop":   dropped_after_nop();
+      "gap":   dropped_after_gap();
+      default: fail($sformatf("unknown dropped flit kind %s", dropped));
+    endcase
+  endtask
+
+  // ====================================================================
   // Main sequence and watchdog
   // ====================================================================
 
@@ -2075,6 +2201,7 @@ module d2d_adapter_tb;
       "credits":       run_credits();
       "rejoin":        run_rejoin();
       "startup":       run_startup();
+      "rx_dropped_row": run_rx_dropped_row();
       default:         fail($sformatf("unknown test %s", test));
     endcase
 

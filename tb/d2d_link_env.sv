@@ -34,6 +34,7 @@ module d2d_link_env
 );
 
   localparam int PHY_LATENCY      = 3;
+  localparam int PHY_LATENCY_MAX  = 10;
   localparam int SB_LATENCY       = 2;
   localparam int RESET_QUIET      = 6;
   localparam int RESET_ACTS       = 4;
@@ -96,6 +97,8 @@ module d2d_link_env
   int          phy_jitter;
   int          hold_tx   [4];
   int          hold_rx   [4];
+  int          latency_to_dut [4];
+  seq_t        drop_seq_to_dut [$];
   int          seq_fault_kind;
   seq_t        seq_fault_value;
 
@@ -125,9 +128,9 @@ module d2d_link_env
   bit          presenting       [4];
 
   // PHY, remote to adapter
-  row_t        to_dut_row       [4][PHY_LATENCY];
-  bit          to_dut_valid     [4][PHY_LATENCY];
-  int          to_dut_row_index [4][PHY_LATENCY];
+  row_t        to_dut_row       [4][PHY_LATENCY_MAX];
+  bit          to_dut_valid     [4][PHY_LATENCY_MAX];
+  int          to_dut_row_index [4][PHY_LATENCY_MAX];
   int          to_dut_index     [4];
   int          to_dut_fault     [4];
   bit          to_dut_aligned   [4];
@@ -464,6 +467,38 @@ module d2d_link_env
     remote.stale_nops[m].push_back(header);
   endfunction
 
+  function automatic bit phy_to_dut_empty(int m);
+    for (int k = 0; k < PHY_LATENCY_MAX; k++) begin
+      if (to_dut_valid[m][k]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // A row still in the PHY would be repeated or lost, so the latency
+  // changes only while no row is on its way.
+  function automatic void set_latency_to_dut(int m, int cycles);
+    if (!phy_to_dut_empty(m)) begin
+      fail($sformatf("PHY latency of module %0d changed with a row on its way", m));
+    end
+    if (cycles < 1 || cycles > PHY_LATENCY_MAX) begin
+      fail($sformatf("PHY latency of %0d cycles is outside 1 to %0d", cycles, PHY_LATENCY_MAX));
+    end
+    latency_to_dut[m] = cycles;
+  endfunction
+
+  // the first send of each listed sequence number is lost
+  function automatic bit take_drop_seq(seq_t s);
+    foreach (drop_seq_to_dut[i]) begin
+      if (drop_seq_to_dut[i] == s) begin
+        drop_seq_to_dut.delete(i);
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   function automatic int sends(seq_t s);
     if (!sends_of_seq.exists(int'(s))) begin
       return 0;
@@ -490,6 +525,7 @@ module d2d_link_env
       corrupt_nop_to_remote[m] = 0;
       hold_tx[m] = 0;
       hold_rx[m] = 0;
+      latency_to_dut[m] = PHY_LATENCY;
       down_cycle[m] = 0;
       to_remote_index[m] = 0;
       to_remote_fault[m] = FAULT_NONE;
@@ -1165,10 +1201,10 @@ module d2d_link_env
     int      index;
 
     for (int m = 0; m < 4; m++) begin
-      valid = to_dut_valid[m][PHY_LATENCY-1];
-      row = to_dut_row[m][PHY_LATENCY-1];
-      index = to_dut_row_index[m][PHY_LATENCY-1];
-      for (int k = PHY_LATENCY - 1; k > 0; k--) begin
+      valid = to_dut_valid[m][latency_to_dut[m]-1];
+      row = to_dut_row[m][latency_to_dut[m]-1];
+      index = to_dut_row_index[m][latency_to_dut[m]-1];
+      for (int k = PHY_LATENCY_MAX - 1; k > 0; k--) begin
         to_dut_valid[m][k] = to_dut_valid[m][k-1];
         to_dut_row[m][k] = to_dut_row[m][k-1];
         to_dut_row_index[m][k] = to_dut_row_index[m][k-1];
@@ -1177,7 +1213,7 @@ module d2d_link_env
 
       if (rdi_pl_state_sts[m] != STATE_ACTIVE) begin
         to_dut_index[m] = 0;
-        for (int k = 0; k < PHY_LATENCY; k++) begin
+        for (int k = 0; k < PHY_LATENCY_MAX; k++) begin
           to_dut_valid[m][k] = 1'b0;
         end
         valid = 1'b0;
@@ -1243,6 +1279,8 @@ module d2d_link_env
         if (drop_nak_to_dut[m] > 0 && header.nak) begin
           to_dut_fault[m] = FAULT_DROP;
           drop_nak_to_dut[m]--;
+        end else if (header.flit_type == TYPE_DATA && take_drop_seq(header.seq)) begin
+          to_dut_fault[m] = FAULT_DROP;
         end else if (header.flit_type == TYPE_DATA && drop_to_dut[m] > 0) begin
           to_dut_fault[m] = FAULT_DROP;
           drop_to_dut[m]--;
