@@ -662,8 +662,9 @@ module d2d_rx_checker #(
 
     assign fetch_data = macro_rdata[fetch_macro_held];
 
-    // An arriving flit that fails its checks leaves nothing in the stage
-    assign target_dropped = verdict_pending & ~accept & count_empty;
+    // An arriving flit that fails its checks leaves nothing in the stage. It is the target already in the
+    // cycle that delivers the last held flit, where a row read ahead for it may be landing.
+    assign target_dropped = verdict_pending & ~accept & target_is_arrival;
     assign fetch_lands    = (deliver ? held_at_next : held_at_read) & ~flush & ~target_dropped;
 
     // With no accepted flit left after this cycle the arriving flit is the target, and a row 0 that meets a verdict is left to the fetch
