@@ -279,10 +279,11 @@ buffer once its predecessor leaves. Its verdict is already known, so it is
 reported to the merge as soon as rows 0 to 3 are in the stage and at most two
 rows of the upper half are still to be read, because both reach the stage by
 the end of the cycle in which beat 0 is granted. A flit whose verdict arrives
-while its predecessor is being presented is read back from its verdict cycle
-on, if it is accepted. The rows of a dropped flit are never read. Queued
-flits therefore leave a slice at most 9 cycles apart, and the link returns to
-full rate after a NAK under full load.
+while its predecessor is being presented is read back from the cycle after
+beat 0 of its predecessor is granted, ahead of its verdict. A row of a flit
+that is dropped at its verdict never enters the stage, also when it was read
+before the verdict. Queued flits therefore leave a slice at most 9 cycles
+apart, and the link returns to full rate after a NAK under full load.
 
 Each slice reports the sequence number of its stage flit and a valid bit from
 a register (``sts_rx_seq``, ``sts_rx_valid``).
