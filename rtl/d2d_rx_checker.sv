@@ -662,8 +662,7 @@ module d2d_rx_checker #(
 
     assign fetch_data = macro_rdata[fetch_macro_held];
 
-    // An arriving flit that fails its checks leaves nothing in the stage. It is the target already in the
-    // cycle that delivers the last held flit, where a row read ahead for it may be landing.
+    // An arriving flit that fails its checks leaves nothing in the stage, including a row read ahead for it
     assign target_dropped = verdict_pending & ~accept & target_is_arrival;
     assign fetch_lands    = (deliver ? held_at_next : held_at_read) & ~flush & ~target_dropped;
 

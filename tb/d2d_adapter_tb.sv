@@ -2071,13 +2071,13 @@ module d2d_adapter_tb;
     end
   endtask
 
-  // Right after reset no stage has fetched a row, so the first fetch of a
-  // dropped flit takes its row 0. Module 0 runs a few cycles behind module 1,
-  // so flit n + 1 waits in the stage of module 1 while a NOP follows it, and
-  // the NOP's verdict falls in the cycle in which n + 1 leaves. Flit n + 5
-  // follows the NOP. After that, remote data at 30% to 60% of full rate with
-  // a NOP in every turn that has no data, PHY latencies that differ per
-  // module and short PHY pauses.
+  // Right after reset, while no stage has read a row back, flit n + 1 waits
+  // on module 1 for flit n on module 0, whose PHY latency is 5 cycles longer.
+  // A NOP follows n + 1, its verdict falls in the cycle in which n + 1
+  // leaves, and n + 5 follows the NOP. The row that a stage reads back first
+  // is row 0, so the NOP's row 0 is the one read ahead. Then remote data at
+  // 30% and 60% of full rate with NOPs between the data flits, PHY latencies
+  // that differ per module and short PHY pauses.
   task automatic dropped_after_nop();
     int latency_a [2][4] = '{'{4, 8, 2, 10}, '{9, 2, 6, 3}};
     int latency_b [2][4] = '{'{3, 8, 2, 10}, '{1, 6, 10, 4}};
