@@ -279,6 +279,7 @@ package d2d_ref_pkg;
     int    timeout;
     bit    strict;
     int    startup_delay;
+    bit    nop_fill;
 
     // A sender whose flit waits for the PHY counts as idle at a freeze, as
     // in a remote whose idle status leaves out rows held at RDI.
@@ -405,6 +406,7 @@ package d2d_ref_pkg;
       strict = 1'b1;
       startup_delay = 40;
       idle_ignores_rdi = 1'b0;
+      nop_fill = 1'b0;
       deliver_period = 2;
       cycle = 0;
       foreach (active[m]) begin
@@ -1082,6 +1084,12 @@ package d2d_ref_pkg;
       if (rx_confirmed && tx_phase != TX_FREEZE && tx_phase != TX_WAIT
           && (nak_pending[m] || !carried_valid[m]
               || ack_carried[m] != seq_t'(expected_link - 8'd1) || repoch_carried[m] != rx_epoch)) begin
+        send_flit[m] = stamped(m, '0, TYPE_NOP, 8'd0);
+        sending[m] = 1'b1;
+      end
+
+      // idle turns filled with NOPs
+      if (!sending[m] && nop_fill && rx_confirmed && tx_phase != TX_FREEZE && tx_phase != TX_WAIT) begin
         send_flit[m] = stamped(m, '0, TYPE_NOP, 8'd0);
         sending[m] = 1'b1;
       end

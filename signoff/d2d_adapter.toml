@@ -81,6 +81,8 @@ plusargs = [
     "+test=window_full_loop",
     "+test=retry_rewind_lap",
     "+test=retry_acked_resend",
+    "+test=rx_dropped_row +dropped=nop",
+    "+test=rx_dropped_row +dropped=gap",
 ]
 
 [[inserted]]
@@ -149,3 +151,7 @@ sources.VSS = [
     ["M9", 825.864, 228.5], ["M9", 925.864, 228.5], ["M9", 1025.864, 228.5], ["M9", 1125.864, 228.5],
     ["M9", 1225.864, 228.5], ["M9", 1325.864, 228.5],
 ]
+
+# ----------------------------------------------------------------------
+# Regression runs
+# ----------------------------------------------------------------------
