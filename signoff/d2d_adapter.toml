@@ -54,6 +54,14 @@ name   = ["clk", "rst_n"]
 driver = "BUFx4_ASAP7_75t_R"
 
 # ----------------------------------------------------------------------
+# Regression runs beyond the main bench
+# ----------------------------------------------------------------------
+[[extra_bench]]
+top      = "d2d_adapter_tb"
+files    = ["tb/fakeram7_64x256.sv", "model/d2d_ref_pkg.sv", "tb/d2d_link_env.sv", "tb/d2d_adapter_tb.sv"]
+plusargs = ["+test=freeze_queued_rows", "+test=state_blip"]
+
+# ----------------------------------------------------------------------
 # Macros and the hardened slice
 # ----------------------------------------------------------------------
 [[macro]]

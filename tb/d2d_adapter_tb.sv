@@ -2050,6 +2050,122 @@ module d2d_adapter_tb;
   endtask
 
   // ====================================================================
+  // Rows still queued at RDI
+  // ====================================================================
+
+  // Every data flit begun must leave the adapter before its PROPOSE, and a
+  // flagged PROPOSE after a remote reset must also wait QUIET cycles after
+  // that. The first part fails a module for 4 to 44 cycles while the PHY
+  // takes rows irregularly and holds another module's flit after its row 0.
+  // The second resets the remote and holds for 300 cycles a flit that the
+  // adapter began after it learned of the reset.
+  // The hold falls on the first module of each link that begins a data
+  // flit, since a module may be out of the map.
+  function automatic int armed_count(bit armed [4]);
+    int count;
+    count = 0;
+    foreach (armed[m]) begin
+      count += int'(armed[m]);
+    end
+    return count;
+  endfunction
+
+  task automatic hold_one_flit(int failing_a, int failing_b, string why);
+    int waited;
+    bit held_a;
+    bit held_b;
+    for (int m = 0; m < 4; m++) begin
+      env_a.row_hold_armed[m] = m != failing_a;
+      env_b.row_hold_armed[m] = m != failing_b;
+    end
+    held_a = 1'b0;
+    held_b = 1'b0;
+    waited = 0;
+    while (!held_a || !held_b) begin
+      @(negedge clk);
+      if (!held_a && armed_count(env_a.row_hold_armed) < 3) begin
+        env_a.row_hold_armed = '{default: 1'b0};
+        held_a = 1'b1;
+      end
+      if (!held_b && armed_count(env_b.row_hold_armed) < 3) begin
+        env_b.row_hold_armed = '{default: 1'b0};
+        held_b = 1'b1;
+      end
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("%s: no data flit began on a held module", why));
+      end
+    end
+  endtask
+
+  task automatic run_freeze_queued_rows();
+    int outage;
+    env_a.flit_watch = 1'b1;
+    env_b.flit_watch = 1'b1;
+    env_a.phy_jitter = 20;
+    env_b.phy_jitter = 20;
+    env_a.row_hold = 40;
+    env_b.row_hold = 40;
+    traffic(1'b1);
+    wait_cycles(150);
+
+    // outages with a flit held on another module
+    for (int k = 0; k < 8; k++) begin
+      outage = $urandom_range(44, 4);
+      hold_one_flit(k % 4, 3 - k % 4, $sformatf("outage %0d", k));
+      env_a.set_module(k % 4, 1'b0);
+      env_b.set_module(3 - k % 4, 1'b0);
+      wait_cycles(outage);
+      env_a.set_module(k % 4, 1'b1);
+      env_b.set_module(3 - k % 4, 1'b1);
+      wait_restripe($sformatf("outage of %0d cycles", outage));
+      wait_cycles(80);
+    end
+    env_a.phy_jitter = 0;
+    env_b.phy_jitter = 0;
+    wait_cycles(100);
+
+    // remote reset with a flit held after the learning
+    env_a.learn_hold = 300;
+    env_b.learn_hold = 300;
+    env_a.reset_remote(12);
+    env_b.reset_remote(12);
+    wait_cycles(30);
+    wait_active(LONG_WAIT, "reset of both remotes");
+    if (env_a.learn_holds != 1 || env_b.learn_holds != 1) begin
+      fail($sformatf("no data flit began within 15 cycles of learning of the reset (A %0d, B %0d)",
+                     env_a.learn_holds, env_b.learn_holds));
+    end
+    wait_cycles(200);
+    drain("freeze_queued_rows");
+  endtask
+
+  // A one-cycle excursion of the state at both ends, while row 7 of a data
+  // flit waits for pl_trdy, must end the flit at both ends, so the next row
+  // taken is row 0 of a new flit.
+  task automatic run_state_blip();
+    int waited;
+    traffic(1'b1);
+    wait_cycles(150);
+    for (int k = 0; k < 8; k++) begin
+      env_a.blip_armed[k % 4] = 1'b1;
+      env_b.blip_armed[3 - k % 4] = 1'b1;
+      waited = 0;
+      while (env_a.blip_armed.or() || env_b.blip_armed.or()) begin
+        wait_cycles(1);
+        waited++;
+        if (waited > 200) begin
+          fail($sformatf("excursion %0d: no data flit reached row 7", k));
+        end
+      end
+      wait_restripe($sformatf("excursion %0d", k));
+      wait_cycles(100);
+    end
+    expect_full_rate("after excursions");
+    drain("state_blip");
+  endtask
+
+  // ====================================================================
   // Main sequence and watchdog
   // ====================================================================
 
@@ -2075,6 +2191,8 @@ module d2d_adapter_tb;
       "credits":       run_credits();
       "rejoin":        run_rejoin();
       "startup":       run_startup();
+      "freeze_queued_rows": run_freeze_queued_rows();
+      "state_blip":    run_state_blip();
       default:         fail($sformatf("unknown test %s", test));
     endcase
 

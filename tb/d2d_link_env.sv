@@ -272,6 +272,30 @@ module d2d_link_env
   int          violations;
   int          rules_broken [string];
 
+  // Flits begun before a PROPOSE. A PHY hold of row_hold cycles follows
+  // row 2 of the next data flit on each armed module, and one of
+  // learn_hold cycles follows row 2 of the first data flit whose row 0 is
+  // taken 1 to 15 cycles after the adapter learns of a remote reset. The
+  // adapter keeps the five rows after row 2 without stalling its sender.
+  bit          flit_watch = 1'b0;
+  int          row_hold = 0;
+  bit          row_hold_armed [4] = '{default: 1'b0};
+  bit          hold_due [4] = '{default: 1'b0};
+  int          hold_length [4];
+  int          learn_hold = 0;
+  int          learn_cycle = NEVER;
+  int          learn_holds = 0;
+  int          last_data_row = 0;
+
+  // A one-cycle state excursion at both ends while row 7 of the next data
+  // flit waits for pl_trdy on each armed module
+  bit          blip_armed [4] = '{default: 1'b0};
+  int          blip_at    [4] = '{default: -1};
+  int          blips = 0;
+  bit          blip_watch [4] = '{default: 1'b0};
+  int          stall_count [4] = '{default: 0};
+  int          stall_mark  [4] = '{default: 0};
+
   // ====================================================================
   // Utilities
   // ====================================================================
@@ -780,6 +804,7 @@ module d2d_link_env
     // Retrain that follows a module failure or return is taken as a freeze.
     if (fdi_pl_state_sts == STATE_RETRAIN && last_state == STATE_ACTIVE) begin
       retrain_start = cycle;
+      stall_mark = stall_count;
       freezing = cycle - phy_change_cycle <= FAILURE_SEEN;
     end
     if (fdi_pl_state_sts != STATE_RETRAIN) begin
@@ -857,6 +882,7 @@ module d2d_link_env
         end
       end
       taken = rdi_lp_valid[m] && rdi_pl_trdy[m];
+      stall_count[m] += int'(rdi_lp_valid[m] && !taken);
       presenting[m] = rdi_lp_valid[m] && !taken;
       if (resend_phase[m] == 3 && rdi_pl_trdy[m] && !rdi_lp_valid[m]) begin
         violation("resend after the flit in progress",
@@ -867,7 +893,16 @@ module d2d_link_env
       if (!taken) begin
         continue;
       end
+      if (blip_watch[m]) begin
+        blip_watch[m] = 1'b0;
+        header = header_of(flit_t'(row));
+        if (header.zero != 0 || header.flit_type > TYPE_DATA) begin
+          fail($sformatf("module %0d: the first row taken after a one-cycle excursion is no row 0 %s", m,
+                         "(the flit in progress was not ended)"));
+        end
+      end
       watch_wire(m, row, to_remote_index[m]);
+      hold_after_row(m);
 
       if (to_remote_index[m] == 0) begin
         header = header_of(flit_t'(row));
@@ -889,7 +924,9 @@ module d2d_link_env
 
           // A frozen sender starts no data flit, and after a PROPOSE every
           // data flit carries the proposed epoch.
-          if (freezing && cycle - retrain_start > FREEZE_GRACE) begin
+          // Each cycle in which the PHY held a row back since the freeze
+          // began may have delayed this row 0 by a cycle.
+          if (freezing && cycle - retrain_start - (stall_count[m] - stall_mark[m]) > FREEZE_GRACE) begin
             fail($sformatf("module %0d started flit %0d %0d cycles into a freeze", m, header.seq,
                            cycle - retrain_start));
           end
@@ -1003,6 +1040,59 @@ module d2d_link_env
                          serial_of(wire_flit[m]), int'(numbered[int'(s)][31:0])));
         end
       end
+    end
+  endtask
+
+  // PHY holds and excursions armed by the sequencer
+  task automatic hold_after_row(int m);
+    if (!wire_data[m]) begin
+      return;
+    end
+    last_data_row = cycle;
+    if (to_remote_index[m] == 0 && row_hold_armed[m]) begin
+      row_hold_armed[m] = 1'b0;
+      hold_due[m] = 1'b1;
+      hold_length[m] = row_hold;
+    end
+    if (to_remote_index[m] == 0 && learn_hold > 0 && cycle - learn_cycle >= 1 && cycle - learn_cycle <= 15) begin
+      hold_due[m] = 1'b1;
+      hold_length[m] = learn_hold;
+      learn_hold = 0;
+      learn_holds++;
+    end
+    if (to_remote_index[m] == 2 && hold_due[m]) begin
+      hold_due[m] = 1'b0;
+      hold_tx[m] = hold_length[m];
+    end
+    if (to_remote_index[m] == ROWS - 2 && blip_armed[m]) begin
+      blip_armed[m] = 1'b0;
+      hold_tx[m] = 3;
+      blip_at[m] = cycle + 1;
+      blips++;
+    end
+  endtask
+
+  // Every data flit begun has left the adapter when a PROPOSE leaves, and
+  // a flagged one that follows a remote reset leaves QUIET cycles after
+  // the last row of such a flit.
+  task automatic check_flits_ended(message_t outgoing);
+    header_t header;
+    for (int m = 0; m < 4; m++) begin
+      if (rdi_pl_state_sts[m] != STATE_ACTIVE) begin
+        continue;
+      end
+      header = header_of(flit_t'(rdi_lp_data[m]));
+      if ((wire_busy[m] && wire_data[m])
+          || (rdi_lp_valid[m] && to_remote_index[m] == 0 && header.flit_type == TYPE_DATA)) begin
+        violation("flits end before the PROPOSE",
+                  $sformatf("PROPOSE %08h left while module %0d still holds rows of data flit %0d at RDI",
+                            outgoing, m, wire_busy[m] ? wire_seq[m] : header.seq));
+      end
+    end
+    if (outgoing.clear && learn_cycle != NEVER && cycle - last_data_row < QUIET) begin
+      violation("quiet time from the last row",
+                $sformatf("flagged PROPOSE %0d cycles after the last row of a data flit left, %0d required",
+                          cycle - last_data_row, QUIET));
     end
   endtask
 
@@ -1335,6 +1425,9 @@ module d2d_link_env
       fail($sformatf("sideband message %08h has no defined opcode", sb_lp_cfg));
     end
 
+    if (sb_lp_cfg_vld && !reset_low && incoming.opcode == OPCODE_PROPOSE && flit_watch) begin
+      check_flits_ended(incoming);
+    end
     if (sb_lp_cfg_vld && !reset_low && incoming.opcode == OPCODE_PROPOSE) begin
       proposed = 1'b1;
       freezing = 1'b0;
@@ -1442,6 +1535,7 @@ module d2d_link_env
       if (delivered.clear && delivered.request && dut_state_last != STATE_RESET) begin
         dut_quiet_from = cycle + QUIET;
         dut_quiet_check = 1'b1;
+        learn_cycle = cycle;
       end
     end
     if (valid && delivered.opcode == OPCODE_CONFIRM && delivered.clear && !held && dut_flag_pending) begin
@@ -1778,6 +1872,13 @@ module d2d_link_env
         hold_tx[m] = $urandom_range(4, 1);
       end
       rdi_pl_trdy[m] <= module_up[m] && ((cycle + 1) % 9 != 2 * m) && hold_tx[m] == 0;
+      if (blip_at[m] == cycle && module_up[m]) begin
+        down_cycle[m] = cycle + 1;
+        phy_change_cycle = cycle + 1;
+        rdi_pl_state_sts[m] <= PHY_DOWN;
+        rdi_pl_trdy[m] <= 1'b0;
+        blip_watch[m] = 1'b1;
+      end
     end
   endtask
 
