@@ -2125,14 +2125,27 @@ module d2d_adapter_tb;
     env_b.phy_jitter = 0;
     wait_cycles(100);
 
-    // remote reset with a flit held after the learning
+    // Remote reset with flits held after the learning. They carry an
+    // acknowledge from before the reset, which a remote whose transmit epoch
+    // was 0 would take as new after the hold, so the epoch is moved first.
+    while (env_a.remote.tx_epoch == 0 || env_b.remote.tx_epoch == 0) begin
+      env_a.set_module(0, env_a.remote.tx_epoch != 0);
+      env_b.set_module(0, env_b.remote.tx_epoch != 0);
+      wait_restripe("epoch step");
+      env_a.set_module(0, 1'b1);
+      env_b.set_module(0, 1'b1);
+      wait_restripe("epoch step");
+      wait_cycles(80);
+    end
     env_a.learn_hold = 300;
     env_b.learn_hold = 300;
     env_a.reset_remote(12);
     env_b.reset_remote(12);
     wait_cycles(30);
     wait_active(LONG_WAIT, "reset of both remotes");
-    if (env_a.learn_holds != 1 || env_b.learn_holds != 1) begin
+    env_a.learn_hold = 0;
+    env_b.learn_hold = 0;
+    if (env_a.learn_holds == 0 || env_b.learn_holds == 0) begin
       fail($sformatf("no data flit began within 15 cycles of learning of the reset (A %0d, B %0d)",
                      env_a.learn_holds, env_b.learn_holds));
     end

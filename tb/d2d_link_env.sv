@@ -274,9 +274,10 @@ module d2d_link_env
 
   // Flits begun before a PROPOSE. A PHY hold of row_hold cycles follows
   // row 2 of the next data flit on each armed module, and one of
-  // learn_hold cycles follows row 2 of the first data flit whose row 0 is
-  // taken 1 to 15 cycles after the adapter learns of a remote reset. The
-  // adapter keeps the five rows after row 2 without stalling its sender.
+  // learn_hold cycles follows row 2 of the first data flit on each module
+  // whose row 0 is taken 1 to 15 cycles after the adapter learns of a
+  // remote reset. The adapter keeps the five rows after row 2 without
+  // stalling its sender.
   bit          flit_watch = 1'b0;
   int          row_hold = 0;
   bit          row_hold_armed [4] = '{default: 1'b0};
@@ -285,6 +286,7 @@ module d2d_link_env
   int          learn_hold = 0;
   int          learn_cycle = NEVER;
   int          learn_holds = 0;
+  bit          learn_held [4] = '{default: 1'b0};
   int          last_data_row = 0;
 
   // A one-cycle state excursion at both ends while row 7 of the next data
@@ -1054,10 +1056,11 @@ module d2d_link_env
       hold_due[m] = 1'b1;
       hold_length[m] = row_hold;
     end
-    if (to_remote_index[m] == 0 && learn_hold > 0 && cycle - learn_cycle >= 1 && cycle - learn_cycle <= 15) begin
+    if (to_remote_index[m] == 0 && learn_hold > 0 && !learn_held[m] && cycle - learn_cycle >= 1
+        && cycle - learn_cycle <= 15) begin
       hold_due[m] = 1'b1;
       hold_length[m] = learn_hold;
-      learn_hold = 0;
+      learn_held[m] = 1'b1;
       learn_holds++;
     end
     if (to_remote_index[m] == 2 && hold_due[m]) begin
