@@ -181,7 +181,7 @@ Port                   Dir   Width Meaning
 ``ctl_rx_exp_seq``     in    8     expected number to load
 ``ctl_retire_seq``     in    8     remote's acknowledge
 ``ctl_retire_valid``   in    1     the acknowledge advanced: retire entries at or before it
-``ctl_freeze``         in    1     end the current flit, then send no entry
+``ctl_freeze``         in    1     end the current flit, start no entry or NOP
 ``ctl_own_replay``     in    1     make every valid entry replay-owned
 ``ctl_clear``          in    1     empty the retry buffer, stop the sender
 ``ctl_replay_seq``     in    8     flit to read onto the replay bus
@@ -193,7 +193,7 @@ Port                   Dir   Width Meaning
 ``sts_rx_valid``       out   1     stage flit ready for the merge
 ``sts_rx_seq``         out   8     its sequence number
 ``sts_tx_ready``       out   1     a flit may be sent here
-``sts_tx_idle``        out   1     stage empty, sender between flits
+``sts_tx_idle``        out   1     stage empty, flits begun taken by the PHY
 ``sts_ack_seq``        out   8     last usable ack received on the module
 ``sts_ack_valid``      out   1     pulse with a new ack
 ``sts_nak_valid``      out   1     pulse: NAK received
@@ -215,6 +215,12 @@ Port                   Dir   Width Meaning
 ``scan_in``            in    4
 ``scan_out``           out   4
 ====================== ===== ===== ==========================================
+
+``sts_tx_idle`` is 1 when the stage is empty and the PHY has taken the last
+row of every data flit that the slice began. While ``ctl_freeze`` is
+registered, NOPs count as well. Outside a freeze NOPs are left out, because
+they follow each other for as long as the acknowledge moves, and a replay flit
+that reaches the stage waits for the NOP in progress to end.
 
 Every output is driven from a register. ``merge_data`` is meaningful only in
 a cycle in which the slice is granted, and is undefined after reset until a

@@ -229,10 +229,10 @@ loses at most a cycle when the two meet on one macro. A replay read holds the
 writer off its macro for that cycle. The sender keeps up to five rows after
 the macro, so a read issued before a PHY stall is never lost.
 
-The sender starts a NOP only when no data entry and no replay flit is waiting
-and no rewind is pending. A NOP issues its row 0 no earlier than the cycle
-after it is chosen, and a data flit that reaches the stage in the meantime
-takes the sender first.
+The sender starts a NOP only when no data entry and no replay flit is waiting,
+no rewind is pending and no freeze is in force. A NOP issues its row 0 no
+earlier than the cycle after it is chosen, and a data flit that reaches the
+stage in the meantime takes the sender first.
 
 5 Receive path
 ==============
@@ -350,8 +350,11 @@ follows.
    state is Retrain from the same cycle. A flit whose beat 0 was taken before
    is numbered and sent or replayed in order. Every
    sender ends its flit at a row boundary (a failed module's flit is cut
-   short) and every stage drains into its retry buffer. The freeze is complete
-   when the slot bus is empty and every slice reports ``sts_tx_idle``.
+   short) and every stage drains into its retry buffer. A frozen slice starts
+   no entry and no NOP, and reports ``sts_tx_idle`` once its stage is empty
+   and the PHY has taken the last row of every flit that it began, NOPs
+   included. The freeze is complete when the slot bus is empty and every
+   slice reports ``sts_tx_idle``.
 2. Every valid retry entry becomes replay-owned. The new map lists the live
    modules in bump-map order, and the transmit epoch advances by one.
 3. The controller sends PROPOSE (map, epoch, first unacknowledged number).
@@ -412,9 +415,15 @@ own flagged exchange. Each side stays in start-up, with FDI closed to data,
 until both its directions are confirmed, and only then is Active.
 
 A side sends its flagged PROPOSE no earlier than 32 cycles after its reset
-ends, or after it learns of the remote's reset, which is longer than any flit
-can stay in the PHY, so no pre-reset flit arrives after the remote's clear.
-Its senders stay quiet for those 32 cycles. While in
+ends. A side that learns of the remote's reset first closes FDI and drains
+its transmit direction as in step 1 of section 6.4. No data flit starts after
+the learning other than those that the drain needs, which are entries
+numbered before it that a sender starts until the freeze reaches its slice.
+The side clears its transmit direction once every flit begun, NOPs included,
+has left the adapter, and the 32 cycles run from that clear. They are longer
+than any flit can stay in the PHY, so no flit from before the reset or the
+clear arrives after the remote's clear. No data flit is sent in the 32
+cycles. While in
 start-up the flagged PROPOSE is sent again every TIMEOUT cycles until both
 directions are confirmed. Only a flagged PROPOSE from the remote confirms the
 receive direction in start-up, and acknowledges are ignored until Active.
@@ -685,7 +694,7 @@ today.
      - in the RTL, bench run ``credits``
    * - M5
      - The quiet time after a reset covers flits in flight toward the reset side.
-     - in the RTL (32 cycles)
+     - in the RTL (32 cycles, from the clear that follows the drain); bench run ``freeze_queued_rows``
    * - M6
      - From reset until 32 cycles after the flagged exchange is confirmed, received ack and NAK fields are ignored.
      - in the RTL: the top ignores the fields, and drives ``ctl_timeout`` to 0 during the hold, which makes the slices drop received NAKs until 2 cycles after the top's hold ends; bench run ``startup``
@@ -701,3 +710,6 @@ today.
    * - M10
      - An entry acknowledged while its slice sends it stays until the flit ends or is cut by a failure. It retires in the cycle in which its row 7 is read, or when the send ends early (module not Active, clear). Other entries acknowledged in that cycle retire at once. The flit is sent whole, and the receiver drops it as a duplicate.
      - in the RTL (``d2d_retry_engine``); bench run ``timeout``
+   * - M11
+     - The freeze is complete only once the PHY has taken every row of every flit begun, NOPs included, and no NOP starts in a freeze, so the freeze ends whatever the acknowledge does. Outside a freeze a replay waits only for the data rows of its destination.
+     - in the RTL (``d2d_tx_framer``: ``sts_tx_idle`` counts the rows after the macro, NOP rows while frozen); bench run ``freeze_queued_rows``

@@ -64,13 +64,20 @@ type
     entry : array [slot_t] of entry_t;
   end;
 
-  -- sender position: entry index and row, or the stage's replay flit
+  -- sender position: entry index and row, the stage's replay flit, or a NOP
   sender_t : record
     busy   : boolean;
     staged : boolean;
+    nop    : boolean;
     index  : slot_t;
     row    : row_t;
     next   : fill_t;
+  end;
+
+  -- a row read and waiting for the PHY
+  held_t : record
+    valid : boolean;
+    nop   : boolean;
   end;
 
   landing_t : record
@@ -109,6 +116,7 @@ var
   stage  : array [module_t] of stage_t;
   retry  : array [module_t] of retry_t;
   sender : array [module_t] of sender_t;
+  held   : array [module_t] of held_t;
   up     : map_t;
 
   -- remote receiver
@@ -208,9 +216,16 @@ begin
   return !stage[k].valid & !Inbound(k) & retry[k].count < DEPTH;
 end;
 
+-- a NOP and its held row do not hold a replay back
 function TxIdle(k: module_t): boolean;
 begin
-  return !stage[k].valid & !Inbound(k) & !sender[k].busy;
+  return !stage[k].valid & !Inbound(k) & !(sender[k].busy & !sender[k].nop) & !(held[k].valid & !held[k].nop);
+end;
+
+-- every flit begun, NOPs included, has left for the PHY
+function FlitsEnded(k: module_t): boolean;
+begin
+  return !sender[k].busy & !held[k].valid;
 end;
 
 function ReplayOwned(): boolean;
@@ -283,7 +298,7 @@ end;
 function HeldBySender(n: num_t): boolean;
 begin
   for k: module_t do
-    if sender[k].busy & !sender[k].staged & sender[k].index = 0 then
+    if sender[k].busy & !sender[k].staged & !sender[k].nop & sender[k].index = 0 then
       for i: slot_t do
         if i < retry[k].count then
           if retry[k].entry[i].num = n then
@@ -310,7 +325,7 @@ begin
   if sender[k].next > 0 then
     sender[k].next := sender[k].next - 1;
   endif;
-  if sender[k].busy & !sender[k].staged then
+  if sender[k].busy & !sender[k].staged & !sender[k].nop then
     sender[k].index := sender[k].index - 1;
   endif;
 end;
@@ -318,7 +333,7 @@ end;
 -- an entry under the sender leaves when its flit ends
 function Reading(k: module_t): boolean;
 begin
-  return sender[k].busy & !sender[k].staged & sender[k].index = 0;
+  return sender[k].busy & !sender[k].staged & !sender[k].nop & sender[k].index = 0;
 end;
 
 procedure Sweep(k: module_t);
@@ -412,7 +427,8 @@ end;
 -- One clock cycle
 -- ======================================================================
 
-procedure Cycle(valid: boolean; ready: map_t; event: event_t; event_module: module_t; lose: boolean);
+procedure Cycle(valid: boolean; ready: map_t; event: event_t; event_module: module_t; lose: boolean;
+                nop: boolean);
 var
   n          : num_t;
   k          : module_t;
@@ -420,6 +436,7 @@ var
   write_row  : array [module_t] of 0..ROWS;
   send_macro : array [module_t] of 0..2;
   done       : boolean;
+  local      : boolean;
 begin
 
   -- control events
@@ -477,11 +494,19 @@ begin
     Rewind(event_module, FirstLocal(event_module));
   endswitch;
 
+  -- the PHY takes the waiting row, and a failed module's row is dropped
+  for s: module_t do
+    if held[s].valid & (!up[s] | ready[s]) then
+      undefine held[s];
+      held[s].valid := false;
+    endif;
+  endfor;
+
   -- writer choice per slice, then sender macro use
   for s: module_t do
     write_row[s] := ROWS;
     send_macro[s] := 2;
-    if sender[s].busy & !sender[s].staged & ready[s] & up[s] then
+    if sender[s].busy & !sender[s].staged & !sender[s].nop & !held[s].valid & up[s] then
       send_macro[s] := sender[s].row % 2;
     endif;
     if stage[s].valid & !stage[s].replay then
@@ -508,15 +533,29 @@ begin
       if stage[s].valid & stage[s].replay & stage[s].present[0] & !stage[s].sent[0] then
         sender[s].busy := true;
         sender[s].staged := true;
+        sender[s].nop := false;
         sender[s].row := 0;
         undefine sender[s].index;
-      elsif phase != FREEZE & sender[s].next < retry[s].count then
-        if !retry[s].entry[sender[s].next].replay then
+      else
+        local := false;
+        if phase != FREEZE & sender[s].next < retry[s].count then
+          local := !retry[s].entry[sender[s].next].replay;
+        endif;
+        if local then
           sender[s].busy := true;
           sender[s].staged := false;
+          sender[s].nop := false;
           sender[s].index := sender[s].next;
           sender[s].row := 0;
           sender[s].next := sender[s].next + 1;
+        elsif nop & s = 0 & phase != FREEZE then
+          -- no NOP starts in a freeze, so the freeze ends; NOPs on one
+          -- module keep the run within its time
+          sender[s].busy := true;
+          sender[s].staged := false;
+          sender[s].nop := true;
+          undefine sender[s].index;
+          sender[s].row := 0;
         endif;
       endif;
     endif;
@@ -528,12 +567,15 @@ begin
         stage[s].valid := false;
       endif;
       sender[s].busy := false;
+      sender[s].nop := false;
       undefine sender[s].index;
       undefine sender[s].row;
       Sweep(s);
-    elsif sender[s].busy & ready[s] then
+    elsif sender[s].busy & !held[s].valid then
       r := sender[s].row;
-      if sender[s].staged then
+      if sender[s].nop then
+        undefine n;
+      elsif sender[s].staged then
         if stage[s].present[r] then
           n := stage[s].num;
           stage[s].sent[r] := true;
@@ -551,19 +593,24 @@ begin
         r := ROWS;
       endif;
       if r < ROWS then
+        held[s].valid := true;
+        held[s].nop := sender[s].nop;
         if r = ROWS - 1 then
+          if !sender[s].nop then
+            if lose & losses < LOSSES then
+              losses := losses + 1;
+              clean := false;
+              struck := true;
+              spare := AFTER;
+            else
+              Arrive(s, n);
+            endif;
+          endif;
           sender[s].busy := false;
+          sender[s].nop := false;
           undefine sender[s].index;
           undefine sender[s].row;
           Sweep(s);
-          if lose & losses < LOSSES then
-            losses := losses + 1;
-            clean := false;
-            struck := true;
-            spare := AFTER;
-          else
-            Arrive(s, n);
-          endif;
         else
           sender[s].row := r + 1;
         endif;
@@ -697,7 +744,7 @@ begin
   if phase = FREEZE & beat = 0 & !fdi_reg.valid & !slot.valid & !replay_busy then
     done := true;
     for s: module_t do
-      if stage[s].valid | sender[s].busy then
+      if stage[s].valid | !FlitsEnded(s) then
         done := false;
       endif;
     endfor;
@@ -731,6 +778,7 @@ begin
   undefine stage;
   undefine retry;
   undefine sender;
+  undefine held;
   undefine land;
   undefine module_expect;
   trdy := false;
@@ -757,7 +805,9 @@ begin
     retry[m].count := 0;
     sender[m].busy := false;
     sender[m].staged := false;
+    sender[m].nop := false;
     sender[m].next := 0;
+    held[m].valid := false;
   endfor;
   expect := 0;
   LoadReceiver();
@@ -783,7 +833,17 @@ ruleset valid: boolean; r0: boolean; r1: boolean do
   begin
     ready[0] := r0;
     ready[1] := r1;
-    Cycle(valid, ready, EV_NONE, 0, false);
+    Cycle(valid, ready, EV_NONE, 0, false, false);
+  endrule;
+
+  rule "cycle, NOP due"
+    phase = RUN & !struck
+  ==>
+  var ready: map_t;
+  begin
+    ready[0] := r0;
+    ready[1] := r1;
+    Cycle(valid, ready, EV_NONE, 0, false, true);
   endrule;
 
   rule "cycle, flit lost"
@@ -793,7 +853,7 @@ ruleset valid: boolean; r0: boolean; r1: boolean do
   begin
     ready[0] := r0;
     ready[1] := r1;
-    Cycle(valid, ready, EV_NONE, 0, true);
+    Cycle(valid, ready, EV_NONE, 0, true, false);
   endrule;
 
   rule "cycle with acknowledge"
@@ -803,7 +863,7 @@ ruleset valid: boolean; r0: boolean; r1: boolean do
   begin
     ready[0] := r0;
     ready[1] := r1;
-    Cycle(valid, ready, EV_ACK, 0, false);
+    Cycle(valid, ready, EV_ACK, 0, false, false);
   endrule;
 
   rule "cycle with CONFIRM"
@@ -813,7 +873,7 @@ ruleset valid: boolean; r0: boolean; r1: boolean do
   begin
     ready[0] := r0;
     ready[1] := r1;
-    Cycle(valid, ready, EV_CONFIRM, 0, false);
+    Cycle(valid, ready, EV_CONFIRM, 0, false, false);
   endrule;
 
   rule "cycle with link timer"
@@ -825,7 +885,7 @@ ruleset valid: boolean; r0: boolean; r1: boolean do
   begin
     ready[0] := r0;
     ready[1] := r1;
-    Cycle(valid, ready, EV_LINK_TIMER, 0, false);
+    Cycle(valid, ready, EV_LINK_TIMER, 0, false, false);
   endrule;
 
 endruleset;
@@ -839,7 +899,7 @@ ruleset valid: boolean; r0: boolean; r1: boolean; m: module_t do
   begin
     ready[0] := r0;
     ready[1] := r1;
-    Cycle(valid, ready, EV_NAK, m, false);
+    Cycle(valid, ready, EV_NAK, m, false, false);
   endrule;
 
   rule "cycle with module failure"
@@ -854,7 +914,7 @@ ruleset valid: boolean; r0: boolean; r1: boolean; m: module_t do
     spare := AFTER;
     ready[0] := r0;
     ready[1] := r1;
-    Cycle(valid, ready, EV_FAIL, m, false);
+    Cycle(valid, ready, EV_FAIL, m, false, false);
   endrule;
 
   rule "cycle with slice timer"
@@ -866,7 +926,7 @@ ruleset valid: boolean; r0: boolean; r1: boolean; m: module_t do
   begin
     ready[0] := r0;
     ready[1] := r1;
-    Cycle(valid, ready, EV_SLICE_TIMER, m, false);
+    Cycle(valid, ready, EV_SLICE_TIMER, m, false, false);
   endrule;
 
 endruleset;
@@ -888,6 +948,10 @@ invariant "ownership"
 
 liveness "the link returns to running with nothing to replay"
   phase = RUN & !ReplayOwned();
+
+-- the PROPOSE leaves once every flit begun before the freeze has left
+invariant "every flit ended before the PROPOSE"
+  phase = CONFIRM -> forall s: module_t do !(held[s].valid & !held[s].nop) endforall;
 
 invariant "new flits only in the running phase"
   (fdi_reg.valid & !fdi_reg.replay & fdi_reg.row = 0) -> phase = RUN | phase = FREEZE;

@@ -256,12 +256,13 @@ module d2d_tx_framer #(
     logic [ENTRY_BITS-1:0] current_entry;
 
     // A NOP issues its row 0 a cycle after it is chosen, so a flit that lands in the stage meanwhile takes
-    // the sender first
+    // the sender first. No NOP starts in a freeze, so that the rows after the macro drain and idle rises.
     assign stage_flit_ready = (stage_mode == STAGE_REPLAY) & stage_arrived[0];
     assign sender_free      = ~send_busy | ((send_source == SOURCE_NOP) & (send_row == 3'd0) & ~send_poison);
     assign start_stage      = sender_free & active & ~clear & stage_flit_ready;
     assign start_entry      = sender_free & active & ~clear & ~stage_flit_ready & send_pending & ~freeze;
-    assign start_nop        = ~send_busy & active & nop_allowed & ~start_stage & ~start_entry & nop_needed & ~rewind_pending;
+    assign start_nop        = ~send_busy & active & nop_allowed & ~start_stage & ~start_entry & nop_needed & ~rewind_pending
+                            & ~freeze;
 
     always_comb begin
         if (start_stage) begin
@@ -557,6 +558,7 @@ module d2d_tx_framer #(
     logic [31:0]  crc_row;
     logic [31:0]  crc_last;
     logic [255:0] rdi_next;
+    logic         rdi_nop;
     logic [53:0]  header_fields;
     logic [31:0]  crc_header;
     logic [31:0]  crc_payload;
@@ -618,6 +620,7 @@ module d2d_tx_framer #(
     always_ff @(posedge clk) begin
         if (load_rdi) begin
             rdi_lp_data <= rdi_next;
+            rdi_nop     <= queue_nop[0];
         end
     end
 
@@ -676,6 +679,8 @@ module d2d_tx_framer #(
     logic stage_ok;
     logic ready_next;
     logic data_next;
+    logic data_rows;
+    logic nop_next;
 
     // The next beat 0 can overwrite the stage four cycles after this decision, so three rows left and no
     // replay read leave one spare cycle
@@ -683,8 +688,20 @@ module d2d_tx_framer #(
                       | (stage_open & (stage_arrived == 8'hFF) & (rows_written >= 4'd5) & ~replay_busy);
     assign ready_next = active & tx_live & ~freeze & ~clear & head_free & stage_ok;
 
-    // Idle rises a cycle late after a flit's last row, never early
-    assign data_next = (send_busy & (send_source != SOURCE_NOP)) | start_stage | start_entry;
+    // Idle rises a cycle after the last row of a data flit has left for the PHY. A replay waits for idle,
+    // and NOPs can follow each other for as long as acknowledges move, so NOP rows count only in a freeze,
+    // which starts no NOP.
+    always_comb begin
+        data_rows = (return_valid & (return_source != SOURCE_NOP)) | (rdi_lp_valid & ~rdi_nop);
+        for (int i = 0; i < 4; i++) begin
+            if (queue_count > 3'(i) && !queue_nop[i]) begin
+                data_rows = 1'b1;
+            end
+        end
+    end
+
+    assign data_next = (send_busy & (send_source != SOURCE_NOP)) | start_stage | start_entry | data_rows;
+    assign nop_next  = send_busy | return_valid | (queue_count != 3'd0) | rdi_lp_valid;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -693,7 +710,7 @@ module d2d_tx_framer #(
         end
         else begin
             sts_tx_ready <= ready_next;
-            sts_tx_idle  <= (mode_next == STAGE_EMPTY) & ~data_next;
+            sts_tx_idle  <= (mode_next == STAGE_EMPTY) & ~data_next & ~(freeze & nop_next);
         end
     end
 
