@@ -94,6 +94,15 @@ CRC. ``rdi_Lm_pl_valid`` = 1 presents
 a received row, with no back-pressure. The adapter sends nothing and ignores
 received rows on a module whose ``rdi_Lm_pl_state_sts`` is not Active (0001).
 
+A state that leaves Active, for one cycle or more, is a failure of the module
+and ends the flit in progress at both ends. The adapter samples the state at
+each edge. From the first edge at which it is not Active, ``rdi_Lm_lp_valid``
+is 0 and the rest of the flit is dropped, and once the state is back the next
+row presented is row 0 of a flit. The PHY takes no row on an edge at which the
+state is not Active and drops every row it holds. The adapter's receiver
+restarts its framing on every such edge, so the next row it takes is row 0,
+and the remote's receiver must do the same.
+
 2.5 Sideband
 ------------
 

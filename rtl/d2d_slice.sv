@@ -95,6 +95,7 @@ module d2d_slice #(
     logic        nak_hold;
     logic        nop_allowed;
     logic        active;
+    logic        rdi_active;
 
     // A stride of 0 means that the receive direction is not set up, and no NOP
     // may be sent. A timeout of 0 marks the top's ack and NAK hold, in which
@@ -149,6 +150,8 @@ module d2d_slice #(
         end
     end
 
+    assign rdi_active = rdi_pl_state_sts == 4'b0001;
+
     assign scan_out = 4'b0000;
 
     // ------------------------------------------------------------------
@@ -198,6 +201,7 @@ module d2d_slice #(
         .freeze          (freeze),
         .clear           (clear),
         .active          (active),
+        .rdi_active      (rdi_active),
         .nop_allowed     (nop_allowed),
         .nak_request     (nak_request),
         .nak_request_seq (nak_request_seq),

@@ -26,6 +26,7 @@ module d2d_tx_framer #(
     input  logic       freeze,
     input  logic       clear,
     input  logic       active,
+    input  logic       rdi_active,
     input  logic       nop_allowed,
 
     // NAK to carry
@@ -598,18 +599,19 @@ module d2d_tx_framer #(
     // A flit cut by ctl_clear ends with an inverted CRC, so the receiver drops it
     assign rdi_next = queue_last[0] ? {crc_last ^ {32{queue_poison[0]}}, queue_data[0][223:0]} : stamped_row;
 
+    // The row presented is withdrawn on the first edge at which the state is not Active, taken from the
+    // port because active follows a cycle later and the PHY may take the row again once the state returns
+    logic valid_next;
+
+    assign valid_next = load_rdi | (rdi_lp_valid & ~rdi_pl_trdy);
+
     always_ff @(posedge clk) begin
         if (!rst_n || !active) begin
             rdi_lp_valid <= 1'b0;
             crc_running  <= 32'hFFFF_FFFF;
         end
         else begin
-            if (load_rdi) begin
-                rdi_lp_valid <= 1'b1;
-            end
-            else if (rdi_pl_trdy) begin
-                rdi_lp_valid <= 1'b0;
-            end
+            rdi_lp_valid <= valid_next & rdi_active;
 
             if (load_rdi) begin
                 crc_running <= queue_last[0] ? 32'hFFFF_FFFF : crc_row;
