@@ -423,7 +423,8 @@ The side clears its transmit direction once every flit begun, NOPs included,
 has left the adapter, and the 32 cycles run from that clear. They are longer
 than any flit can stay in the PHY, so no flit from before the reset or the
 clear arrives after the remote's clear. No data flit is sent in the 32
-cycles. While in
+cycles. An unflagged PROPOSE already issued in the cycle of the restart may
+still leave, and the remote drops it and counts SBERR. While in
 start-up the flagged PROPOSE is sent again every TIMEOUT cycles until both
 directions are confirmed. Only a flagged PROPOSE from the remote confirms the
 receive direction in start-up, and acknowledges are ignored until Active.
