@@ -293,8 +293,9 @@ module d2d_link_env
   // flit waits for pl_trdy on each armed module
   bit          blip_armed [4] = '{default: 1'b0};
   int          blip_at    [4] = '{default: -1};
-  int          blips = 0;
   bit          blip_watch [4] = '{default: 1'b0};
+
+  // cycles with a row presented and not taken, per module
   int          stall_count [4] = '{default: 0};
   int          stall_mark  [4] = '{default: 0};
 
@@ -1071,7 +1072,6 @@ module d2d_link_env
       blip_armed[m] = 1'b0;
       hold_tx[m] = 3;
       blip_at[m] = cycle + 1;
-      blips++;
     end
   endtask
 
