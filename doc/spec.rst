@@ -417,8 +417,8 @@ until both its directions are confirmed, and only then is Active.
 A side sends its flagged PROPOSE no earlier than 32 cycles after its reset
 ends. A side that learns of the remote's reset first closes FDI and drains
 its transmit direction as in step 1 of section 6.4. No data flit starts after
-the learning other than those that the drain needs, which are entries
-numbered before it that a sender starts until the freeze reaches its slice.
+the learning other than those that the drain needs, which are entries that a
+sender starts until the freeze reaches its slice.
 The side clears its transmit direction once every flit begun, NOPs included,
 has left the adapter, and the 32 cycles run from that clear. They are longer
 than any flit can stay in the PHY, so no flit from before the reset or the
