@@ -95,6 +95,15 @@ CRC. ``rdi_Lm_pl_valid`` = 1 presents
 a received row, with no back-pressure. The adapter sends nothing and ignores
 received rows on a module whose ``rdi_Lm_pl_state_sts`` is not Active (0001).
 
+A state that leaves Active, for one cycle or more, is a failure of the module
+and ends the flit in progress at both ends. The adapter samples the state at
+each edge. From the first edge at which it is not Active, ``rdi_Lm_lp_valid``
+is 0 and the rest of the flit is dropped, and once the state is back the next
+row presented is row 0 of a flit. The PHY takes no row on an edge at which the
+state is not Active and drops every row it holds. The adapter's receiver
+restarts its framing on every such edge, so the next row it takes is row 0,
+and the remote's receiver must do the same.
+
 2.5 Sideband
 ------------
 
@@ -187,7 +196,7 @@ Port                   Dir   Width Meaning
 ``ctl_rx_exp_seq``     in    8     expected number to load
 ``ctl_retire_seq``     in    8     remote's acknowledge
 ``ctl_retire_valid``   in    1     the acknowledge advanced: retire entries at or before it
-``ctl_freeze``         in    1     end the current flit, then send no entry
+``ctl_freeze``         in    1     end the current flit, start no entry or NOP
 ``ctl_own_replay``     in    1     make every valid entry replay-owned
 ``ctl_clear``          in    1     empty the retry buffer, stop the sender
 ``ctl_replay_seq``     in    8     flit to read onto the replay bus
@@ -199,7 +208,7 @@ Port                   Dir   Width Meaning
 ``sts_rx_valid``       out   1     stage flit ready for the merge
 ``sts_rx_seq``         out   8     its sequence number
 ``sts_tx_ready``       out   1     a flit may be sent here
-``sts_tx_idle``        out   1     stage empty, sender between flits
+``sts_tx_idle``        out   1     stage empty, flits begun taken by the PHY
 ``sts_ack_seq``        out   8     last usable ack received on the module
 ``sts_ack_valid``      out   1     pulse with a new ack
 ``sts_nak_valid``      out   1     pulse: NAK received
@@ -221,6 +230,12 @@ Port                   Dir   Width Meaning
 ``scan_in``            in    4
 ``scan_out``           out   4
 ====================== ===== ===== ==========================================
+
+``sts_tx_idle`` is 1 when the stage is empty and the PHY has taken the last
+row of every data flit that the slice began. While ``ctl_freeze`` is
+registered, NOPs count as well. Outside a freeze NOPs are left out, because
+they follow each other for as long as the acknowledge moves, and a replay flit
+that reaches the stage waits for the NOP in progress to end.
 
 Every output is driven from a register. ``merge_data`` is meaningful only in
 a cycle in which the slice is granted, and is undefined after reset until a

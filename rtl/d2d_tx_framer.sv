@@ -26,6 +26,7 @@ module d2d_tx_framer #(
     input  logic       freeze,
     input  logic       clear,
     input  logic       active,
+    input  logic       rdi_active,
     input  logic       nop_allowed,
 
     // NAK to carry
@@ -256,12 +257,13 @@ module d2d_tx_framer #(
     logic [ENTRY_BITS-1:0] current_entry;
 
     // A NOP issues its row 0 a cycle after it is chosen, so a flit that lands in the stage meanwhile takes
-    // the sender first
+    // the sender first. No NOP starts in a freeze, so that the rows after the macro drain and idle rises.
     assign stage_flit_ready = (stage_mode == STAGE_REPLAY) & stage_arrived[0];
     assign sender_free      = ~send_busy | ((send_source == SOURCE_NOP) & (send_row == 3'd0) & ~send_poison);
     assign start_stage      = sender_free & active & ~clear & stage_flit_ready;
     assign start_entry      = sender_free & active & ~clear & ~stage_flit_ready & send_pending & ~freeze;
-    assign start_nop        = ~send_busy & active & nop_allowed & ~start_stage & ~start_entry & nop_needed & ~rewind_pending;
+    assign start_nop        = ~send_busy & active & nop_allowed & ~start_stage & ~start_entry & nop_needed & ~rewind_pending
+                            & ~freeze;
 
     always_comb begin
         if (start_stage) begin
@@ -559,6 +561,7 @@ module d2d_tx_framer #(
     logic [31:0]  crc_row;
     logic [31:0]  crc_last;
     logic [255:0] rdi_next;
+    logic         rdi_nop;
     logic [53:0]  header_fields;
     logic [31:0]  crc_header;
     logic [31:0]  crc_payload;
@@ -598,18 +601,19 @@ module d2d_tx_framer #(
     // A flit cut by ctl_clear, or whose acknowledge went stale, ends with an inverted CRC, so the receiver drops it
     assign rdi_next = queue_last[0] ? {crc_last ^ {32{queue_poison[0] | ack_steps[6]}}, queue_data[0][223:0]} : stamped_row;
 
+    // The row presented is withdrawn on the first edge at which the state is not Active, taken from the
+    // port because active follows a cycle later and the PHY may take the row again once the state returns
+    logic valid_next;
+
+    assign valid_next = load_rdi | (rdi_lp_valid & ~rdi_pl_trdy);
+
     always_ff @(posedge clk) begin
         if (!rst_n || !active) begin
             rdi_lp_valid <= 1'b0;
             crc_running  <= 32'hFFFF_FFFF;
         end
         else begin
-            if (load_rdi) begin
-                rdi_lp_valid <= 1'b1;
-            end
-            else if (rdi_pl_trdy) begin
-                rdi_lp_valid <= 1'b0;
-            end
+            rdi_lp_valid <= valid_next & rdi_active;
 
             if (load_rdi) begin
                 crc_running <= queue_last[0] ? 32'hFFFF_FFFF : crc_row;
@@ -620,6 +624,7 @@ module d2d_tx_framer #(
     always_ff @(posedge clk) begin
         if (load_rdi) begin
             rdi_lp_data <= rdi_next;
+            rdi_nop     <= queue_nop[0];
         end
     end
 
@@ -697,6 +702,8 @@ module d2d_tx_framer #(
     logic stage_ok;
     logic ready_next;
     logic data_next;
+    logic data_rows;
+    logic nop_next;
 
     // The next beat 0 can overwrite the stage four cycles after this decision, so three rows left and no
     // replay read leave one spare cycle
@@ -704,8 +711,20 @@ module d2d_tx_framer #(
                       | (stage_open & (stage_arrived == 8'hFF) & (rows_written >= 4'd5) & ~replay_busy);
     assign ready_next = active & tx_live & ~freeze & ~clear & head_free & stage_ok;
 
-    // Idle rises a cycle late after a flit's last row, never early
-    assign data_next = (send_busy & (send_source != SOURCE_NOP)) | start_stage | start_entry;
+    // Idle rises a cycle after the last row of a data flit has left for the PHY. A replay waits for idle,
+    // and NOPs can follow each other for as long as acknowledges move, so NOP rows count only in a freeze,
+    // which starts no NOP.
+    always_comb begin
+        data_rows = (return_valid & (return_source != SOURCE_NOP)) | (rdi_lp_valid & ~rdi_nop);
+        for (int i = 0; i < 4; i++) begin
+            if (queue_count > 3'(i) && !queue_nop[i]) begin
+                data_rows = 1'b1;
+            end
+        end
+    end
+
+    assign data_next = (send_busy & (send_source != SOURCE_NOP)) | start_stage | start_entry | data_rows;
+    assign nop_next  = send_busy | return_valid | (queue_count != 3'd0) | rdi_lp_valid;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -714,7 +733,7 @@ module d2d_tx_framer #(
         end
         else begin
             sts_tx_ready <= ready_next;
-            sts_tx_idle  <= (mode_next == STAGE_EMPTY) & ~data_next;
+            sts_tx_idle  <= (mode_next == STAGE_EMPTY) & ~data_next & ~(freeze & nop_next);
         end
     end
 

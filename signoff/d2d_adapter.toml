@@ -67,12 +67,14 @@ gds  = "build/d2d_slice/final.gds"
 lib  = { slow = "build/d2d_slice/views/d2d_slice_ss.lib", fast = "build/d2d_slice/views/d2d_slice_ff.lib", typical = "build/d2d_slice/views/d2d_slice_tt.lib" }
 
 # ----------------------------------------------------------------------
-# Regression runs
+# Regression runs, at most twelve a bench
 # ----------------------------------------------------------------------
 [[extra_bench]]
 top      = "d2d_adapter_tb"
 files    = ["tb/fakeram7_64x256.sv", "model/d2d_ref_pkg.sv", "tb/d2d_link_env.sv", "tb/d2d_adapter_tb.sv"]
 plusargs = [
+    "+test=freeze_queued_rows",
+    "+test=state_blip",
     "+test=replay_short_timeout",
     "+test=ack_stale",
     "+test=ack_old_session",
@@ -151,7 +153,3 @@ sources.VSS = [
     ["M9", 825.864, 228.5], ["M9", 925.864, 228.5], ["M9", 1025.864, 228.5], ["M9", 1125.864, 228.5],
     ["M9", 1225.864, 228.5], ["M9", 1325.864, 228.5],
 ]
-
-# ----------------------------------------------------------------------
-# Regression runs
-# ----------------------------------------------------------------------
