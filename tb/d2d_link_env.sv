@@ -281,6 +281,9 @@ module d2d_link_env
   int          ack_record_from;
   flit_t       wire_flit    [4];
   bit          wire_busy    [4];
+  int          wire_clears  [4];
+  int          wire_deliveries [4];
+  int          receive_clears = 0;
   bit          wire_data    [4];
   seq_t        wire_seq     [4];
   flit_t       arrive_flit  [4];
@@ -815,6 +818,7 @@ module d2d_link_env
       timeout_model = 16'd512;
       dut_next_seq = 0;
       last_delivered_seq = 8'hFF;
+      receive_clears++;
       foreach (to_dut_aligned[m]) begin
         to_dut_aligned[m] = 1'b0;
         wire_busy[m] = 1'b0;
@@ -1106,6 +1110,8 @@ module d2d_link_env
                             "before a flagged PROPOSE set up its receive direction"));
       end
       wire_busy[m] = 1'b1;
+      wire_clears[m] = receive_clears;
+      wire_deliveries[m] = fdi_rx_count;
       wire_data[m] = header.flit_type == TYPE_DATA;
       wire_seq[m] = s;
       if (wire_data[m]) begin
@@ -1175,26 +1181,24 @@ module d2d_link_env
     end
   endtask
 
-  // A flit whose acknowledge fell 64 behind the delivered number while it
-  // waited must end with an inverted CRC, which the remote then counts. An
-  // acknowledge a few numbers ahead of the bench's is still in the merge.
+  // A flit whose acknowledge stepped 64 times while it was sent must end
+  // with an inverted CRC, which the remote then counts. The acknowledge
+  // steps with each FDI delivery and once at a clear of the receive
+  // direction.
   function automatic void check_carried_ack(int m);
     header_t header;
-    int      age;
+    int      steps;
     if (!remote.settled()) begin
       return;
     end
     header = header_of(wire_flit[m]);
-    age = seq_distance(header.ack, last_delivered_seq);
-    if (age >= 256 - STALE_SLACK) begin
-      age = 0;
-    end
-    if (!crc_good(wire_flit[m]) && age >= STALE_ACK - STALE_SLACK) begin
+    steps = fdi_rx_count - wire_deliveries[m] + receive_clears - wire_clears[m];
+    if (!crc_good(wire_flit[m]) && steps >= STALE_ACK - STALE_SLACK) begin
       injected_to_remote++;
       stale_acks_voided++;
-    end else if (crc_good(wire_flit[m]) && age >= STALE_ACK + STALE_SLACK) begin
-      violation("no acknowledge 64 behind", $sformatf("module %0d sent acknowledge %0d, %0d behind the delivered %0d",
-                                                      m, header.ack, age, last_delivered_seq));
+    end else if (crc_good(wire_flit[m]) && steps >= STALE_ACK + STALE_SLACK) begin
+      violation("no acknowledge 64 behind", $sformatf("module %0d sent acknowledge %0d after %0d steps, the delivered %0d",
+                                                      m, header.ack, steps, last_delivered_seq));
     end
   endfunction
 
@@ -1390,6 +1394,7 @@ module d2d_link_env
     end
     if (remote.tx_cleared) begin
       last_delivered_seq = 8'hFF;
+      receive_clears++;
       foreach (to_dut_expected[i]) begin
         to_dut_expected[i].optional = 1'b1;
       end
