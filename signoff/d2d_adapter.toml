@@ -73,6 +73,14 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched after placement"
 
 # ----------------------------------------------------------------------
+# Regression runs
+# ----------------------------------------------------------------------
+[[extra_bench]]
+top      = "d2d_adapter_tb"
+files    = ["tb/fakeram7_64x256.sv", "model/d2d_ref_pkg.sv", "tb/d2d_link_env.sv", "tb/d2d_adapter_tb.sv"]
+plusargs = ["+test=startup_ack_hold"]
+
+# ----------------------------------------------------------------------
 # Supply feed points
 # ----------------------------------------------------------------------
 # Until the package's bump map is given, VDD and VSS bumps alternate every

@@ -233,6 +233,12 @@ module d2d_adapter_tb;
     repeat (count) @(negedge clk);
   endtask
 
+  // fail from a sequence that would otherwise run on in the same step
+  task automatic fail_now(string text);
+    fail(text);
+    wait_cycles(1);
+  endtask
+
   function automatic bit all_active();
     return env_a.both_active() && env_b.both_active();
   endfunction
@@ -2050,6 +2056,67 @@ module d2d_adapter_tb;
   endtask
 
   // ====================================================================
+  // Start-up hold
+  // ====================================================================
+
+  // Both sides start together with the adapter's sideband slowed toward
+  // the remote, so each goes Active on the CONFIRM of its flagged PROPOSE
+  // and the acknowledge of the one flit each side sends lands in the
+  // other side's hold. Both flits must retire and RDI fall quiet.
+  task automatic run_startup_ack_hold();
+    int start;
+    int busy_a;
+    int busy_b;
+    int sent_a;
+    int sent_b;
+    rst_n = 1'b0;
+    env_a.reset_remote(12);
+    env_b.reset_remote(12);
+    env_a.phy_latency = 1;
+    env_b.phy_latency = 1;
+    env_a.sb_up_delay = 20;
+    env_b.sb_up_delay = 20;
+    env_a.dut_burst = 1;
+    env_b.dut_burst = 1;
+    env_a.remote_burst = 1;
+    env_b.remote_burst = 1;
+    wait_cycles(8);
+    rst_n = 1'b1;
+    wait_active(LONG_WAIT, "start-up with the CONFIRM last");
+    start = cycle;
+    sent_a = env_a.data_flits_to_remote.sum();
+    sent_b = env_b.data_flits_to_remote.sum();
+
+    busy_a = 0;
+    busy_b = 0;
+    while (cycle - start < 1800) begin
+      wait_cycles(1);
+      if (cycle - start > 1200) begin
+        busy_a += int'(rdi_a_lp_valid != 4'b0000) + int'(rdi_a_pl_valid != 4'b0000);
+        busy_b += int'(rdi_b_lp_valid != 4'b0000) + int'(rdi_b_pl_valid != 4'b0000);
+      end
+    end
+    sent_a = env_a.data_flits_to_remote.sum() - sent_a;
+    sent_b = env_b.data_flits_to_remote.sum() - sent_b;
+    if (env_a.remote.held[0] || env_b.remote.held[0]) begin
+      fail_now($sformatf("the remote's flit 0 is not retired (remote timeouts A %0d B %0d)",
+                         env_a.remote.timeouts, env_b.remote.timeouts));
+    end
+    if (sent_a > 2 || sent_b > 2) begin
+      fail_now($sformatf("the adapter sent its one flit %0d and %0d times", sent_a, sent_b));
+    end
+    if (busy_a + busy_b > 0) begin
+      fail_now($sformatf("RDI not quiet: %0d and %0d busy cycles in the last 600", busy_a, busy_b));
+    end
+
+    env_a.sb_up_delay = 0;
+    env_b.sb_up_delay = 0;
+    env_a.phy_latency = 3;
+    env_b.phy_latency = 3;
+    drain("startup_ack_hold");
+  endtask
+
+  // ====================================================================
   // Main sequence and watchdog
   // ====================================================================
 
@@ -2075,6 +2142,7 @@ module d2d_adapter_tb;
       "credits":       run_credits();
       "rejoin":        run_rejoin();
       "startup":       run_startup();
+      "startup_ack_hold": run_startup_ack_hold();
       default:         fail($sformatf("unknown test %s", test));
     endcase
 

@@ -97,6 +97,9 @@ module d2d_link_env
   int          hold_tx   [4];
   int          hold_rx   [4];
   int          seq_fault_kind;
+  int          phy_latency;
+  int          sb_up_delay;
+  int          sb_down_delay;
   seq_t        seq_fault_value;
 
   // reset tracking
@@ -141,6 +144,16 @@ module d2d_link_env
   bit          sb_down_valid   [SB_LATENCY];
   bit          sb_down_credit  [SB_LATENCY];
   bit          sb_down_held    [SB_LATENCY];
+
+  // extra sideband path delay, ahead of the channel
+  typedef struct {
+    bit          valid;
+    logic [31:0] message;
+    bit          credit;
+    bit          held;
+  } sideband_slot_t;
+  sideband_slot_t sb_up_line   [$];
+  sideband_slot_t sb_down_line [$];
 
   // FDI driver
   bit          driver_busy;
@@ -532,6 +545,9 @@ module d2d_link_env
     measure_latency = 1'b0;
     seq_fault_kind = FAULT_NONE;
     seq_fault_value = '0;
+    phy_latency = PHY_LATENCY;
+    sb_up_delay = 0;
+    sb_down_delay = 0;
     reset_low = 1'b1;
     reset_fall_cycle = 0;
     reset_rise_cycle = 0;
@@ -678,6 +694,11 @@ module d2d_link_env
           remote.sb_credit_owed--;
         end
       end
+      foreach (sb_up_line[k]) begin
+        if (sb_up_line[k].valid) begin
+          remote.sb_credit_owed--;
+        end
+      end
       make_optional();
       proposed = 1'b0;
       if (driver_beat || !driver_is_data) begin
@@ -810,8 +831,8 @@ module d2d_link_env
     int      serial;
 
     for (int m = 0; m < 4; m++) begin
-      remote.rx_valid[m] = to_remote_valid[m][PHY_LATENCY-1];
-      remote.rx_row[m] = to_remote_row[m][PHY_LATENCY-1];
+      remote.rx_valid[m] = to_remote_valid[m][phy_latency-1];
+      remote.rx_row[m] = to_remote_row[m][phy_latency-1];
       for (int k = PHY_LATENCY - 1; k > 0; k--) begin
         to_remote_valid[m][k] = to_remote_valid[m][k-1];
         to_remote_row[m][k] = to_remote_row[m][k-1];
@@ -1165,9 +1186,9 @@ module d2d_link_env
     int      index;
 
     for (int m = 0; m < 4; m++) begin
-      valid = to_dut_valid[m][PHY_LATENCY-1];
-      row = to_dut_row[m][PHY_LATENCY-1];
-      index = to_dut_row_index[m][PHY_LATENCY-1];
+      valid = to_dut_valid[m][phy_latency-1];
+      row = to_dut_row[m][phy_latency-1];
+      index = to_dut_row_index[m][phy_latency-1];
       for (int k = PHY_LATENCY - 1; k > 0; k--) begin
         to_dut_valid[m][k] = to_dut_valid[m][k-1];
         to_dut_row[m][k] = to_dut_row[m][k-1];
@@ -1347,10 +1368,41 @@ module d2d_link_env
       fail($sformatf("PROPOSE %08h sent in FDI state %b", sb_lp_cfg, fdi_pl_state_sts));
     end
 
+    if (sb_up_delay > 0) begin
+      sb_up_line.push_back('{valid: sb_up_valid[0], message: sb_up_message[0], credit: sb_up_credit[0],
+                             held: 1'b0});
+      sb_up_valid[0] = 1'b0;
+      sb_up_credit[0] = 1'b0;
+      if (sb_up_line.size() > sb_up_delay) begin
+        sb_up_valid[0] = sb_up_line[0].valid;
+        sb_up_message[0] = sb_up_line[0].message;
+        sb_up_credit[0] = sb_up_line[0].credit;
+        void'(sb_up_line.pop_front());
+      end
+    end
+    if (sb_down_delay > 0) begin
+      sb_down_line.push_back('{valid: sb_down_valid[0], message: sb_down_message[0], credit: sb_down_credit[0],
+                               held: sb_down_held[0]});
+      sb_down_valid[0] = 1'b0;
+      sb_down_credit[0] = 1'b0;
+      sb_down_held[0] = 1'b0;
+      if (sb_down_line.size() > sb_down_delay) begin
+        sb_down_valid[0] = sb_down_line[0].valid;
+        sb_down_message[0] = sb_down_line[0].message;
+        sb_down_credit[0] = sb_down_line[0].credit;
+        sb_down_held[0] = sb_down_line[0].held;
+        void'(sb_down_line.pop_front());
+      end
+    end
+
     if (blocked) begin
       for (int k = 0; k < SB_LATENCY; k++) begin
         sb_down_valid[k] = 1'b0;
         sb_down_credit[k] = 1'b0;
+      end
+      foreach (sb_down_line[k]) begin
+        sb_down_line[k].valid = 1'b0;
+        sb_down_line[k].credit = 1'b0;
       end
     end
     if (!reset_low) begin
