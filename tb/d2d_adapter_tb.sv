@@ -1146,7 +1146,7 @@ module d2d_adapter_tb;
     env_a.drop_to_dut[target] = 1;
     target = map_module(env_b.remote.tx_map, env_b.remote.tx_turn);
     env_b.drop_to_dut[target] = 1;
-    env_a.remote_burst = 1;
+    env_a.remote_burst = 0;
     env_b.remote_burst = 1;
     wait_cycles(20);
     wait_adapter_bound("lost flit to the adapter", 800);
@@ -2060,9 +2060,10 @@ module d2d_adapter_tb;
   // ====================================================================
 
   // Both sides start together with the adapter's sideband slowed toward
-  // the remote, so each goes Active on the CONFIRM of its flagged PROPOSE
-  // and the acknowledge of the one flit each side sends lands in the
-  // other side's hold. Both flits must retire and RDI fall quiet.
+  // the remote, so each goes Active on the CONFIRM of its flagged PROPOSE.
+  // The adapter's flit on link A and the remote's on link B are
+  // acknowledged inside the sender's hold. Both must retire and RDI fall
+  // quiet.
   task automatic run_startup_ack_hold();
     int start;
     int busy_a;
@@ -2078,8 +2079,10 @@ module d2d_adapter_tb;
     env_b.sb_up_delay = 20;
     env_a.dut_burst = 1;
     env_b.dut_burst = 1;
-    env_a.remote_burst = 1;
+    env_a.remote_burst = 0;
     env_b.remote_burst = 1;
+    env_a.deliver_period = 1;
+    env_b.deliver_period = 1;
     wait_cycles(8);
     rst_n = 1'b1;
     wait_active(LONG_WAIT, "start-up with the CONFIRM last");
@@ -2113,6 +2116,8 @@ module d2d_adapter_tb;
     env_b.sb_up_delay = 0;
     env_a.phy_latency = 3;
     env_b.phy_latency = 3;
+    env_a.deliver_period = 2;
+    env_b.deliver_period = 2;
     drain("startup_ack_hold");
   endtask
 
