@@ -233,12 +233,6 @@ module d2d_adapter_tb;
     repeat (count) @(negedge clk);
   endtask
 
-  // fail from a sequence that would otherwise run on in the same step
-  task automatic fail_now(string text);
-    fail(text);
-    wait_cycles(1);
-  endtask
-
   function automatic bit all_active();
     return env_a.both_active() && env_b.both_active();
   endfunction
@@ -1146,7 +1140,7 @@ module d2d_adapter_tb;
     env_a.drop_to_dut[target] = 1;
     target = map_module(env_b.remote.tx_map, env_b.remote.tx_turn);
     env_b.drop_to_dut[target] = 1;
-    env_a.remote_burst = 0;
+    env_a.remote_burst = 1;
     env_b.remote_burst = 1;
     wait_cycles(20);
     wait_adapter_bound("lost flit to the adapter", 800);
@@ -2064,6 +2058,22 @@ module d2d_adapter_tb;
   // The adapter's flit on link A and the remote's on link B are
   // acknowledged inside the sender's hold. Both must retire and RDI fall
   // quiet.
+  // fail from a sequence that would otherwise run on in the same step
+  task automatic fail_now(string text);
+    fail(text);
+    wait_cycles(1);
+  endtask
+
+  // rows the remote sent or took in this cycle
+  function automatic int rows_moving(d2d_ref_link remote);
+    int count;
+    count = 0;
+    for (int m = 0; m < 4; m++) begin
+      count += int'(remote.tx_valid[m]) + int'(remote.rx_valid[m]);
+    end
+    return count;
+  endfunction
+
   task automatic run_startup_ack_hold();
     int start;
     int busy_a;
@@ -2095,8 +2105,8 @@ module d2d_adapter_tb;
     while (cycle - start < 1800) begin
       wait_cycles(1);
       if (cycle - start > 1200) begin
-        busy_a += int'(rdi_a_lp_valid != 4'b0000) + int'(rdi_a_pl_valid != 4'b0000);
-        busy_b += int'(rdi_b_lp_valid != 4'b0000) + int'(rdi_b_pl_valid != 4'b0000);
+        busy_a += rows_moving(env_a.remote);
+        busy_b += rows_moving(env_b.remote);
       end
     end
     sent_a = env_a.data_flits_to_remote.sum() - sent_a;
