@@ -251,7 +251,7 @@ CRC error                          drop; send NAK(expected) once; count CRCERR
 NOP, CRC good                      use the ack and NAK fields only
 data, epoch not the receive epoch  drop silently
 data, seq = expected on the module accept; expected += N (receive map)
-data, seq before expected          drop silently (a duplicate)
+data, seq before expected          drop (a duplicate), see below
 data, seq after expected           drop; send NAK(expected) once; count SEQERR
 module not in the receive map      drop data; use the ack and NAK fields
 ================================== ============================================
@@ -260,6 +260,11 @@ A NAK is sent once for each error. It is re-armed only when the expected flit
 has been accepted. A lost NAK is recovered by the sender's timeout. The ack
 and NAK fields of a flit with a good CRC are used when its repoch equals the
 local transmit epoch and are ignored otherwise.
+
+A duplicate at or before the link acknowledge shows that its sender has not
+taken that acknowledge, so the module carries it again in its next flit, a
+NOP if no data is waiting. A duplicate after the acknowledge is still
+undelivered, and its acknowledge follows the delivery.
 
 5.2 Landing buffer and stage
 ----------------------------
@@ -375,7 +380,7 @@ slice timeout cannot resend them onto the old map. One link timer in the
 controller covers them. It restarts whenever the acknowledge advances and
 expires after TIMEOUT cycles. Its expiry, or a NAK that names a replayed
 flit, restarts the replay from the oldest unacknowledged flit. The receiver
-drops duplicates silently, so a restarted replay needs no other state, and
+drops duplicates, so a restarted replay needs no other state, and
 every flit keeps the module that the replay order first gave it.
 
 A failure or rejoin during a replay starts a new re-stripe from step 1.
@@ -437,7 +442,10 @@ direction, and the link's own flagged PROPOSE that follows carries no request.
 
 Received ack and NAK fields are ignored from reset, and from every clear of
 the transmit direction, until 32 cycles after the flagged CONFIRM, and those
-that arrive in that time are discarded, not applied later.
+that arrive in that time are discarded, not applied later. A flit whose
+acknowledge was discarded is sent again at the slice timeout, and the remote
+then carries the acknowledge again as a duplicate's answer (section 5.1), so
+the flit retires and the link falls quiet.
 
 6.7 Empty map
 -------------
@@ -533,7 +541,8 @@ while the PHY holds ``rdi_pl_trdy`` low (the first row is presented without
 waiting for it), for the first flits after a clear of the transmit
 direction, and on a slice whose retry buffer still holds unacknowledged
 entries of a replay. A slice starts a NOP only when an acknowledge, a
-receive epoch or a NAK has not yet been carried on its module.
+receive epoch or a NAK has not yet been carried on its module, or a
+duplicate at or before the acknowledge has arrived on it since.
 
 11 Floorplan
 ============

@@ -672,8 +672,11 @@ begin
       rx[j].nak[m] := NAK_DUE;
     endif;
   else
+    -- a duplicate that the acknowledge covers draws the acknowledge again
     assert d > HALF "sequence comparison outside half the space";
-    rx[j].news := true;
+    if (rx[j].expect + SEQS - 1 - f.num % SEQS) % SEQS < HALF then
+      rx[j].news := true;
+    endif;
   endif;
 end;
 

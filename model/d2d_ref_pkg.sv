@@ -1135,6 +1135,8 @@ package d2d_ref_pkg;
       end else if (!seq_before(header.seq, expected[m])) begin
         seq_errors++;
         raise_nak(m);
+      end else if (!seq_before(seq_t'(expected_link - 8'd1), header.seq)) begin
+        carried_valid[m] = 1'b0;
       end
     endfunction
 

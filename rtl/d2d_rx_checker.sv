@@ -31,6 +31,8 @@ module d2d_rx_checker #(
     // to the framer and the retry engine
     output logic       nak_request,
     output logic [7:0] nak_request_seq,
+    output logic       ack_request,
+    output logic [7:0] ack_request_seq,
     output logic       nak_received,
     output logic [7:0] nak_received_seq,
 
@@ -228,11 +230,13 @@ module d2d_rx_checker #(
     logic                  flush;
     logic                  accept_ready;
     logic                  gap_ready;
+    logic                  duplicate_ready;
 
     logic       usable;
     logic       accept;
     logic       gap;
     logic       crc_error;
+    logic       duplicate;
     logic       nak_fire;
 
     assign flush            = rx_load;
@@ -258,12 +262,14 @@ module d2d_rx_checker #(
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            accept_ready <= 1'b0;
-            gap_ready    <= 1'b0;
+            accept_ready    <= 1'b0;
+            gap_ready       <= 1'b0;
+            duplicate_ready <= 1'b0;
         end
         else begin
-            accept_ready <= data_usable & header_seq_equal;
-            gap_ready    <= data_usable & header_seq_after;
+            accept_ready    <= data_usable & header_seq_equal;
+            gap_ready       <= data_usable & header_seq_after;
+            duplicate_ready <= data_usable & ~header_seq_equal & ~header_seq_after;
         end
     end
 
@@ -271,6 +277,7 @@ module d2d_rx_checker #(
     assign accept    = verdict_pending & crc_good & accept_ready & ~flush;
     assign gap       = verdict_pending & crc_good & gap_ready;
     assign crc_error = verdict_pending & ~crc_good;
+    assign duplicate = verdict_pending & crc_good & duplicate_ready;
     assign nak_fire  = (crc_error | gap) & nak_armed & rx_live & ~flush;
 
     // ------------------------------------------------------------------
@@ -332,6 +339,8 @@ module d2d_rx_checker #(
             nak_armed        <= 1'b1;
             nak_request      <= 1'b0;
             nak_request_seq  <= '0;
+            ack_request      <= 1'b0;
+            ack_request_seq  <= '0;
             nak_received     <= 1'b0;
             nak_received_seq <= '0;
             sts_ack_seq      <= 8'hFF;
@@ -352,6 +361,13 @@ module d2d_rx_checker #(
             nak_request <= nak_fire;
             if (nak_fire) begin
                 nak_request_seq <= expected;
+            end
+
+            // A duplicate that the acknowledge already covers means the
+            // sender missed it, so the framer may carry it again.
+            ack_request <= duplicate;
+            if (duplicate) begin
+                ack_request_seq <= header_seq;
             end
 
             nak_received <= usable & header_nak;

@@ -176,6 +176,8 @@ module d2d_slice #(
     logic                  replay_parity;
     logic                  nak_request;
     logic [7:0]            nak_request_seq;
+    logic                  ack_request;
+    logic [7:0]            ack_request_seq;
     logic                  nak_received;
     logic [7:0]            nak_received_seq;
     logic                  nak_usable;
@@ -201,6 +203,8 @@ module d2d_slice #(
         .nop_allowed     (nop_allowed),
         .nak_request     (nak_request),
         .nak_request_seq (nak_request_seq),
+        .ack_request     (ack_request),
+        .ack_request_seq (ack_request_seq),
         .alloc           (alloc),
         .alloc_seq       (alloc_seq),
         .alloc_entry     (alloc_entry),
@@ -287,6 +291,8 @@ module d2d_slice #(
         .merge_data       (merge_data),
         .nak_request      (nak_request),
         .nak_request_seq  (nak_request_seq),
+        .ack_request      (ack_request),
+        .ack_request_seq  (ack_request_seq),
         .nak_received     (nak_received),
         .nak_received_seq (nak_received_seq),
         .sts_rx_valid     (sts_rx_valid),

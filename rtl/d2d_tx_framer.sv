@@ -28,9 +28,11 @@ module d2d_tx_framer #(
     input  logic       active,
     input  logic       nop_allowed,
 
-    // NAK to carry
+    // NAK and acknowledge to carry
     input  logic       nak_request,
     input  logic [7:0] nak_request_seq,
+    input  logic       ack_request,
+    input  logic [7:0] ack_request_seq,
 
     // retry engine
     output logic                  alloc,
@@ -627,6 +629,12 @@ module d2d_tx_framer #(
 
     logic header_loaded;
     logic header_in_flight;
+    logic [7:0] ack_request_distance;
+    logic ack_request_after;
+
+    // a duplicate beyond the acknowledge waits for its delivery instead
+    assign ack_request_distance = ack_seq - ack_request_seq;
+    assign ack_request_after    = ack_request_distance[7];
 
     assign header_loaded = load_rdi & queue_first[0];
 
@@ -665,6 +673,9 @@ module d2d_tx_framer #(
                 ack_carried    <= ack_seq;
                 repoch_carried <= rx_epoch;
                 carried_valid  <= 1'b1;
+            end
+            else if (ack_request && !ack_request_after) begin
+                carried_valid <= 1'b0;
             end
         end
     end
