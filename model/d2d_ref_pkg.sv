@@ -275,6 +275,7 @@ package d2d_ref_pkg;
     int    timeout;
     bit    strict;
     int    startup_delay;
+    int    startup_resend;
 
     // inputs of one cycle
     bit          active   [MODULES];
@@ -332,6 +333,8 @@ package d2d_ref_pkg;
     logic [1:0] tx_epoch;
     logic [1:0] proposed_epoch;
     bit         proposed_clear;
+    int         resend_timer;
+    bit         startup_answered;
     seq_t       next_seq;
     seq_t       ack_last;
     int         tx_turn;
@@ -390,6 +393,7 @@ package d2d_ref_pkg;
       timeout = 256;
       strict = 1'b1;
       startup_delay = 40;
+      startup_resend = 0;
       deliver_period = 2;
       cycle = 0;
       foreach (active[m]) begin
@@ -427,6 +431,8 @@ package d2d_ref_pkg;
       tx_epoch = '0;
       proposed_epoch = '0;
       proposed_clear = 1'b0;
+      resend_timer = 0;
+      startup_answered = 1'b0;
       startup_wait = startup_delay;
       clear_transmit();
       foreach (sending[m]) begin
@@ -601,8 +607,8 @@ package d2d_ref_pkg;
         return;
       end
 
-      if (strict && proposal.clear && (proposal.epoch != 0 || proposal.seq != 0)) begin
-        fail($sformatf("clear PROPOSE with epoch %0d and sequence %0d", proposal.epoch, proposal.seq));
+      if (strict && proposal.clear && proposal.seq != 0) begin
+        fail($sformatf("clear PROPOSE with sequence %0d", proposal.seq));
       end
       if (strict && !proposal.clear && settled() && proposal.epoch != rx_epoch + 2'd1) begin
         fail($sformatf("PROPOSE epoch %0d follows receive epoch %0d", proposal.epoch, rx_epoch));
@@ -618,12 +624,10 @@ package d2d_ref_pkg;
         nak_pending[m] = 1'b0;
       end
       rx_map = proposal.map;
+      rx_epoch = proposal.epoch;
       if (proposal.clear) begin
-        rx_epoch = '0;
         expected_link = '0;
         last_disturbance = cycle;
-      end else begin
-        rx_epoch = proposal.epoch;
       end
       position = 0;
       for (int m = 0; m < MODULES; m++) begin
@@ -634,8 +638,7 @@ package d2d_ref_pkg;
       end
       rx_turn = 0;
       rx_cleared = proposal.clear;
-      sb_tx_queue.push_back(message(OPCODE_CONFIRM, proposal.clear, proposal.clear ? 2'd0 : proposal.epoch,
-                                    4'b0000, expected_link));
+      sb_tx_queue.push_back(message(OPCODE_CONFIRM, proposal.clear, proposal.epoch, 4'b0000, expected_link));
 
       for (int m = 0; m < MODULES; m++) begin
         if (!proposal.map[m]) begin
@@ -662,10 +665,19 @@ package d2d_ref_pkg;
         return;
       end
       if (tx_phase == TX_PROPOSED && proposed_clear) begin
-        sb_tx_queue.push_back(message(OPCODE_PROPOSE, 1'b1, 2'd0, tx_map, 8'd0, !rx_confirmed));
+        resend_flagged();
         return;
       end
       begin_clear_exchange(1'b1);
+    endfunction
+
+    // Each copy of the flagged PROPOSE carries the next epoch, and only the
+    // CONFIRM of the last copy sent completes the exchange.
+    function void resend_flagged();
+      tx_epoch++;
+      proposed_epoch = tx_epoch;
+      resend_timer = 0;
+      sb_tx_queue.push_back(message(OPCODE_PROPOSE, 1'b1, tx_epoch, tx_map, 8'd0, !rx_confirmed));
     endfunction
 
     function void check_started();
@@ -681,6 +693,9 @@ package d2d_ref_pkg;
       if (tx_phase != TX_PROPOSED || confirmation.epoch != proposed_epoch
           || confirmation.clear != proposed_clear) begin
         sb_errors++;
+        if (tx_phase == TX_PROPOSED && proposed_clear && confirmation.clear) begin
+          startup_answered = 1'b1;
+        end
 
         // the answer to a copy of a PROPOSE that was already confirmed
         if (stray_confirms > 0 && !confirmation.clear) begin
@@ -773,6 +788,8 @@ package d2d_ref_pkg;
         end
         proposed_epoch = '0;
         proposed_clear = 1'b1;
+        resend_timer = 0;
+        startup_answered = 1'b0;
         sb_tx_queue.push_back(message(OPCODE_PROPOSE, 1'b1, 2'd0, tx_map, 8'd0, !rx_confirmed));
         tx_phase = TX_PROPOSED;
         return;
@@ -888,6 +905,16 @@ package d2d_ref_pkg;
         end else begin
           module_timer[m] = 0;
         end
+      end
+
+      // flagged PROPOSE sent again until a CONFIRM of one of its copies
+      if (tx_phase == TX_PROPOSED && proposed_clear && startup_resend > 0 && !startup_answered) begin
+        resend_timer++;
+        if (resend_timer >= startup_resend) begin
+          resend_flagged();
+        end
+      end else begin
+        resend_timer = 0;
       end
 
       // phases

@@ -2132,6 +2132,75 @@ module d2d_adapter_tb;
   endtask
 
   // ====================================================================
+  // Start-up PROPOSE sent again
+  // ====================================================================
+
+  // Count the remote's deliveries since its receive direction was last
+  // set up, and fail if a flagged PROPOSE clears it after data of the
+  // new session was delivered.
+  task automatic watch_remote_clear(d2d_ref_link remote, string link, inout int delivered);
+    if (remote.propose_seen && remote.rx_cleared && delivered > 0) begin
+      fail_now($sformatf("remote %s served a flagged PROPOSE after delivering %0d flits of the new session",
+                         link, delivered));
+    end
+    if (remote.rx_cleared) begin
+      delivered = 0;
+    end
+    delivered += int'(remote.delivered);
+  endtask
+
+  task automatic run_startup_resend();
+    int start;
+    int delivered_a;
+    int delivered_b;
+
+    // The remote is reset, and the adapter's flagged PROPOSE is sent again
+    // before the CONFIRM of the first returns over a slow sideband.
+    env_a.mgmt_write(REG_TIMEOUT, 32'd30);
+    env_b.mgmt_write(REG_TIMEOUT, 32'd30);
+    mgmt_wait("short timeout");
+    env_a.sb_up_delay = 28;
+    env_b.sb_up_delay = 28;
+    traffic(1'b1);
+    wait_cycles(100);
+    env_a.reset_remote(12);
+    env_b.reset_remote(12);
+    delivered_a = 0;
+    delivered_b = 0;
+    start = cycle;
+    while (cycle - start < 600) begin
+      wait_cycles(1);
+      watch_remote_clear(env_a.remote, "A", delivered_a);
+      watch_remote_clear(env_b.remote, "B", delivered_b);
+    end
+    wait_active(LONG_WAIT, "reset of the remote with a slow sideband");
+    env_a.sb_up_delay = 0;
+    env_b.sb_up_delay = 0;
+    drain("flagged PROPOSE sent again by the adapter");
+
+    // The adapter is reset, and the remote sends its flagged PROPOSE again
+    // before the CONFIRM of the first returns, 10 cycles each way.
+    env_a.sb_up_delay = 8;
+    env_b.sb_up_delay = 8;
+    env_a.sb_down_delay = 8;
+    env_b.sb_down_delay = 8;
+    env_a.remote.startup_resend = 28;
+    env_b.remote.startup_resend = 32;
+    traffic(1'b1);
+    wait_cycles(100);
+    pulse_reset(8);
+    wait_active(LONG_WAIT, "reset of the adapter with the remote's PROPOSE sent again");
+    wait_cycles(300);
+    env_a.remote.startup_resend = 0;
+    env_b.remote.startup_resend = 0;
+    env_a.sb_up_delay = 0;
+    env_b.sb_up_delay = 0;
+    env_a.sb_down_delay = 0;
+    env_b.sb_down_delay = 0;
+    drain("flagged PROPOSE sent again by the remote");
+  endtask
+
+  // ====================================================================
   // Main sequence and watchdog
   // ====================================================================
 
@@ -2158,6 +2227,7 @@ module d2d_adapter_tb;
       "rejoin":        run_rejoin();
       "startup":       run_startup();
       "startup_ack_hold": run_startup_ack_hold();
+      "startup_resend": run_startup_resend();
       default:         fail($sformatf("unknown test %s", test));
     endcase
 

@@ -1359,7 +1359,7 @@ module d2d_link_env
     if (sb_lp_cfg_vld && !reset_low && incoming.opcode == OPCODE_PROPOSE) begin
       proposed = 1'b1;
       freezing = 1'b0;
-      proposed_epoch = incoming.clear ? 2'd0 : incoming.epoch;
+      proposed_epoch = incoming.epoch;
     end
 
     // A PROPOSE goes out only from start-up or a re-stripe.
@@ -1368,11 +1368,15 @@ module d2d_link_env
       fail($sformatf("PROPOSE %08h sent in FDI state %b", sb_lp_cfg, fdi_pl_state_sts));
     end
 
-    if (sb_up_delay > 0) begin
+    // A shorter delay takes effect as empty slots leave the line.
+    if (sb_up_delay > 0 || sb_up_line.size() > 0) begin
       sb_up_line.push_back('{valid: sb_up_valid[0], message: sb_up_message[0], credit: sb_up_credit[0],
                              held: 1'b0});
       sb_up_valid[0] = 1'b0;
       sb_up_credit[0] = 1'b0;
+      while (sb_up_line.size() > sb_up_delay + 1 && !sb_up_line[0].valid && !sb_up_line[0].credit) begin
+        void'(sb_up_line.pop_front());
+      end
       if (sb_up_line.size() > sb_up_delay) begin
         sb_up_valid[0] = sb_up_line[0].valid;
         sb_up_message[0] = sb_up_line[0].message;
@@ -1380,12 +1384,15 @@ module d2d_link_env
         void'(sb_up_line.pop_front());
       end
     end
-    if (sb_down_delay > 0) begin
+    if (sb_down_delay > 0 || sb_down_line.size() > 0) begin
       sb_down_line.push_back('{valid: sb_down_valid[0], message: sb_down_message[0], credit: sb_down_credit[0],
                                held: sb_down_held[0]});
       sb_down_valid[0] = 1'b0;
       sb_down_credit[0] = 1'b0;
       sb_down_held[0] = 1'b0;
+      while (sb_down_line.size() > sb_down_delay + 1 && !sb_down_line[0].valid && !sb_down_line[0].credit) begin
+        void'(sb_down_line.pop_front());
+      end
       if (sb_down_line.size() > sb_down_delay) begin
         sb_down_valid[0] = sb_down_line[0].valid;
         sb_down_message[0] = sb_down_line[0].message;
