@@ -405,11 +405,15 @@ on sideband are both served.
 
 After reset, and whenever the transmit map would be empty and becomes
 non-empty, a link runs the exchange of section 6.4 with the clear flag set.
-A flagged PROPOSE carries epoch 0 and sequence 0. The remote answers it by
-clearing only its receive direction (expected numbers from 0, delivered 255,
-receive epoch 0, every undelivered flit discarded) and answering CONFIRM with
-the flag. The proposer clears its own transmit direction (sequence 0, epoch 0,
-retry buffers empty, acknowledge 255) before sending.
+A flagged PROPOSE carries sequence 0 and, in its epoch field, the number of
+its copy, which is 0 for the first copy and one more (modulo 4) for each copy
+sent again. The remote answers it by clearing only its receive direction
+(expected numbers from 0, delivered 255, receive epoch that of the copy, every
+undelivered flit discarded) and answering CONFIRM with the flag and the same
+epoch. The proposer clears its own transmit direction (sequence 0, epoch 0,
+retry buffers empty, acknowledge 255) before sending, and its transmit epoch
+follows the copies, so the new session's flits carry the epoch of the last
+copy sent.
 
 A flagged PROPOSE tells a running side that the remote has been reset. That
 side leaves Active, closes FDI, clears its transmit direction and starts its
@@ -420,9 +424,23 @@ A side sends its flagged PROPOSE no earlier than 32 cycles after its reset
 ends, or after it learns of the remote's reset, which is longer than any flit
 can stay in the PHY, so no pre-reset flit arrives after the remote's clear.
 Its senders stay quiet for those 32 cycles. While in
-start-up the flagged PROPOSE is sent again every TIMEOUT cycles until both
-directions are confirmed. Only a flagged PROPOSE from the remote confirms the
-receive direction in start-up, and acknowledges are ignored until Active.
+start-up the flagged PROPOSE is sent again every TIMEOUT cycles until a CONFIRM
+of one of its copies arrives, and at once on a request. Only a flagged PROPOSE
+from the remote confirms the receive direction in start-up, and acknowledges
+are ignored until Active.
+
+Only the CONFIRM of the last copy sent confirms the transmit direction. A
+CONFIRM of an earlier copy is dropped and counted in SBERR, and it ends the
+resends on the timer, because the remote is then known to be serving and the
+last copy's CONFIRM follows in order. Sideband messages are served in order,
+so the remote has served every copy before the proposer sends its first data
+flit, and no copy can clear a receive direction that holds data of the new
+session. For the same reason no flit of the new session arrives while a copy
+is served. A flit that does arrive then was sent before the remote's clear and
+is dropped by the receive epoch or discarded with the undelivered flits. With
+the sideband round trip inside the 32-cycle quiet time (M1) and TIMEOUT at
+least 16, no more than two copies are unanswered when the first CONFIRM
+returns, so the epoch of an earlier copy never equals that of the last.
 
 The receive direction counts as set up once the CONFIRM of a flagged PROPOSE
 has been sent. It stops counting at reset and when the transmit map leaves
@@ -483,7 +501,7 @@ Bits        Field
 A CONFIRM whose epoch or clear flag is not the pending PROPOSE's, or that
 arrives when none is pending, is dropped and counted in SBERR. An unknown
 opcode is dropped and counted likewise. A PROPOSE that has no CONFIRM within
-TIMEOUT cycles is sent again.
+TIMEOUT cycles is sent again, a flagged one as a new copy (section 6.6).
 
 A credit count that would exceed four means that the far end has been reset.
 The count is then set to four and the four receive credits are returned

@@ -106,6 +106,8 @@ type
   tx_t : record
     state       : txstate_t;
     flag        : boolean;
+    answered    : boolean;
+    copied      : boolean;
     settle      : boolean;
     next        : num_t;
     acked       : num_t;
@@ -495,6 +497,8 @@ procedure StartFlagged(i: side_t);
 begin
   ClearTx(i);
   tx[i].flag := true;
+  tx[i].answered := false;
+  tx[i].copied := false;
   tx[i].settle := false;
   tx[i].state := TX_QUIET;
   for m: module_t do
@@ -809,6 +813,23 @@ ruleset i: side_t do
     RestartReplay(i);
   endrule;
 
+  -- The flagged PROPOSE goes out again until a CONFIRM of one of its
+  -- copies has come back. A round trip inside the quiet time leaves room
+  -- for one timer copy before the first answer.
+  rule "start-up timer expires"
+    LanesEmpty(0)
+    & LanesEmpty(1)
+    & sideband[i].count = 0
+    & tx[i].flag
+    & tx[i].state = TX_WAIT
+    & !tx[i].answered
+    & !tx[i].copied
+  ==>
+  begin
+    tx[i].copied := true;
+    tx[i].state := TX_PROPOSE;
+  endrule;
+
   rule "begin re-stripe"
     i = SOURCE
     & (tx[i].state = TX_ACTIVE | tx[i].state = TX_REPLAY)
@@ -1050,6 +1071,9 @@ ruleset j: side_t do
         tx[j].first := true;
         tx[j].replay_next := ne;
       endif;
+    elsif tx[j].state = TX_WAIT & tx[j].flag & msg.flag then
+      -- the answer to an earlier copy
+      tx[j].answered := true;
     endif;
   endrule;
 

@@ -291,7 +291,7 @@ module d2d_restripe_ctrl #(
 
     assign head_pop = take_propose | take_confirm | take_unknown;
 
-    assign confirm_start = take_confirm && tx_state == TX_START && !tx_confirmed && head_flag && head_epoch == 2'd0;
+    assign confirm_start = take_confirm && tx_state == TX_START && !tx_confirmed && head_flag && head_epoch == tx_epoch;
     assign confirm_restripe = take_confirm && tx_state == TX_PROPOSE && !head_flag && head_epoch == tx_epoch;
     assign confirm_good = confirm_start | confirm_restripe;
 
@@ -585,6 +585,7 @@ module d2d_restripe_ctrl #(
     logic walk_idle;
     logic start_expired;
     logic start_resend;
+    logic start_answered;
     logic restart_pending;
     logic restart_request;
     logic closing;
@@ -595,7 +596,7 @@ module d2d_restripe_ctrl #(
     assign walk_idle = (replay_phase == REPLAY_NEXT);
     assign drained = (settle_count == DRAIN_SETTLE) & ((purpose == CLOSE_REPLAY) | (idle_seen == 4'hF));
     assign replay_finished = walk_idle & ~replay_restart & (replay_cursor == replay_end);
-    assign start_expired = (tx_state == TX_START) & link_expired;
+    assign start_expired = (tx_state == TX_START) & link_expired & ~start_answered & ~confirm_start;
     assign start_resend = (tx_state == TX_START) & resend_asked;
     assign restart_request = restart_asked | restart_pending;
 
@@ -768,6 +769,17 @@ module d2d_restripe_ctrl #(
         end
     end
 
+    // Once a CONFIRM of any copy has come back the remote is serving, and
+    // the CONFIRM of the last copy follows in order, so the timer sends no
+    // further copy.
+    always_ff @(posedge clk) begin
+        if (!rst_n || tx_state != TX_START) begin
+            start_answered <= 1'b0;
+        end else if (take_confirm && head_flag) begin
+            start_answered <= 1'b1;
+        end
+    end
+
     // start-up confirmation
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -816,6 +828,9 @@ module d2d_restripe_ctrl #(
                 tx_epoch_inverse <= 2'b11;
             end else if (tx_state == TX_WAIT && tx_state_next == TX_START) begin
                 tx_map <= want;
+            end else if (start_expired || start_resend) begin
+                tx_epoch <= tx_epoch + 2'd1;
+                tx_epoch_inverse <= ~(tx_epoch + 2'd1);
             end else if (tx_state == TX_OWN) begin
                 tx_map <= want;
                 tx_epoch <= tx_epoch + 2'd1;
@@ -825,7 +840,8 @@ module d2d_restripe_ctrl #(
             propose_request <= propose_now;
             if (propose_now) begin
                 if (propose_flagged) begin
-                    propose_message <= {OPCODE_PROPOSE, 1'b1, propose_request_flag, 2'd0, 4'd0, (tx_state == TX_WAIT) ? want : tx_map, 16'd0};
+                    propose_message <= {OPCODE_PROPOSE, 1'b1, propose_request_flag, (tx_state == TX_WAIT) ? 2'd0 : tx_epoch + 2'd1,
+                                        4'd0, (tx_state == TX_WAIT) ? want : tx_map, 16'd0};
                 end else if (tx_state == TX_OWN) begin
                     propose_message <= {OPCODE_PROPOSE, 1'b0, 1'b0, tx_epoch + 2'd1, 4'd0, want, 8'd0, acknowledged + 8'd1};
                 end
@@ -845,7 +861,7 @@ module d2d_restripe_ctrl #(
     logic [15:0] timer_count;
     logic [15:0] timeout_limit;
 
-    assign timer_run = (tx_state == TX_START) | (tx_state == TX_PROPOSE) | (running & replay_outstanding);
+    assign timer_run = ((tx_state == TX_START) & ~start_answered) | (tx_state == TX_PROPOSE) | (running & replay_outstanding);
     assign timer_clear = link_expired | ~timer_run | start_resend;
     assign timer_count = timer_restart ? 16'd1 : link_timer + 16'd1;
     assign timeout_limit = timeout - 16'd1;

@@ -218,6 +218,7 @@ module d2d_link_env
   int          dut_rx_ready_cycle;
   int          answerable;
   bit          dut_flag_pending;
+  logic [1:0]  dut_flag_epoch;
   bit          dut_map_emptied;
   int          disabled_exit_cycle;
   int          flag_delivery_cycle;
@@ -603,6 +604,7 @@ module d2d_link_env
     dut_rx_ready_cycle = 0;
     answerable = 0;
     dut_flag_pending = 1'b1;
+    dut_flag_epoch = '0;
     dut_map_emptied = 1'b0;
     disabled_exit_cycle = NEVER;
     flag_delivery_cycle = NEVER;
@@ -1471,6 +1473,7 @@ module d2d_link_env
       end
       dut_quiet_check = 1'b0;
       dut_flag_pending = 1'b1;
+      dut_flag_epoch = incoming.epoch;
       dut_map_emptied = 1'b0;
       ack_record_from = NEVER;
       dut_flagged_proposes++;
@@ -1503,7 +1506,8 @@ module d2d_link_env
         dut_quiet_check = 1'b1;
       end
     end
-    if (valid && delivered.opcode == OPCODE_CONFIRM && delivered.clear && !held && dut_flag_pending) begin
+    if (valid && delivered.opcode == OPCODE_CONFIRM && delivered.clear && !held && dut_flag_pending
+        && delivered.epoch == dut_flag_epoch) begin
       dut_flag_pending = 1'b0;
       ack_record_from = cycle + ACK_SETTLE + 8;
     end
