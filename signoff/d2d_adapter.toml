@@ -78,7 +78,7 @@ reason = "scan flops are swapped in and stitched after placement"
 [[extra_bench]]
 top      = "d2d_adapter_tb"
 files    = ["tb/fakeram7_64x256.sv", "model/d2d_ref_pkg.sv", "tb/d2d_link_env.sv", "tb/d2d_adapter_tb.sv"]
-plusargs = ["+test=startup_ack_hold", "+test=startup_resend"]
+plusargs = ["+test=startup_ack_hold", "+test=startup_resend", "+test=propose_cross"]
 
 # ----------------------------------------------------------------------
 # Supply feed points

@@ -2201,6 +2201,85 @@ module d2d_adapter_tb;
   endtask
 
   // ====================================================================
+  // Crossing PROPOSE messages
+  // ====================================================================
+
+  // After each event both sides must settle on the full map within a few
+  // re-stripes and then send no further PROPOSE.
+  task automatic expect_settled(string why);
+    int start;
+    int proposes [4];
+    start = cycle;
+    while (!(all_active() && env_a.remote.tx_map == 4'hF && env_a.remote.rx_map == 4'hF
+             && env_b.remote.tx_map == 4'hF && env_b.remote.rx_map == 4'hF)) begin
+      wait_cycles(1);
+      if (cycle - start > 1500) begin
+        fail_now($sformatf("%s: no settled full map after 1500 cycles (adapter PROPOSE %0d and %0d, %s %0d and %0d)",
+                           why, env_a.dut_proposes, env_b.dut_proposes, "remote re-stripes",
+                           env_a.remote.restripes, env_b.remote.restripes));
+      end
+    end
+    proposes[0] = env_a.dut_proposes;
+    proposes[1] = env_b.dut_proposes;
+    proposes[2] = env_a.remote.restripes;
+    proposes[3] = env_b.remote.restripes;
+    wait_cycles(300);
+    if (env_a.dut_proposes != proposes[0] || env_b.dut_proposes != proposes[1]
+        || env_a.remote.restripes != proposes[2] || env_b.remote.restripes != proposes[3]) begin
+      fail_now($sformatf("%s: PROPOSE messages go on after the full map was reached", why));
+    end
+  endtask
+
+  task automatic run_propose_cross();
+    env_a.mgmt_write(REG_TIMEOUT, 32'd200);
+    env_b.mgmt_write(REG_TIMEOUT, 32'd200);
+    mgmt_wait("timeout setting");
+
+    // two-cycle excursion of module 1 at both ends of an idle link
+    wait_cycles(50);
+    env_a.set_module(1, 1'b0);
+    env_b.set_module(1, 1'b0);
+    wait_cycles(2);
+    env_a.set_module(1, 1'b1);
+    env_b.set_module(1, 1'b1);
+    expect_settled("two-cycle excursion of module 1");
+
+    // outages of 4 to 12 cycles under traffic
+    traffic(1'b1);
+    for (int length = 4; length <= 12; length += 2) begin
+      wait_cycles(100);
+      env_a.set_module(2, 1'b0);
+      env_b.set_module(0, 1'b0);
+      wait_cycles(length);
+      env_a.set_module(2, 1'b1);
+      env_b.set_module(0, 1'b1);
+      expect_settled($sformatf("outage of %0d cycles", length));
+    end
+
+    // a module taken out by MODULE_ENABLE and back before the answer
+    env_a.mgmt_write(REG_MODULE_ENABLE, 32'hB);
+    env_b.mgmt_write(REG_MODULE_ENABLE, 32'hE);
+    env_a.mgmt_write(REG_MODULE_ENABLE, 32'hF);
+    env_b.mgmt_write(REG_MODULE_ENABLE, 32'hF);
+    mgmt_wait("MODULE_ENABLE out and back");
+    expect_settled("MODULE_ENABLE out and back");
+
+    // the same write meeting the return of another module
+    env_a.set_module(3, 1'b0);
+    env_b.set_module(2, 1'b0);
+    wait_cycles(60);
+    env_a.mgmt_write(REG_MODULE_ENABLE, 32'hD);
+    env_b.mgmt_write(REG_MODULE_ENABLE, 32'h7);
+    env_a.set_module(3, 1'b1);
+    env_b.set_module(2, 1'b1);
+    env_a.mgmt_write(REG_MODULE_ENABLE, 32'hF);
+    env_b.mgmt_write(REG_MODULE_ENABLE, 32'hF);
+    mgmt_wait("MODULE_ENABLE write meeting a return");
+    expect_settled("MODULE_ENABLE write meeting a return");
+    drain("propose_cross");
+  endtask
+
+  // ====================================================================
   // Main sequence and watchdog
   // ====================================================================
 
@@ -2228,6 +2307,7 @@ module d2d_adapter_tb;
       "startup":       run_startup();
       "startup_ack_hold": run_startup_ack_hold();
       "startup_resend": run_startup_resend();
+      "propose_cross": run_propose_cross();
       default:         fail($sformatf("unknown test %s", test));
     endcase
 
