@@ -274,8 +274,9 @@ MODULE_ENABLE write during a replay          answered at once; the re-stripe
                                              it causes starts after the
                                              replay's freeze rules (section
                                              6.4 of the specification)
-PROPOSE messages that cross                  both served; the directions are
-                                             independent
+PROPOSE messages that cross                  both served; each side takes
+                                             the other's live modules, not
+                                             its map, so the maps settle
 module returns during a replay               a new re-stripe starts from step 1
 management response and data on the merge    the data flit in progress ends
                                              first; the response follows

@@ -339,11 +339,26 @@ timer on it.
 6.3 Failure and rejoin
 ----------------------
 
-A module fails for transmit when its ``rdi_Lm_pl_state_sts`` leaves Active
-(4'b0001), when MODULE_ENABLE clears its bit, or when the remote proposes a
-receive map without it. A module rejoins when its state is Active, its enable
-bit is set, and either the state has just returned, the bit has just been set,
-or the remote proposes a map that includes it.
+A module is live at a side while its ``rdi_Lm_pl_state_sts`` is Active
+(4'b0001). Every PROPOSE, flagged or not, reports the proposer's live modules,
+those in its map and the others in its spare field (section 7). The wanted
+transmit map holds the modules that are enabled in MODULE_ENABLE, live at this
+side and live at the remote in its last PROPOSE, and it follows all three in
+every cycle. A re-stripe starts when the wanted map differs from the transmit
+map, and also when this side's live modules differ from those it last
+reported, so that a change which leaves the map as it is still reaches the
+remote. MODULE_ENABLE acts on this side's transmit direction only.
+
+A side never takes the remote's map as its own, so PROPOSE messages that
+cross do not undo each other. Once each side has served the other's latest
+PROPOSE, both maps hold the enabled modules live at both ends and no further
+PROPOSE follows. A remote PROPOSE that leaves a module out of its map but
+reports it as spare does not exclude it, so it does not undo the rejoin of a
+module whose state has returned. A module that fails and returns before step
+2 of a re-stripe is in that re-stripe's map, because step 2 takes the wanted
+map as it stands then. The remote's report holds until its next PROPOSE, also
+across a restart of this side's transmit direction, and a reset of this side
+counts every module as live at the remote until the remote's first PROPOSE.
 
 6.4 Re-stripe of the transmit direction
 ---------------------------------------
@@ -473,8 +488,8 @@ management flits and their responses, and data flits are dropped and counted.
 The protocol layer sends no data while the state is not Active. A side whose
 map empties sends no PROPOSE, and a PROPOSE with an empty map is accepted. A
 Disabled side counts as running, so a flagged PROPOSE restarts it as in
-section 6.6. A module that the remote's PROPOSE excluded may rejoin once its
-state returns to Active.
+section 6.6. A module that the remote reported as not live rejoins when a
+later PROPOSE of the remote reports it as live.
 
 7 Sideband
 ==========
@@ -494,6 +509,7 @@ Bits        Field
 27          clear flag
 26          request flag (flagged PROPOSE, section 6.6)
 25:24       epoch
+23:20       spare, live modules outside the map, bit m for module m (PROPOSE)
 19:16       map, bit m for module m (PROPOSE)
 7:0         first unacknowledged number (PROPOSE) or n_e (CONFIRM)
 =========== ============================================================

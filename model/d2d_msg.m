@@ -69,6 +69,7 @@ type
     request : boolean;
     epoch   : epoch_t;
     map     : map_t;
+    live    : map_t;
     seq     : seq_t;
     num     : num_t;
     life    : life_t;
@@ -115,6 +116,8 @@ type
     epoch       : epoch_t;
     map         : map_t;
     want        : map_t;
+    remote_live : map_t;
+    reported    : map_t;
     turn        : module_t;
     retry       : array [module_t] of retry_t;
     replay      : boolean;
@@ -323,6 +326,19 @@ begin
     endif;
   endfor;
   return 0;
+end;
+
+-- a side wants the modules live at both ends, as last reported by the remote
+procedure UpdateWant(i: side_t);
+begin
+  for m: module_t do
+    tx[i].want[m] := seen[i][m] & tx[i].remote_live[m];
+  endfor;
+end;
+
+function Reported(i: side_t): boolean;
+begin
+  return SameMap(tx[i].reported, seen[i]);
 end;
 
 function Open(i: side_t): boolean;
@@ -707,7 +723,11 @@ end;
 procedure ResetSide(i: side_t);
 begin
   seen[i] := up;
-  tx[i].want := up;
+  for m: module_t do
+    tx[i].remote_live[m] := true;
+  endfor;
+  tx[i].reported := up;
+  UpdateWant(i);
   tx[i].epoch := EPOCHS - 1;
   StartFlagged(i);
   rx[i].ready := false;
@@ -831,9 +851,8 @@ ruleset i: side_t do
   endrule;
 
   rule "begin re-stripe"
-    i = SOURCE
-    & (tx[i].state = TX_ACTIVE | tx[i].state = TX_REPLAY)
-    & !SameMap(tx[i].want, tx[i].map)
+    (tx[i].state = TX_ACTIVE | tx[i].state = TX_REPLAY)
+    & (!SameMap(tx[i].want, tx[i].map) | !Reported(i))
   ==>
   begin
     Freeze(i);
@@ -888,6 +907,8 @@ ruleset i: side_t do
     msg.request := tx[i].flag & !rx[i].ready;
     msg.epoch := tx[i].epoch;
     msg.map := tx[i].map;
+    msg.live := seen[i];
+    tx[i].reported := seen[i];
     msg.seq := (tx[i].acked + 1) % SEQS;
     msg.num := (tx[i].acked + 1) % LAPS;
     msg.life := tx[i].life;
@@ -1015,14 +1036,9 @@ ruleset j: side_t do
     endif;
     LoadRx(j, msg.map, msg.epoch);
 
-    -- transmit map follows the remote's
-    for m: module_t do
-      if !msg.map[m] then
-        tx[j].want[m] := false;
-      elsif seen[j][m] then
-        tx[j].want[m] := true;
-      endif;
-    endfor;
+    -- the remote's own live modules, never an echo of this side's map
+    tx[j].remote_live := msg.live;
+    UpdateWant(j);
 
     undefine answer;
     answer.propose := false;
@@ -1119,7 +1135,7 @@ ruleset i: side_t; m: module_t do
   ==>
   begin
     seen[i][m] := up[m];
-    tx[i].want[m] := up[m];
+    UpdateWant(i);
   endrule;
 
 endruleset;
@@ -1154,9 +1170,10 @@ invariant "every unacknowledged flit is held in exactly one retry buffer"
     Owned(i)
   endforall;
 
-liveness "both directions can return to idle and open"
+liveness "both directions can return to idle and open on every live module"
   forall i: side_t do
-    tx[i].state = TX_ACTIVE
+    SameMap(tx[i].map, up)
+    & tx[i].state = TX_ACTIVE
     & rx[i].ready
     & !tx[i].replay
     & Unacked(i) = 0

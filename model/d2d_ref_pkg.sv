@@ -211,7 +211,7 @@ package d2d_ref_pkg;
     logic       clear;
     logic       request;
     logic [1:0] epoch;
-    logic [3:0] unused_20;
+    logic [3:0] spare;
     logic [3:0] map;
     logic [7:0] unused_8;
     logic [7:0] seq;
@@ -329,7 +329,8 @@ package d2d_ref_pkg;
     bit         tx_confirmed;
     logic [3:0] tx_map;
     logic [3:0] allowed;
-    logic [3:0] active_last;
+    logic [3:0] remote_live;
+    logic [3:0] reported;
     logic [1:0] tx_epoch;
     logic [1:0] proposed_epoch;
     bit         proposed_clear;
@@ -425,9 +426,8 @@ package d2d_ref_pkg;
       tx_confirmed = 1'b0;
       tx_map = '0;
       allowed = 4'b1111;
-      for (int m = 0; m < MODULES; m++) begin
-        active_last[m] = active[m];
-      end
+      remote_live = 4'b1111;
+      reported = 4'b1111;
       tx_epoch = '0;
       proposed_epoch = '0;
       proposed_clear = 1'b0;
@@ -640,13 +640,7 @@ package d2d_ref_pkg;
       rx_cleared = proposal.clear;
       sb_tx_queue.push_back(message(OPCODE_CONFIRM, proposal.clear, proposal.epoch, 4'b0000, expected_link));
 
-      for (int m = 0; m < MODULES; m++) begin
-        if (!proposal.map[m]) begin
-          allowed[m] = 1'b0;
-        end else if (active[m]) begin
-          allowed[m] = 1'b1;
-        end
-      end
+      remote_live = proposal.map | proposal.spare;
 
       if (proposal.clear) begin
         rx_confirmed = 1'b1;
@@ -677,7 +671,19 @@ package d2d_ref_pkg;
       tx_epoch++;
       proposed_epoch = tx_epoch;
       resend_timer = 0;
-      sb_tx_queue.push_back(message(OPCODE_PROPOSE, 1'b1, tx_epoch, tx_map, 8'd0, !rx_confirmed));
+      propose(message(OPCODE_PROPOSE, 1'b1, tx_epoch, tx_map, 8'd0, !rx_confirmed));
+    endfunction
+
+    // Every PROPOSE reports this side's own live modules, those outside
+    // the map in the spare field.
+    function void propose(message_t proposal);
+      reported = own_live();
+      proposal.spare = reported & ~proposal.map;
+      sb_tx_queue.push_back(proposal);
+    endfunction
+
+    function logic [3:0] own_live();
+      return active_map();
     endfunction
 
     function void check_started();
@@ -766,7 +772,7 @@ package d2d_ref_pkg;
 
     function void finish_freeze();
       logic [3:0] wanted;
-      wanted = active_map() & allowed;
+      wanted = own_live() & allowed & remote_live;
 
       if (freeze_clear) begin
         freeze_clear = 1'b0;
@@ -790,7 +796,7 @@ package d2d_ref_pkg;
         proposed_clear = 1'b1;
         resend_timer = 0;
         startup_answered = 1'b0;
-        sb_tx_queue.push_back(message(OPCODE_PROPOSE, 1'b1, 2'd0, tx_map, 8'd0, !rx_confirmed));
+        propose(message(OPCODE_PROPOSE, 1'b1, 2'd0, tx_map, 8'd0, !rx_confirmed));
         tx_phase = TX_PROPOSED;
         return;
       end
@@ -817,7 +823,7 @@ package d2d_ref_pkg;
       restripes++;
       proposed_epoch = tx_epoch;
       proposed_clear = 1'b0;
-      sb_tx_queue.push_back(message(OPCODE_PROPOSE, 1'b0, tx_epoch, tx_map, seq_t'(ack_last + 8'd1)));
+      propose(message(OPCODE_PROPOSE, 1'b0, tx_epoch, tx_map, seq_t'(ack_last + 8'd1)));
       tx_phase = TX_PROPOSED;
     endfunction
 
@@ -830,21 +836,19 @@ package d2d_ref_pkg;
     endfunction
 
     function void watch_modules();
-      logic [3:0] now;
       logic [3:0] wanted;
-      now = active_map();
-      allowed = allowed | (now & ~active_last);
-      active_last = now;
-      wanted = now & allowed;
+      bit         changed;
+      wanted = own_live() & allowed & remote_live;
+      changed = wanted != tx_map || own_live() != reported;
 
       case (tx_phase)
         TX_RUN, TX_REPLAY: begin
-          if (wanted != tx_map) begin
+          if (changed) begin
             begin_freeze(1'b0);
           end
         end
         TX_PROPOSED: begin
-          if (wanted != tx_map) begin
+          if (changed) begin
             restripe_again = 1'b1;
           end
         end
@@ -922,7 +926,7 @@ package d2d_ref_pkg;
         TX_WAIT: begin
           if (startup_wait > 0) begin
             startup_wait--;
-          end else if ((active_map() & allowed) != 0) begin
+          end else if ((own_live() & allowed & remote_live) != 0) begin
             begin_clear_exchange(1'b0);
           end
         end

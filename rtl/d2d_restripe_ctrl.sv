@@ -176,8 +176,6 @@ module d2d_restripe_ctrl #(
     logic [3:0][7:0] nak_seq_seen;
     logic [3:0]      nak_local_seen;
     logic [3:0]      fail_seen;
-    logic [3:0]      fail_before;
-    logic [3:0]      enable_before;
     logic [3:0]      idle_seen;
     logic            ack_hold;
 
@@ -189,8 +187,6 @@ module d2d_restripe_ctrl #(
             nak_seq_seen <= '0;
             nak_local_seen <= 4'd0;
             fail_seen <= 4'hF;
-            fail_before <= 4'hF;
-            enable_before <= 4'hF;
             idle_seen <= 4'hF;
         end else begin
             ack_valid_seen <= sts_ack_valid & {4{~ack_hold}};
@@ -199,8 +195,6 @@ module d2d_restripe_ctrl #(
             nak_seq_seen <= sts_nak_seq;
             nak_local_seen <= sts_nak_local;
             fail_seen <= sts_fail;
-            fail_before <= fail_seen;
-            enable_before <= module_enable;
             idle_seen <= sts_tx_idle;
         end
     end
@@ -243,6 +237,7 @@ module d2d_restripe_ctrl #(
     logic [1:0]  rx_epoch;
     logic [2:0]  rx_count;
     logic [3:0]  proposal_map;
+    logic [3:0]  proposal_live;
     logic [1:0]  proposal_epoch;
     logic        proposal_clear;
     logic        proposal_request;
@@ -257,6 +252,7 @@ module d2d_restripe_ctrl #(
     logic       head_request;
     logic [1:0] head_epoch;
     logic [3:0] head_map;
+    logic [3:0] head_spare;
     logic [7:0] head_seq;
     logic       head_is_propose;
     logic       head_is_confirm;
@@ -274,6 +270,7 @@ module d2d_restripe_ctrl #(
     assign head_request = head_message[26];
     assign head_epoch = head_message[25:24];
     assign head_map = head_message[19:16];
+    assign head_spare = head_message[23:20];
     assign head_seq = head_message[7:0];
 
     assign head_is_propose = head_valid && head_opcode == OPCODE_PROPOSE;
@@ -312,6 +309,7 @@ module d2d_restripe_ctrl #(
         if (!rst_n) begin
             rx_state <= RX_IDLE;
             proposal_map <= 4'd0;
+            proposal_live <= 4'hF;
             proposal_epoch <= 2'd0;
             proposal_clear <= 1'b0;
             proposal_request <= 1'b0;
@@ -321,6 +319,7 @@ module d2d_restripe_ctrl #(
                 RX_IDLE: begin
                     if (serve_propose) begin
                         proposal_map <= head_map;
+                        proposal_live <= head_map | head_spare;
                         proposal_epoch <= head_epoch;
                         proposal_clear <= head_flag;
                         proposal_request <= head_flag & head_request;
@@ -422,21 +421,24 @@ module d2d_restripe_ctrl #(
     // Wanted transmit map
     // ------------------------------------------------------------------
 
-    logic       track_level;
-    logic [3:0] rejoin;
-    logic [3:0] remote_include;
-    logic [3:0] remote_exclude;
+    logic [3:0] own_live;
+    logic [3:0] remote_live;
+    logic [3:0] reported;
+    logic       report_due;
 
-    assign track_level = (tx_state == TX_WAIT);
-    assign remote_include = merge_load ? proposal_map : 4'd0;
-    assign remote_exclude = merge_load ? ~proposal_map : 4'd0;
-    assign rejoin = (fail_before & ~fail_seen) | (~enable_before & module_enable) | remote_include;
+    assign own_live = ~fail_seen;
 
+    // The remote's PROPOSE reports its own live modules in its map and
+    // spare field, so that neither side echoes the other's map.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             want <= 4'd0;
+            remote_live <= 4'hF;
         end else begin
-            want <= module_enable & ~fail_seen & ~remote_exclude & ({4{track_level}} | want | rejoin);
+            want <= module_enable & own_live & remote_live;
+            if (merge_load) begin
+                remote_live <= proposal_live;
+            end
         end
     end
 
@@ -592,7 +594,7 @@ module d2d_restripe_ctrl #(
     logic entering_close;
     logic state_leaving;
 
-    assign want_changed = (want != tx_map);
+    assign want_changed = (want != tx_map) | report_due;
     assign walk_idle = (replay_phase == REPLAY_NEXT);
     assign drained = (settle_count == DRAIN_SETTLE) & ((purpose == CLOSE_REPLAY) | (idle_seen == 4'hF));
     assign replay_finished = walk_idle & ~replay_restart & (replay_cursor == replay_end);
@@ -798,6 +800,23 @@ module d2d_restripe_ctrl #(
     logic       propose_now;
     logic       propose_flagged;
     logic       propose_request_flag;
+    logic [3:0] propose_map;
+
+    assign propose_map = (tx_state == TX_WAIT) ? want : tx_map;
+
+    // A change of the own live modules is reported by a re-stripe even
+    // when the map stays the same.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reported <= 4'hF;
+            report_due <= 1'b0;
+        end else begin
+            if (propose_now) begin
+                reported <= own_live;
+            end
+            report_due <= ~propose_now & (own_live != reported);
+        end
+    end
 
     assign propose_now = ((tx_state == TX_WAIT) & (tx_state_next == TX_START))
                        | start_expired
@@ -841,9 +860,10 @@ module d2d_restripe_ctrl #(
             if (propose_now) begin
                 if (propose_flagged) begin
                     propose_message <= {OPCODE_PROPOSE, 1'b1, propose_request_flag, (tx_state == TX_WAIT) ? 2'd0 : tx_epoch + 2'd1,
-                                        4'd0, (tx_state == TX_WAIT) ? want : tx_map, 16'd0};
+                                        own_live & ~propose_map, propose_map, 16'd0};
                 end else if (tx_state == TX_OWN) begin
-                    propose_message <= {OPCODE_PROPOSE, 1'b0, 1'b0, tx_epoch + 2'd1, 4'd0, want, 8'd0, acknowledged + 8'd1};
+                    propose_message <= {OPCODE_PROPOSE, 1'b0, 1'b0, tx_epoch + 2'd1, own_live & ~want, want, 8'd0,
+                                        acknowledged + 8'd1};
                 end
             end
         end

@@ -96,23 +96,23 @@ reason = "rst_n is asynchronous at the pin and enters only through the two-flop 
 [[allow]]
 what   = "constant_output"
 names  = [
-    "sb_a_lp_cfg[31]", "sb_a_lp_cfg[30]", "sb_a_lp_cfg[23]", "sb_a_lp_cfg[22]", "sb_a_lp_cfg[21]", "sb_a_lp_cfg[20]",
+    "sb_a_lp_cfg[31]", "sb_a_lp_cfg[30]",
     "sb_a_lp_cfg[15]", "sb_a_lp_cfg[14]", "sb_a_lp_cfg[13]", "sb_a_lp_cfg[12]", "sb_a_lp_cfg[11]", "sb_a_lp_cfg[10]",
-    "sb_a_lp_cfg[9]", "sb_a_lp_cfg[8]", "sb_b_lp_cfg[31]", "sb_b_lp_cfg[30]", "sb_b_lp_cfg[23]", "sb_b_lp_cfg[22]",
-    "sb_b_lp_cfg[21]", "sb_b_lp_cfg[20]", "sb_b_lp_cfg[15]", "sb_b_lp_cfg[14]", "sb_b_lp_cfg[13]", "sb_b_lp_cfg[12]",
+    "sb_a_lp_cfg[9]", "sb_a_lp_cfg[8]", "sb_b_lp_cfg[31]", "sb_b_lp_cfg[30]",
+    "sb_b_lp_cfg[15]", "sb_b_lp_cfg[14]", "sb_b_lp_cfg[13]", "sb_b_lp_cfg[12]",
     "sb_b_lp_cfg[11]", "sb_b_lp_cfg[10]", "sb_b_lp_cfg[9]", "sb_b_lp_cfg[8]",
 ]
-reason = "a sideband message has no field in bits 23:20 and 15:8 (the adapter's specification, section 7), which are sent as 0, and the two opcodes sent, 1 and 2, leave bits 31:30 at 0"
+reason = "a sideband message has no field in bits 15:8 (the adapter's specification, section 7), which are sent as 0, and the two opcodes sent, 1 and 2, leave bits 31:30 at 0"
 
 [[allow]]
 what   = "unread_input"
 names  = [
-    "sb_a_pl_cfg[23]", "sb_a_pl_cfg[22]", "sb_a_pl_cfg[21]", "sb_a_pl_cfg[20]", "sb_a_pl_cfg[15]", "sb_a_pl_cfg[14]",
+    "sb_a_pl_cfg[15]", "sb_a_pl_cfg[14]",
     "sb_a_pl_cfg[13]", "sb_a_pl_cfg[12]", "sb_a_pl_cfg[11]", "sb_a_pl_cfg[10]", "sb_a_pl_cfg[9]", "sb_a_pl_cfg[8]",
-    "sb_b_pl_cfg[23]", "sb_b_pl_cfg[22]", "sb_b_pl_cfg[21]", "sb_b_pl_cfg[20]", "sb_b_pl_cfg[15]", "sb_b_pl_cfg[14]",
+    "sb_b_pl_cfg[15]", "sb_b_pl_cfg[14]",
     "sb_b_pl_cfg[13]", "sb_b_pl_cfg[12]", "sb_b_pl_cfg[11]", "sb_b_pl_cfg[10]", "sb_b_pl_cfg[9]", "sb_b_pl_cfg[8]",
 ]
-reason = "a received sideband message has no field in bits 23:20 and 15:8 (the adapter's specification, section 7); bits 31:28 are read, since an unknown opcode is dropped and counted in SBERR"
+reason = "a received sideband message has no field in bits 15:8 (the adapter's specification, section 7); bits 31:28 are read, since an unknown opcode is dropped and counted in SBERR"
 
 [power]
 sources.VDD = [
