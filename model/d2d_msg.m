@@ -318,6 +318,23 @@ begin
   return true;
 end;
 
+-- A re-stripe takes a sideband round trip and a freeze, so four of them
+-- outlast any flit in the PHY and no flit arrives after its epoch has come
+-- round again.
+function EpochInFlight(i: side_t; e: epoch_t): boolean;
+begin
+  for m: module_t do
+    for k: lane_t do
+      if k < lane[i][m].count then
+        if lane[i][m].flit[k].data & lane[i][m].flit[k].epoch = e then
+          return true;
+        endif;
+      endif;
+    endfor;
+  endfor;
+  return false;
+end;
+
 function NopModule(i: side_t): module_t;
 begin
   for m: module_t do
@@ -897,6 +914,7 @@ ruleset i: side_t do
   rule "send PROPOSE"
     tx[i].state = TX_PROPOSE
     & sideband[i].count < SIDEBAND
+    & !EpochInFlight(i, (tx[i].epoch + 1) % EPOCHS)
   ==>
   var msg: msg_t;
   begin
