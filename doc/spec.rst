@@ -454,8 +454,9 @@ session. For the same reason no flit of the new session arrives while a copy
 is served. A flit that does arrive then was sent before the remote's clear and
 is dropped by the receive epoch or discarded with the undelivered flits. With
 the sideband round trip inside the 32-cycle quiet time (M1) and TIMEOUT at
-least 16, no more than two copies are unanswered when the first CONFIRM
-returns, so the epoch of an earlier copy never equals that of the last.
+least 16, the timer leaves no more than two copies unanswered when the first
+CONFIRM returns, so the epoch of an earlier copy never equals that of the
+last.
 
 The receive direction counts as set up once the CONFIRM of a flagged PROPOSE
 has been sent. It stops counting at reset and when the transmit map leaves
@@ -468,17 +469,17 @@ flag restarts its transmit direction. Until the remote has sent the flag once
 since this side's reset, every flagged PROPOSE served while running counts as
 a request, so a remote that never sets the flag is still restarted. A request
 that arrives in the quiet time has no effect, and one that arrives in
-start-up resends the flagged PROPOSE at once and restarts the start-up timer.
+start-up sends a new copy of the flagged PROPOSE at once.
 A flagged PROPOSE that arrives in the cycle in which the link leaves Disabled
 is served after the link has left Disabled, so it sets up the receive
 direction, and the link's own flagged PROPOSE that follows carries no request.
 
 Received ack and NAK fields are ignored from reset, and from every clear of
-the transmit direction, until 32 cycles after the flagged CONFIRM, and those
-that arrive in that time are discarded, not applied later. A flit whose
-acknowledge was discarded is sent again at the slice timeout, and the remote
-then carries the acknowledge again as a duplicate's answer (section 5.1), so
-the flit retires and the link falls quiet.
+the transmit direction, until 32 cycles after the CONFIRM of the last copy,
+and those that arrive in that time are discarded, not applied later. A flit
+whose acknowledge was discarded is sent again at the slice timeout, and the
+remote then carries the acknowledge again as a duplicate's answer (section
+5.1), so the flit retires and the link falls quiet.
 
 6.7 Empty map
 -------------
