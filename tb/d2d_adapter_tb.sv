@@ -2153,6 +2153,7 @@ module d2d_adapter_tb;
     int start;
     int delivered_a;
     int delivered_b;
+    int copies_answered;
 
     // The remote is reset, and the adapter's flagged PROPOSE is sent again
     // before the CONFIRM of the first returns over a slow sideband.
@@ -2179,18 +2180,23 @@ module d2d_adapter_tb;
     drain("flagged PROPOSE sent again by the adapter");
 
     // The adapter is reset, and the remote sends its flagged PROPOSE again
-    // before the CONFIRM of the first returns, 10 cycles each way.
+    // before the CONFIRM of the first returns, 10 cycles each way. The
+    // remote counts the CONFIRM of an earlier copy as a sideband error.
     env_a.sb_up_delay = 8;
     env_b.sb_up_delay = 8;
     env_a.sb_down_delay = 8;
     env_b.sb_down_delay = 8;
-    env_a.remote.startup_resend = 28;
-    env_b.remote.startup_resend = 32;
+    env_a.remote.startup_resend = 16;
+    env_b.remote.startup_resend = 20;
     traffic(1'b1);
     wait_cycles(100);
+    copies_answered = env_a.remote.sb_errors + env_b.remote.sb_errors;
     pulse_reset(8);
     wait_active(LONG_WAIT, "reset of the adapter with the remote's PROPOSE sent again");
     wait_cycles(300);
+    if (env_a.remote.sb_errors + env_b.remote.sb_errors == copies_answered) begin
+      fail_now("the remote's CONFIRM of its first copy did not come back after a second copy");
+    end
     env_a.remote.startup_resend = 0;
     env_b.remote.startup_resend = 0;
     env_a.sb_up_delay = 0;
