@@ -275,7 +275,7 @@ CRC error                          drop; send NAK(expected) once; count CRCERR
 NOP, CRC good                      use the ack and NAK fields only
 data, epoch not the receive epoch  drop silently
 data, seq = expected on the module accept; expected += N (receive map)
-data, seq before expected          drop silently (a duplicate)
+data, seq before expected          drop (a duplicate), see below
 data, seq after expected           drop; send NAK(expected) once; count SEQERR
 module not in the receive map      drop data; use the ack and NAK fields
 ================================== ============================================
@@ -286,6 +286,11 @@ and NAK fields of a flit with a good CRC are used when its repoch equals the
 local transmit epoch and are ignored otherwise. A flit whose row 0 arrived
 before a receive load (section 6.5) is dropped, its ack and NAK fields
 included, because they may belong to a session that has ended.
+
+A duplicate at or before the link acknowledge shows that its sender has not
+taken that acknowledge, so the module carries it again in its next flit, a
+NOP if no data is waiting. A duplicate after the acknowledge is still
+undelivered, and its acknowledge follows the delivery.
 
 5.2 Landing buffer and stage
 ----------------------------
@@ -376,11 +381,26 @@ timer on it.
 6.3 Failure and rejoin
 ----------------------
 
-A module fails for transmit when its ``rdi_Lm_pl_state_sts`` leaves Active
-(4'b0001), when MODULE_ENABLE clears its bit, or when the remote proposes a
-receive map without it. A module rejoins when its state is Active, its enable
-bit is set, and either the state has just returned, the bit has just been set,
-or the remote proposes a map that includes it.
+A module is live at a side while its ``rdi_Lm_pl_state_sts`` is Active
+(4'b0001). Every PROPOSE, flagged or not, reports the proposer's live modules,
+those in its map and the others in its spare field (section 7). The wanted
+transmit map holds the modules that are enabled in MODULE_ENABLE, live at this
+side and live at the remote in its last PROPOSE, and it follows all three in
+every cycle. A re-stripe starts when the wanted map differs from the transmit
+map, and also when this side's live modules differ from those it last
+reported, so that a change which leaves the map as it is still reaches the
+remote. MODULE_ENABLE acts on this side's transmit direction only.
+
+A side never takes the remote's map as its own, so PROPOSE messages that
+cross do not undo each other. Once each side has served the other's latest
+PROPOSE, both maps hold the enabled modules live at both ends and no further
+PROPOSE follows. A remote PROPOSE that leaves a module out of its map but
+reports it as spare does not exclude it, so it does not undo the rejoin of a
+module whose state has returned. A module that fails and returns before step
+2 of a re-stripe is in that re-stripe's map, because step 2 takes the wanted
+map as it stands then. The remote's report holds until its next PROPOSE, also
+across a restart of this side's transmit direction, and a reset of this side
+counts every module as live at the remote until the remote's first PROPOSE.
 
 6.4 Re-stripe of the transmit direction
 ---------------------------------------
@@ -423,7 +443,7 @@ flit, restarts the replay from the oldest unacknowledged flit. A restarted
 replay passes the flits acknowledged since n_e at one a cycle, and the link
 timer restarts in each of those cycles, so the replay reaches the oldest
 unacknowledged flit whatever the TIMEOUT. The receiver
-drops duplicates silently, so a restarted replay needs no other state, and
+drops duplicates, so a restarted replay needs no other state, and
 every flit keeps the module that the replay order first gave it.
 
 A failure or rejoin during a replay starts a new re-stripe from step 1.
@@ -445,11 +465,15 @@ on sideband are both served.
 
 After reset, and whenever the transmit map would be empty and becomes
 non-empty, a link runs the exchange of section 6.4 with the clear flag set.
-A flagged PROPOSE carries epoch 0 and sequence 0. The remote answers it by
-clearing only its receive direction (expected numbers from 0, delivered 255,
-receive epoch 0, every undelivered flit discarded) and answering CONFIRM with
-the flag. The proposer clears its own transmit direction (sequence 0, epoch 0,
-retry buffers empty, acknowledge 255) before sending.
+A flagged PROPOSE carries sequence 0 and, in its epoch field, the number of
+its copy, which is 0 for the first copy and one more (modulo 4) for each copy
+sent again. The remote answers it by clearing only its receive direction
+(expected numbers from 0, delivered 255, receive epoch that of the copy, every
+undelivered flit discarded) and answering CONFIRM with the flag and the same
+epoch. The proposer clears its own transmit direction (sequence 0, epoch 0,
+retry buffers empty, acknowledge 255) before sending, and its transmit epoch
+follows the copies, so the new session's flits carry the epoch of the last
+copy sent.
 
 A flagged PROPOSE tells a running side that the remote has been reset. That
 side leaves Active, closes FDI, clears its transmit direction and starts its
@@ -468,9 +492,24 @@ after the remote's clear. No data flit is sent in the quiet time; NOPs of a
 receive direction that is set up may be. An unflagged PROPOSE already issued
 in the cycle of the restart may still leave, and the remote drops it and
 counts SBERR. While in start-up the flagged PROPOSE is sent again every
-TIMEOUT cycles, counted from when the PROPOSE was due, until both directions
-are confirmed. Only a flagged PROPOSE from the remote confirms the
-receive direction in start-up, and acknowledges are ignored until Active.
+TIMEOUT cycles, counted from when the PROPOSE was due, until a CONFIRM of one
+of its copies arrives, and at once on a request. Only a flagged PROPOSE from
+the remote confirms the receive direction in start-up, and acknowledges are
+ignored until Active.
+
+Only the CONFIRM of the last copy sent confirms the transmit direction. A
+CONFIRM of an earlier copy is dropped and counted in SBERR, and it ends the
+resends on the timer, because the remote is then known to be serving and the
+last copy's CONFIRM follows in order. Sideband messages are served in order,
+so the remote has served every copy before the proposer sends its first data
+flit, and no copy can clear a receive direction that holds data of the new
+session. For the same reason no flit of the new session arrives while a copy
+is served. A flit that does arrive then was sent before the remote's clear and
+is dropped by the receive epoch or discarded with the undelivered flits. With
+the sideband round trip inside the 32-cycle quiet time (M1) and TIMEOUT at
+least 16, the timer leaves no more than two copies unanswered when the first
+CONFIRM returns, so the epoch of an earlier copy never equals that of the
+last.
 
 The receive direction counts as set up once the CONFIRM of a flagged PROPOSE
 has been sent. It stops counting at reset and when the transmit map leaves
@@ -483,14 +522,17 @@ flag restarts its transmit direction. Until the remote has sent the flag once
 since this side's reset, every flagged PROPOSE served while running counts as
 a request, so a remote that never sets the flag is still restarted. A request
 that arrives in the quiet time has no effect, and one that arrives in
-start-up resends the flagged PROPOSE at once and restarts the start-up timer.
+start-up sends a new copy of the flagged PROPOSE at once.
 A flagged PROPOSE that arrives in the cycle in which the link leaves Disabled
 is served after the link has left Disabled, so it sets up the receive
 direction, and the link's own flagged PROPOSE that follows carries no request.
 
 Received ack and NAK fields are ignored from reset, and from every clear of
-the transmit direction, until 32 cycles after the flagged CONFIRM, and those
-that arrive in that time are discarded, not applied later.
+the transmit direction, until 32 cycles after the CONFIRM of the last copy,
+and those that arrive in that time are discarded, not applied later. A flit
+whose acknowledge was discarded is sent again at the slice timeout, and the
+remote then carries the acknowledge again as a duplicate's answer (section
+5.1), so the flit retires and the link falls quiet.
 
 6.7 Empty map
 -------------
@@ -500,8 +542,8 @@ management flits and their responses, and data flits are dropped and counted.
 The protocol layer sends no data while the state is not Active. A side whose
 map empties sends no PROPOSE, and a PROPOSE with an empty map is accepted. A
 Disabled side counts as running, so a flagged PROPOSE restarts it as in
-section 6.6. A module that the remote's PROPOSE excluded may rejoin once its
-state returns to Active.
+section 6.6. A module that the remote reported as not live rejoins when a
+later PROPOSE of the remote reports it as live.
 
 7 Sideband
 ==========
@@ -522,6 +564,7 @@ Bits        Field
 27          clear flag
 26          request flag (flagged PROPOSE, section 6.6)
 25:24       epoch
+23:20       spare, live modules outside the map, bit m for module m (PROPOSE)
 19:16       map, bit m for module m (PROPOSE)
 7:0         first unacknowledged number (PROPOSE) or n_e (CONFIRM)
 =========== ============================================================
@@ -529,7 +572,7 @@ Bits        Field
 A CONFIRM whose epoch or clear flag is not the pending PROPOSE's, or that
 arrives when none is pending, is dropped and counted in SBERR. An unknown
 opcode is dropped and counted likewise. A PROPOSE that has no CONFIRM within
-TIMEOUT cycles is sent again.
+TIMEOUT cycles is sent again, a flagged one as a new copy (section 6.6).
 
 Either die can be reset alone, and in any order with the other, so both
 sides follow one rule to restore the credits. Credits are returned in sets,
@@ -612,7 +655,8 @@ while the PHY holds ``rdi_pl_trdy`` low (the first row is presented without
 waiting for it), for the first flits after a clear of the transmit
 direction, and on a slice whose retry buffer still holds unacknowledged
 entries of a replay. A slice starts a NOP only when an acknowledge, a
-receive epoch or a NAK has not yet been carried on its module.
+receive epoch or a NAK has not yet been carried on its module, or a
+duplicate at or before the acknowledge has arrived on it since.
 
 11 Floorplan
 ============

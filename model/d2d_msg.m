@@ -70,6 +70,7 @@ type
     request : boolean;
     epoch   : epoch_t;
     map     : map_t;
+    live    : map_t;
     seq     : seq_t;
     num     : num_t;
     life    : life_t;
@@ -107,6 +108,8 @@ type
   tx_t : record
     state       : txstate_t;
     flag        : boolean;
+    answered    : boolean;
+    copied      : boolean;
     settle      : boolean;
     next        : num_t;
     acked       : num_t;
@@ -114,6 +117,8 @@ type
     epoch       : epoch_t;
     map         : map_t;
     want        : map_t;
+    remote_live : map_t;
+    reported    : map_t;
     turn        : module_t;
     retry       : array [module_t] of retry_t;
     replay      : boolean;
@@ -314,6 +319,23 @@ begin
   return true;
 end;
 
+-- A re-stripe takes a sideband round trip and a freeze, so four of them
+-- outlast any flit in the PHY and no flit arrives after its epoch has come
+-- round again.
+function EpochInFlight(i: side_t; e: epoch_t): boolean;
+begin
+  for m: module_t do
+    for k: lane_t do
+      if k < lane[i][m].count then
+        if lane[i][m].flit[k].data & lane[i][m].flit[k].epoch = e then
+          return true;
+        endif;
+      endif;
+    endfor;
+  endfor;
+  return false;
+end;
+
 function NopModule(i: side_t): module_t;
 begin
   for m: module_t do
@@ -322,6 +344,19 @@ begin
     endif;
   endfor;
   return 0;
+end;
+
+-- a side wants the modules live at both ends, as last reported by the remote
+procedure UpdateWant(i: side_t);
+begin
+  for m: module_t do
+    tx[i].want[m] := seen[i][m] & tx[i].remote_live[m];
+  endfor;
+end;
+
+function Reported(i: side_t): boolean;
+begin
+  return SameMap(tx[i].reported, seen[i]);
 end;
 
 function Open(i: side_t): boolean;
@@ -497,6 +532,8 @@ procedure StartFlagged(i: side_t);
 begin
   ClearTx(i);
   tx[i].flag := true;
+  tx[i].answered := false;
+  tx[i].copied := false;
   tx[i].settle := false;
   tx[i].state := TX_QUIET;
   for m: module_t do
@@ -674,8 +711,11 @@ begin
       rx[j].nak[m] := NAK_DUE;
     endif;
   else
+    -- a duplicate that the acknowledge covers draws the acknowledge again
     assert d > HALF "sequence comparison outside half the space";
-    rx[j].news := true;
+    if (rx[j].expect + SEQS - 1 - f.num % SEQS) % SEQS < HALF then
+      rx[j].news := true;
+    endif;
   endif;
 end;
 
@@ -702,7 +742,11 @@ end;
 procedure ResetSide(i: side_t);
 begin
   seen[i] := up;
-  tx[i].want := up;
+  for m: module_t do
+    tx[i].remote_live[m] := true;
+  endfor;
+  tx[i].reported := up;
+  UpdateWant(i);
   tx[i].epoch := EPOCHS - 1;
   StartFlagged(i);
   rx[i].ready := false;
@@ -808,10 +852,26 @@ ruleset i: side_t do
     RestartReplay(i);
   endrule;
 
+  -- The flagged PROPOSE goes out again until a CONFIRM of one of its
+  -- copies has come back. A round trip inside the quiet time leaves room
+  -- for one timer copy before the first answer.
+  rule "start-up timer expires"
+    LanesEmpty(0)
+    & LanesEmpty(1)
+    & sideband[i].count = 0
+    & tx[i].flag
+    & tx[i].state = TX_WAIT
+    & !tx[i].answered
+    & !tx[i].copied
+  ==>
+  begin
+    tx[i].copied := true;
+    tx[i].state := TX_PROPOSE;
+  endrule;
+
   rule "begin re-stripe"
-    i = SOURCE
-    & (tx[i].state = TX_ACTIVE | tx[i].state = TX_REPLAY)
-    & !SameMap(tx[i].want, tx[i].map)
+    (tx[i].state = TX_ACTIVE | tx[i].state = TX_REPLAY)
+    & (!SameMap(tx[i].want, tx[i].map) | !Reported(i))
   ==>
   begin
     Freeze(i);
@@ -856,6 +916,7 @@ ruleset i: side_t do
   rule "send PROPOSE"
     tx[i].state = TX_PROPOSE
     & sideband[i].count < SIDEBAND
+    & !EpochInFlight(i, (tx[i].epoch + 1) % EPOCHS)
   ==>
   var msg: msg_t;
   begin
@@ -866,6 +927,8 @@ ruleset i: side_t do
     msg.request := tx[i].flag & !rx[i].ready;
     msg.epoch := tx[i].epoch;
     msg.map := tx[i].map;
+    msg.live := seen[i];
+    tx[i].reported := seen[i];
     msg.seq := (tx[i].acked + 1) % SEQS;
     msg.num := (tx[i].acked + 1) % LAPS;
     msg.life := tx[i].life;
@@ -1026,14 +1089,9 @@ ruleset j: side_t; cut: 0..3 do
     endif;
     LoadRx(j, msg.map, msg.epoch);
 
-    -- transmit map follows the remote's
-    for m: module_t do
-      if !msg.map[m] then
-        tx[j].want[m] := false;
-      elsif seen[j][m] then
-        tx[j].want[m] := true;
-      endif;
-    endfor;
+    -- the remote's own live modules, never an echo of this side's map
+    tx[j].remote_live := msg.live;
+    UpdateWant(j);
 
     undefine answer;
     answer.propose := false;
@@ -1086,6 +1144,9 @@ ruleset j: side_t do
         tx[j].first := true;
         tx[j].replay_next := ne;
       endif;
+    elsif tx[j].state = TX_WAIT & tx[j].flag & msg.flag then
+      -- the answer to an earlier copy
+      tx[j].answered := true;
     endif;
   endrule;
 
@@ -1131,7 +1192,7 @@ ruleset i: side_t; m: module_t do
   ==>
   begin
     seen[i][m] := up[m];
-    tx[i].want[m] := up[m];
+    UpdateWant(i);
   endrule;
 
 endruleset;
@@ -1166,9 +1227,10 @@ invariant "every unacknowledged flit is held in exactly one retry buffer"
     Owned(i)
   endforall;
 
-liveness "both directions can return to idle and open"
+liveness "both directions can return to idle and open on every live module"
   forall i: side_t do
-    tx[i].state = TX_ACTIVE
+    SameMap(tx[i].map, up)
+    & tx[i].state = TX_ACTIVE
     & rx[i].ready
     & !tx[i].replay
     & Unacked(i) = 0

@@ -215,7 +215,7 @@ package d2d_ref_pkg;
     logic       clear;
     logic       request;
     logic [1:0] epoch;
-    logic [3:0] unused_20;
+    logic [3:0] spare;
     logic [3:0] map;
     logic [7:0] unused_8;
     logic [7:0] seq;
@@ -284,6 +284,7 @@ package d2d_ref_pkg;
     // A sender whose flit waits for the PHY counts as idle at a freeze, as
     // in a remote whose idle status leaves out rows held at RDI.
     bit    idle_ignores_rdi;
+    int    startup_resend;
 
     // inputs of one cycle
     bit          active   [MODULES];
@@ -337,10 +338,13 @@ package d2d_ref_pkg;
     bit         tx_confirmed;
     logic [3:0] tx_map;
     logic [3:0] allowed;
-    logic [3:0] active_last;
+    logic [3:0] remote_live;
+    logic [3:0] reported;
     logic [1:0] tx_epoch;
     logic [1:0] proposed_epoch;
     bit         proposed_clear;
+    int         resend_timer;
+    bit         startup_answered;
     seq_t       next_seq;
     seq_t       ack_last;
     int         tx_turn;
@@ -407,6 +411,7 @@ package d2d_ref_pkg;
       startup_delay = 40;
       idle_ignores_rdi = 1'b0;
       nop_fill = 1'b0;
+      startup_resend = 0;
       deliver_period = 2;
       cycle = 0;
       foreach (active[m]) begin
@@ -439,12 +444,13 @@ package d2d_ref_pkg;
       tx_confirmed = 1'b0;
       tx_map = '0;
       allowed = 4'b1111;
-      for (int m = 0; m < MODULES; m++) begin
-        active_last[m] = active[m];
-      end
+      remote_live = 4'b1111;
+      reported = 4'b1111;
       tx_epoch = '0;
       proposed_epoch = '0;
       proposed_clear = 1'b0;
+      resend_timer = 0;
+      startup_answered = 1'b0;
       startup_wait = startup_delay;
       clear_transmit();
       foreach (sending[m]) begin
@@ -654,8 +660,8 @@ package d2d_ref_pkg;
         return;
       end
 
-      if (strict && proposal.clear && (proposal.epoch != 0 || proposal.seq != 0)) begin
-        fail($sformatf("clear PROPOSE with epoch %0d and sequence %0d", proposal.epoch, proposal.seq));
+      if (strict && proposal.clear && proposal.seq != 0) begin
+        fail($sformatf("clear PROPOSE with sequence %0d", proposal.seq));
       end
       if (strict && !proposal.clear && settled() && proposal.epoch != rx_epoch + 2'd1) begin
         fail($sformatf("PROPOSE epoch %0d follows receive epoch %0d", proposal.epoch, rx_epoch));
@@ -672,12 +678,10 @@ package d2d_ref_pkg;
         rx_before_load[m] = rx_row_index[m] != 0;
       end
       rx_map = proposal.map;
+      rx_epoch = proposal.epoch;
       if (proposal.clear) begin
-        rx_epoch = '0;
         expected_link = '0;
         last_disturbance = cycle;
-      end else begin
-        rx_epoch = proposal.epoch;
       end
       position = 0;
       for (int m = 0; m < MODULES; m++) begin
@@ -688,16 +692,9 @@ package d2d_ref_pkg;
       end
       rx_turn = 0;
       rx_cleared = proposal.clear;
-      sb_tx_queue.push_back(message(OPCODE_CONFIRM, proposal.clear, proposal.clear ? 2'd0 : proposal.epoch,
-                                    4'b0000, expected_link));
+      sb_tx_queue.push_back(message(OPCODE_CONFIRM, proposal.clear, proposal.epoch, 4'b0000, expected_link));
 
-      for (int m = 0; m < MODULES; m++) begin
-        if (!proposal.map[m]) begin
-          allowed[m] = 1'b0;
-        end else if (active[m]) begin
-          allowed[m] = 1'b1;
-        end
-      end
+      remote_live = proposal.map | proposal.spare;
 
       if (proposal.clear) begin
         rx_confirmed = 1'b1;
@@ -716,10 +713,31 @@ package d2d_ref_pkg;
         return;
       end
       if (tx_phase == TX_PROPOSED && proposed_clear) begin
-        sb_tx_queue.push_back(message(OPCODE_PROPOSE, 1'b1, 2'd0, tx_map, 8'd0, !rx_confirmed));
+        resend_flagged();
         return;
       end
       begin_clear_exchange(1'b1);
+    endfunction
+
+    // Each copy of the flagged PROPOSE carries the next epoch, and only the
+    // CONFIRM of the last copy sent completes the exchange.
+    function void resend_flagged();
+      tx_epoch++;
+      proposed_epoch = tx_epoch;
+      resend_timer = 0;
+      propose(message(OPCODE_PROPOSE, 1'b1, tx_epoch, tx_map, 8'd0, !rx_confirmed));
+    endfunction
+
+    // Every PROPOSE reports this side's own live modules, those outside
+    // the map in the spare field.
+    function void propose(message_t proposal);
+      reported = own_live();
+      proposal.spare = reported & ~proposal.map;
+      sb_tx_queue.push_back(proposal);
+    endfunction
+
+    function logic [3:0] own_live();
+      return active_map();
     endfunction
 
     function void check_started();
@@ -735,6 +753,9 @@ package d2d_ref_pkg;
       if (tx_phase != TX_PROPOSED || confirmation.epoch != proposed_epoch
           || confirmation.clear != proposed_clear) begin
         sb_errors++;
+        if (tx_phase == TX_PROPOSED && proposed_clear && confirmation.clear) begin
+          startup_answered = 1'b1;
+        end
 
         // the answer to a copy of a PROPOSE that was already confirmed
         if (stray_confirms > 0 && !confirmation.clear) begin
@@ -805,7 +826,7 @@ package d2d_ref_pkg;
 
     function void finish_freeze();
       logic [3:0] wanted;
-      wanted = active_map() & allowed;
+      wanted = own_live() & allowed & remote_live;
 
       if (freeze_clear) begin
         freeze_clear = 1'b0;
@@ -827,7 +848,9 @@ package d2d_ref_pkg;
         end
         proposed_epoch = '0;
         proposed_clear = 1'b1;
-        sb_tx_queue.push_back(message(OPCODE_PROPOSE, 1'b1, 2'd0, tx_map, 8'd0, !rx_confirmed));
+        resend_timer = 0;
+        startup_answered = 1'b0;
+        propose(message(OPCODE_PROPOSE, 1'b1, 2'd0, tx_map, 8'd0, !rx_confirmed));
         tx_phase = TX_PROPOSED;
         return;
       end
@@ -854,7 +877,7 @@ package d2d_ref_pkg;
       restripes++;
       proposed_epoch = tx_epoch;
       proposed_clear = 1'b0;
-      sb_tx_queue.push_back(message(OPCODE_PROPOSE, 1'b0, tx_epoch, tx_map, seq_t'(ack_last + 8'd1)));
+      propose(message(OPCODE_PROPOSE, 1'b0, tx_epoch, tx_map, seq_t'(ack_last + 8'd1)));
       tx_phase = TX_PROPOSED;
     endfunction
 
@@ -867,21 +890,19 @@ package d2d_ref_pkg;
     endfunction
 
     function void watch_modules();
-      logic [3:0] now;
       logic [3:0] wanted;
-      now = active_map();
-      allowed = allowed | (now & ~active_last);
-      active_last = now;
-      wanted = now & allowed;
+      bit         changed;
+      wanted = own_live() & allowed & remote_live;
+      changed = wanted != tx_map || own_live() != reported;
 
       case (tx_phase)
         TX_RUN, TX_REPLAY: begin
-          if (wanted != tx_map) begin
+          if (changed) begin
             begin_freeze(1'b0);
           end
         end
         TX_PROPOSED: begin
-          if (wanted != tx_map) begin
+          if (changed) begin
             restripe_again = 1'b1;
           end
         end
@@ -944,12 +965,22 @@ package d2d_ref_pkg;
         end
       end
 
+      // flagged PROPOSE sent again until a CONFIRM of one of its copies
+      if (tx_phase == TX_PROPOSED && proposed_clear && startup_resend > 0 && !startup_answered) begin
+        resend_timer++;
+        if (resend_timer >= startup_resend) begin
+          resend_flagged();
+        end
+      end else begin
+        resend_timer = 0;
+      end
+
       // phases
       case (tx_phase)
         TX_WAIT: begin
           if (startup_wait > 0) begin
             startup_wait--;
-          end else if ((active_map() & allowed) != 0) begin
+          end else if ((own_live() & allowed & remote_live) != 0) begin
             begin_clear_exchange(1'b0);
           end
         end
@@ -1203,6 +1234,8 @@ package d2d_ref_pkg;
       end else if (!seq_before(header.seq, expected[m])) begin
         seq_errors++;
         raise_nak(m);
+      end else if (!seq_before(seq_t'(expected_link - 8'd1), header.seq)) begin
+        carried_valid[m] = 1'b0;
       end
     endfunction
 

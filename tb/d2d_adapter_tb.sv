@@ -2826,6 +2826,242 @@ module d2d_adapter_tb;
   endtask
 
   // ====================================================================
+  // Start-up hold
+  // ====================================================================
+
+  // Both sides start together with the adapter's sideband slowed toward
+  // the remote, so each goes Active on the CONFIRM of its flagged PROPOSE.
+  // The adapter's flit on link A and the remote's on link B are
+  // acknowledged inside the sender's hold. Both must retire and RDI fall
+  // quiet.
+  // fail from a sequence that would otherwise run on in the same step
+  task automatic fail_now(string text);
+    fail(text);
+    wait_cycles(1);
+  endtask
+
+  // rows the remote sent or took in this cycle
+  function automatic int rows_moving(d2d_ref_link remote);
+    int count;
+    count = 0;
+    for (int m = 0; m < 4; m++) begin
+      count += int'(remote.tx_valid[m]) + int'(remote.rx_valid[m]);
+    end
+    return count;
+  endfunction
+
+  task automatic run_startup_ack_hold();
+    int start;
+    int busy_a;
+    int busy_b;
+    int sent_a;
+    int sent_b;
+    rst_n = 1'b0;
+    env_a.reset_remote(12);
+    env_b.reset_remote(12);
+    env_a.phy_latency = 1;
+    env_b.phy_latency = 1;
+    env_a.sb_up_delay = 20;
+    env_b.sb_up_delay = 20;
+    env_a.dut_burst = 1;
+    env_b.dut_burst = 1;
+    env_a.remote_burst = 0;
+    env_b.remote_burst = 1;
+    env_a.deliver_period = 1;
+    env_b.deliver_period = 1;
+    wait_cycles(8);
+    rst_n = 1'b1;
+    wait_active(LONG_WAIT, "start-up with the CONFIRM last");
+    start = cycle;
+    sent_a = env_a.data_flits_to_remote.sum();
+    sent_b = env_b.data_flits_to_remote.sum();
+
+    busy_a = 0;
+    busy_b = 0;
+    while (cycle - start < 1800) begin
+      wait_cycles(1);
+      if (cycle - start > 1200) begin
+        busy_a += rows_moving(env_a.remote);
+        busy_b += rows_moving(env_b.remote);
+      end
+    end
+    sent_a = env_a.data_flits_to_remote.sum() - sent_a;
+    sent_b = env_b.data_flits_to_remote.sum() - sent_b;
+    if (env_a.remote.held[0] || env_b.remote.held[0]) begin
+      fail_now($sformatf("the remote's flit 0 is not retired (remote timeouts A %0d B %0d)",
+                         env_a.remote.timeouts, env_b.remote.timeouts));
+    end
+    if (sent_a > 2 || sent_b > 2) begin
+      fail_now($sformatf("the adapter sent its one flit %0d and %0d times", sent_a, sent_b));
+    end
+    if (busy_a + busy_b > 0) begin
+      fail_now($sformatf("RDI not quiet: %0d and %0d busy cycles in the last 600", busy_a, busy_b));
+    end
+
+    env_a.sb_up_delay = 0;
+    env_b.sb_up_delay = 0;
+    env_a.phy_latency = 3;
+    env_b.phy_latency = 3;
+    env_a.deliver_period = 2;
+    env_b.deliver_period = 2;
+    drain("startup_ack_hold");
+  endtask
+
+  // ====================================================================
+  // Start-up PROPOSE sent again
+  // ====================================================================
+
+  // Count the remote's deliveries since its receive direction was last
+  // set up, and fail if a flagged PROPOSE clears it after data of the
+  // new session was delivered.
+  task automatic watch_remote_clear(d2d_ref_link remote, string link, inout int delivered);
+    if (remote.propose_seen && remote.rx_cleared && delivered > 0) begin
+      fail_now($sformatf("remote %s served a flagged PROPOSE after delivering %0d flits of the new session",
+                         link, delivered));
+    end
+    if (remote.rx_cleared) begin
+      delivered = 0;
+    end
+    delivered += int'(remote.delivered);
+  endtask
+
+  task automatic run_startup_resend();
+    int start;
+    int delivered_a;
+    int delivered_b;
+    int copies_answered;
+
+    // The remote is reset, and the adapter's flagged PROPOSE is sent again
+    // before the CONFIRM of the first returns over a slow sideband.
+    env_a.mgmt_write(REG_TIMEOUT, 32'd30);
+    env_b.mgmt_write(REG_TIMEOUT, 32'd30);
+    mgmt_wait("short timeout");
+    env_a.sb_up_delay = 28;
+    env_b.sb_up_delay = 28;
+    traffic(1'b1);
+    wait_cycles(100);
+    env_a.reset_remote(12);
+    env_b.reset_remote(12);
+    delivered_a = 0;
+    delivered_b = 0;
+    start = cycle;
+    while (cycle - start < 600) begin
+      wait_cycles(1);
+      watch_remote_clear(env_a.remote, "A", delivered_a);
+      watch_remote_clear(env_b.remote, "B", delivered_b);
+    end
+    wait_active(LONG_WAIT, "reset of the remote with a slow sideband");
+    env_a.sb_up_delay = 0;
+    env_b.sb_up_delay = 0;
+    drain("flagged PROPOSE sent again by the adapter");
+
+    // The adapter is reset, and the remote sends its flagged PROPOSE again
+    // before the CONFIRM of the first returns, 10 cycles each way. The
+    // remote counts the CONFIRM of an earlier copy as a sideband error.
+    env_a.sb_up_delay = 8;
+    env_b.sb_up_delay = 8;
+    env_a.sb_down_delay = 8;
+    env_b.sb_down_delay = 8;
+    env_a.remote.startup_resend = 16;
+    env_b.remote.startup_resend = 20;
+    traffic(1'b1);
+    wait_cycles(100);
+    copies_answered = env_a.remote.sb_errors + env_b.remote.sb_errors;
+    pulse_reset(8);
+    wait_active(LONG_WAIT, "reset of the adapter with the remote's PROPOSE sent again");
+    wait_cycles(300);
+    if (env_a.remote.sb_errors + env_b.remote.sb_errors == copies_answered) begin
+      fail_now("the remote's CONFIRM of its first copy did not come back after a second copy");
+    end
+    env_a.remote.startup_resend = 0;
+    env_b.remote.startup_resend = 0;
+    env_a.sb_up_delay = 0;
+    env_b.sb_up_delay = 0;
+    env_a.sb_down_delay = 0;
+    env_b.sb_down_delay = 0;
+    drain("flagged PROPOSE sent again by the remote");
+  endtask
+
+  // ====================================================================
+  // Crossing PROPOSE messages
+  // ====================================================================
+
+  // After each event both sides must settle on the full map within a few
+  // re-stripes and then send no further PROPOSE.
+  task automatic expect_settled(string why);
+    int start;
+    int proposes [4];
+    start = cycle;
+    while (!(all_active() && env_a.remote.tx_map == 4'hF && env_a.remote.rx_map == 4'hF
+             && env_b.remote.tx_map == 4'hF && env_b.remote.rx_map == 4'hF)) begin
+      wait_cycles(1);
+      if (cycle - start > 1500) begin
+        fail_now($sformatf("%s: no settled full map after 1500 cycles (adapter PROPOSE %0d and %0d, %s %0d and %0d)",
+                           why, env_a.dut_proposes, env_b.dut_proposes, "remote re-stripes",
+                           env_a.remote.restripes, env_b.remote.restripes));
+      end
+    end
+    proposes[0] = env_a.dut_proposes;
+    proposes[1] = env_b.dut_proposes;
+    proposes[2] = env_a.remote.restripes;
+    proposes[3] = env_b.remote.restripes;
+    wait_cycles(300);
+    if (env_a.dut_proposes != proposes[0] || env_b.dut_proposes != proposes[1]
+        || env_a.remote.restripes != proposes[2] || env_b.remote.restripes != proposes[3]) begin
+      fail_now($sformatf("%s: PROPOSE messages go on after the full map was reached", why));
+    end
+  endtask
+
+  task automatic run_propose_cross();
+    env_a.mgmt_write(REG_TIMEOUT, 32'd200);
+    env_b.mgmt_write(REG_TIMEOUT, 32'd200);
+    mgmt_wait("timeout setting");
+
+    // two-cycle excursion of module 1 at both ends of an idle link
+    wait_cycles(50);
+    env_a.set_module(1, 1'b0);
+    env_b.set_module(1, 1'b0);
+    wait_cycles(2);
+    env_a.set_module(1, 1'b1);
+    env_b.set_module(1, 1'b1);
+    expect_settled("two-cycle excursion of module 1");
+
+    // outages of 4 to 12 cycles under traffic
+    traffic(1'b1);
+    for (int length = 4; length <= 12; length += 2) begin
+      wait_cycles(100);
+      env_a.set_module(2, 1'b0);
+      env_b.set_module(0, 1'b0);
+      wait_cycles(length);
+      env_a.set_module(2, 1'b1);
+      env_b.set_module(0, 1'b1);
+      expect_settled($sformatf("outage of %0d cycles", length));
+    end
+
+    // a module taken out by MODULE_ENABLE and back before the answer
+    env_a.mgmt_write(REG_MODULE_ENABLE, 32'hB);
+    env_b.mgmt_write(REG_MODULE_ENABLE, 32'hE);
+    env_a.mgmt_write(REG_MODULE_ENABLE, 32'hF);
+    env_b.mgmt_write(REG_MODULE_ENABLE, 32'hF);
+    mgmt_wait("MODULE_ENABLE out and back");
+    expect_settled("MODULE_ENABLE out and back");
+
+    // the same write meeting the return of another module
+    env_a.set_module(3, 1'b0);
+    env_b.set_module(2, 1'b0);
+    wait_cycles(60);
+    env_a.mgmt_write(REG_MODULE_ENABLE, 32'hD);
+    env_b.mgmt_write(REG_MODULE_ENABLE, 32'h7);
+    env_a.set_module(3, 1'b1);
+    env_b.set_module(2, 1'b1);
+    env_a.mgmt_write(REG_MODULE_ENABLE, 32'hF);
+    env_b.mgmt_write(REG_MODULE_ENABLE, 32'hF);
+    mgmt_wait("MODULE_ENABLE write meeting a return");
+    expect_settled("MODULE_ENABLE write meeting a return");
+    drain("propose_cross");
+  endtask
+
+  // ====================================================================
   // Main sequence and watchdog
   // ====================================================================
 
@@ -2862,6 +3098,9 @@ module d2d_adapter_tb;
       "rx_dropped_row": run_rx_dropped_row();
       "freeze_queued_rows": run_freeze_queued_rows();
       "state_blip":    run_state_blip();
+      "startup_ack_hold": run_startup_ack_hold();
+      "startup_resend": run_startup_resend();
+      "propose_cross": run_propose_cross();
       default:         fail($sformatf("unknown test %s", test));
     endcase
 

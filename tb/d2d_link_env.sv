@@ -109,6 +109,9 @@ module d2d_link_env
   int          latency_to_dut [4];
   seq_t        drop_seq_to_dut [$];
   int          seq_fault_kind;
+  int          phy_latency;
+  int          sb_up_delay;
+  int          sb_down_delay;
   seq_t        seq_fault_value;
 
   // reset tracking
@@ -157,6 +160,16 @@ module d2d_link_env
   bit          sb_down_valid   [SB_LATENCY];
   bit          sb_down_credit  [SB_LATENCY];
   bit          sb_down_held    [SB_LATENCY];
+
+  // extra sideband path delay, ahead of the channel
+  typedef struct {
+    bit          valid;
+    logic [31:0] message;
+    bit          credit;
+    bit          held;
+  } sideband_slot_t;
+  sideband_slot_t sb_up_line   [$];
+  sideband_slot_t sb_down_line [$];
 
   // FDI driver
   bit          driver_busy;
@@ -221,6 +234,7 @@ module d2d_link_env
   int          dut_rx_ready_cycle;
   int          answerable;
   bit          dut_flag_pending;
+  logic [1:0]  dut_flag_epoch;
   bit          dut_map_emptied;
   int          disabled_exit_cycle;
   int          flag_delivery_cycle;
@@ -546,6 +560,12 @@ module d2d_link_env
     return 1'b0;
   endfunction
 
+  // The latency of both directions, when a test sets it, overrides the
+  // latency of each module toward the adapter.
+  function automatic int dut_latency(int m);
+    return (phy_latency != PHY_LATENCY) ? phy_latency : latency_to_dut[m];
+  endfunction
+
   function automatic bit phy_to_dut_empty(int m);
     for (int k = 0; k < PHY_LATENCY_MAX; k++) begin
       if (to_dut_valid[m][k]) begin
@@ -647,6 +667,9 @@ module d2d_link_env
     measure_latency = 1'b0;
     seq_fault_kind = FAULT_NONE;
     seq_fault_value = '0;
+    phy_latency = PHY_LATENCY;
+    sb_up_delay = 0;
+    sb_down_delay = 0;
     reset_low = 1'b1;
     reset_fall_cycle = 0;
     reset_rise_cycle = 0;
@@ -703,6 +726,7 @@ module d2d_link_env
     dut_rx_ready_cycle = 0;
     answerable = 0;
     dut_flag_pending = 1'b1;
+    dut_flag_epoch = '0;
     dut_map_emptied = 1'b0;
     disabled_exit_cycle = NEVER;
     flag_delivery_cycle = NEVER;
@@ -803,6 +827,11 @@ module d2d_link_env
       // their own credits, so the four credits given back leave them out.
       foreach (sb_up_valid[k]) begin
         if (sb_up_valid[k] && !remote.sb_rule_only) begin
+          remote.sb_credit_owed--;
+        end
+      end
+      foreach (sb_up_line[k]) begin
+        if (sb_up_line[k].valid) begin
           remote.sb_credit_owed--;
         end
       end
@@ -946,8 +975,8 @@ module d2d_link_env
     int      serial;
 
     for (int m = 0; m < 4; m++) begin
-      remote.rx_valid[m] = to_remote_valid[m][PHY_LATENCY-1];
-      remote.rx_row[m] = to_remote_row[m][PHY_LATENCY-1];
+      remote.rx_valid[m] = to_remote_valid[m][phy_latency-1];
+      remote.rx_row[m] = to_remote_row[m][phy_latency-1];
       if (phy_delay > 0) begin
         delay_to_remote[m].push_back('{valid: remote.rx_valid[m], row: remote.rx_row[m], index: 0});
         remote.rx_valid[m] = 1'b0;
@@ -1431,9 +1460,9 @@ module d2d_link_env
     int      index;
 
     for (int m = 0; m < 4; m++) begin
-      valid = to_dut_valid[m][latency_to_dut[m]-1];
-      row = to_dut_row[m][latency_to_dut[m]-1];
-      index = to_dut_row_index[m][latency_to_dut[m]-1];
+      valid = to_dut_valid[m][dut_latency(m)-1];
+      row = to_dut_row[m][dut_latency(m)-1];
+      index = to_dut_row_index[m][dut_latency(m)-1];
       if (phy_delay > 0) begin
         delay_to_dut[m].push_back('{valid: valid, row: row, index: index});
         valid = 1'b0;
@@ -1635,7 +1664,7 @@ module d2d_link_env
     if (sb_lp_cfg_vld && !reset_low && incoming.opcode == OPCODE_PROPOSE) begin
       proposed = 1'b1;
       freezing = 1'b0;
-      proposed_epoch = incoming.clear ? 2'd0 : incoming.epoch;
+      proposed_epoch = incoming.epoch;
     end
 
     // A PROPOSE goes out only from start-up or a re-stripe.
@@ -1644,10 +1673,48 @@ module d2d_link_env
       fail($sformatf("PROPOSE %08h sent in FDI state %b", sb_lp_cfg, fdi_pl_state_sts));
     end
 
+    // A shorter delay takes effect as empty slots leave the line.
+    if (sb_up_delay > 0 || sb_up_line.size() > 0) begin
+      sb_up_line.push_back('{valid: sb_up_valid[0], message: sb_up_message[0], credit: sb_up_credit[0],
+                             held: 1'b0});
+      sb_up_valid[0] = 1'b0;
+      sb_up_credit[0] = 1'b0;
+      while (sb_up_line.size() > sb_up_delay + 1 && !sb_up_line[0].valid && !sb_up_line[0].credit) begin
+        void'(sb_up_line.pop_front());
+      end
+      if (sb_up_line.size() > sb_up_delay) begin
+        sb_up_valid[0] = sb_up_line[0].valid;
+        sb_up_message[0] = sb_up_line[0].message;
+        sb_up_credit[0] = sb_up_line[0].credit;
+        void'(sb_up_line.pop_front());
+      end
+    end
+    if (sb_down_delay > 0 || sb_down_line.size() > 0) begin
+      sb_down_line.push_back('{valid: sb_down_valid[0], message: sb_down_message[0], credit: sb_down_credit[0],
+                               held: sb_down_held[0]});
+      sb_down_valid[0] = 1'b0;
+      sb_down_credit[0] = 1'b0;
+      sb_down_held[0] = 1'b0;
+      while (sb_down_line.size() > sb_down_delay + 1 && !sb_down_line[0].valid && !sb_down_line[0].credit) begin
+        void'(sb_down_line.pop_front());
+      end
+      if (sb_down_line.size() > sb_down_delay) begin
+        sb_down_valid[0] = sb_down_line[0].valid;
+        sb_down_message[0] = sb_down_line[0].message;
+        sb_down_credit[0] = sb_down_line[0].credit;
+        sb_down_held[0] = sb_down_line[0].held;
+        void'(sb_down_line.pop_front());
+      end
+    end
+
     if (blocked) begin
       for (int k = 0; k < SB_LATENCY; k++) begin
         sb_down_valid[k] = 1'b0;
         sb_down_credit[k] = 1'b0;
+      end
+      foreach (sb_down_line[k]) begin
+        sb_down_line[k].valid = 1'b0;
+        sb_down_line[k].credit = 1'b0;
       end
     end
     if (!reset_low) begin
@@ -1709,6 +1776,7 @@ module d2d_link_env
       end
       dut_quiet_check = 1'b0;
       dut_flag_pending = 1'b1;
+      dut_flag_epoch = incoming.epoch;
       dut_map_emptied = 1'b0;
       ack_record_from = NEVER;
       dut_flagged_proposes++;
@@ -1742,7 +1810,8 @@ module d2d_link_env
         learn_cycle = cycle;
       end
     end
-    if (valid && delivered.opcode == OPCODE_CONFIRM && delivered.clear && !held && dut_flag_pending) begin
+    if (valid && delivered.opcode == OPCODE_CONFIRM && delivered.clear && !held && dut_flag_pending
+        && delivered.epoch == dut_flag_epoch) begin
       dut_flag_pending = 1'b0;
       ack_record_from = cycle + ACK_SETTLE + 8;
     end
