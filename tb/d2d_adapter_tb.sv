@@ -2259,6 +2259,51 @@ module d2d_adapter_tb;
     end
   endtask
 
+  // A remote held in reset past every repeat gets the adapter's first set
+  // and three more, 64 cycles apart, and then no credit until its release.
+  localparam int UNANSWERED_HOLD = 400;
+
+  task automatic expect_unanswered_sets(string why);
+    int         starts [2][$];
+    int         credits [2];
+    bit   [1:0] held;
+    logic [1:0] credit;
+    logic [1:0] credit_before;
+
+    while (rst_n !== 1'b1) begin
+      wait_cycles(1);
+    end
+    credits = '{0, 0};
+    credit_before = 2'b00;
+    do begin
+      wait_cycles(1);
+      held = {env_b.remote_reset_cycles > 0, env_a.remote_reset_cycles > 0};
+      credit = {sb_b_lp_cfg_crd, sb_a_lp_cfg_crd};
+      for (int link = 0; link < 2; link++) begin
+        if (held[link] && credit[link] === 1'b1) begin
+          credits[link]++;
+          if (credit_before[link] !== 1'b1) begin
+            starts[link].push_back(cycle);
+          end
+        end
+      end
+      credit_before = credit;
+    end while (held != 2'b00);
+
+    for (int link = 0; link < 2; link++) begin
+      if (starts[link].size() != SB_SET_REPEATS + 1 || credits[link] != 4 * (SB_SET_REPEATS + 1)) begin
+        fail($sformatf("%s: link %s returned %0d sets (%0d credits) to a remote in reset, %0d sets of 4 expected",
+                       why, link ? "B" : "A", starts[link].size(), credits[link], SB_SET_REPEATS + 1));
+      end
+      for (int i = 1; i < starts[link].size(); i++) begin
+        if (starts[link][i] - starts[link][i-1] != SB_SET_SPACING) begin
+          fail($sformatf("%s: link %s started set %0d %0d cycles after the one before, %0d expected",
+                         why, link ? "B" : "A", i + 1, starts[link][i] - starts[link][i-1], SB_SET_SPACING));
+        end
+      end
+    end
+  endtask
+
   // The remote is reset with the adapter and released later, so the
   // adapter's first credits reach it in reset. Then the reverse order, with
   // a remote that knows of the adapter's reset only through the credits.
@@ -2278,6 +2323,15 @@ module d2d_adapter_tb;
       wait_active(LONG_WAIT, why);
       expect_credits_settled(why);
     end
+
+    why = $sformatf("the remote's release %0d cycles after the adapter's reset window", UNANSWERED_HOLD);
+    env_a.remote_release_after = UNANSWERED_HOLD;
+    env_b.remote_release_after = UNANSWERED_HOLD + 5;
+    pulse_reset(8);
+    expect_unanswered_sets(why);
+    expect_credits_restored(why);
+    wait_active(LONG_WAIT, why);
+    expect_credits_settled(why);
     env_a.remote_release_after = 0;
     env_b.remote_release_after = 0;
 
