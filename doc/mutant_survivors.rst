@@ -23,13 +23,11 @@ adapter's ports to be caught.
 ========= ================================== ============================================== ==========
 Mutant    Place                              Change                                         Verdict
 ========= ================================== ============================================== ==========
-top 15    ``d2d_tx_framer`` line 387         bit 0 of ``stage_written | write_bit`` stuck   equivalent
-          (slice 7)                          at 1 in ``written_next``
-top 21    ``d2d_rx_checker`` line 759        ``~rows_held[7]`` stuck at 1 in case item      open
+top 6     ``d2d_sideband`` line 225          ``repeats_left - 2'd1`` becomes                caught
+          (link B)                           ``repeats_left - 2'd0``
+top 21    ``d2d_rx_checker`` line 770        ``~rows_held[7]`` stuck at 1 in case item      open
           (slice 1)                          ``4'b0101`` of ``ready_rows``
-top 90    ``d2d_rx_checker`` line 487        ``~row_deferred`` stuck at 1 in ``row_direct`` equivalent
-          (slice 6)
-top 105   ``d2d_tx_framer`` line 624         ``queue_count > 0`` for queue slot 0 becomes   equivalent
+top 108   ``d2d_tx_framer`` line 643         ``queue_count > 0`` for queue slot 0 becomes   equivalent
           (slice 1)                          ``queue_count > 1`` in ``header_in_flight``
 slice 6   ``d2d_rx_checker``, landing_seq    reset value of one entry is 64                 unobservable
 slice 8   ``d2d_tx_framer`` line 270         ``current_entry`` is always ``send_entry``     equivalent
@@ -42,44 +40,27 @@ slice 110 ``d2d_retry_engine`` line 367      ``pending_rewind`` inverted        
 2 Reasons
 =========
 
-**top 105.** ``header_in_flight`` is read only through ``nop_needed`` by
+**top 6.** The mutant leaves the repeat count of link B's sideband
+(``repeats_left``) at three, so a side whose credit count has not reached four
+since its reset returns a set every 64 cycles without limit. The datasheet
+(section 7) allows three repeats after the first set. Where the remote returns
+its credits within the first three repeats, the count reaches four and ends
+the repeats in both designs, and every other reset in the testbench ends
+them that way. The ``sb_credit_late_reset`` run now also holds the
+remote in reset for 400 cycles after the adapter's reset window, so that no
+credit comes back, and requires exactly four sets of four credits, 64 cycles
+apart, until the remote is released. The mutant is caught (section 3).
+
+**top 108.** ``header_in_flight`` is read only through ``nop_needed`` by
 ``start_nop``, which also needs ``send_busy`` low. The two versions differ
-only when the header row stands alone in queue slot 0, and then at most row 1
-of its flit has been issued behind it, so the sender is still busy and no NOP
-can start.
-
-**top 15.** ``stage_written`` is read only while the stage holds a data flit
-(``STAGE_DATA``), and a data flit enters the stage only with beat 0, which
-clears ``stage_written`` and picks row 0 for the stage writer. That pick is
-kept until row 0 is written, and only a replay read on macro 0 can hold it
-back (datasheet, section 4.3). The mutant therefore sets bit 0 early only in
-cycles in which the row 0 pick still waits and no other row has been written.
-In those cycles the waiting pick keeps macro 0 from the sender, so
-``free_start`` blocks a start and ``free_held`` blocks a send that waits to
-issue its row 0, and neither ``readable_start`` nor ``readable_held`` decides
-an issue. The writer's ``rows_left`` leaves out the picked row anyway, and
-``written_next`` cannot reach all ones, so the stage never empties early.
-Outside ``STAGE_DATA`` the bit is not read, and the next beat 0 clears it.
-With the mutant applied by hand to every slice, all 12 bench runs pass and
-every adapter output matches the unmodified design in every cycle. A probe on
-the unmodified design found no cycle in any run in which the row 0 pick
-waited, so the runs do not reach the one state in which the mutant acts on a
-data flit, and the verdict rests on the argument above.
-
-**top 90.** A received row that meets a landing-buffer fetch on its macro
-waits one cycle in the deferred register (``row_deferred``). With the mutant
-``row_direct`` is also set in that cycle, but the fetch takes the macro's
-pins, because at a depth of 16 each buffer has one macro per row parity and
-the row and the fetch share a parity. The row is still written from the
-deferred register a cycle later, as without the mutant. The only other reader
-of ``row_direct`` is ``landed``, which then marks the row one cycle early, in
-the cycle in which ``deferred_valid`` holds that row. ``landed`` is read only
-through ``available`` into ``fetch_allowed``, and in that cycle
-``fetch_allowed`` excludes every row of the deferred row's parity, so no fetch
-changes. With the mutant applied by hand to every slice, all 12 bench runs
-pass and every adapter output matches the unmodified design in every cycle.
-A probe on the unmodified design found a deferred row in 11 of the 12 runs
-(all but ``latency``), 135 to 1,571 times per run in slice 6.
+only when the header row stands alone in queue slot 0 with no header in the
+return register. At most row 1 of its flit has then been issued behind it, and
+``send_busy`` falls only with the issue of row 7 or when the module leaves
+Active, which also empties the queue. The sender is therefore still busy and
+no NOP can start in either version. A probe in a copy of the RTL outside the
+repository finds the state 37,733 times in all 24 runs of the testbench (4,460
+times in slice 1), every time with ``send_busy`` high. The same change was
+drawn earlier as top 105.
 
 **slice 6.** The merge reads ``sts_rx_seq`` only together with
 ``sts_rx_valid``, and a slice reports valid only for a flit whose landing
@@ -215,18 +196,28 @@ of 30 and 18 of 20, with survivors top 15, 21, 90 and 105. Top 111 is no
 longer drawn, and top 21 is now drawn as a stuck pin in the same case item.
 Top 15 and top 90 were applied by hand to every slice, and all 12 runs of the
 testbench passed with every adapter output equal, cycle by cycle, to the
-unmodified design's.
+unmodified design's. Later changes to the RTL moved the lines, and the
+adapter's check on commit 33d0ae9 caught 28 of 30 and 19 of 20, with
+survivors top 6, 21 and 108. The check itself now proves top 15 and top 90
+equivalent, and top 108 is top 105 on its new line. Top 6 was run from the
+check's own mutated netlist (``+signoff_mutant=6``) against the testbench
+with the longer remote reset in ``sb_credit_late_reset``, and the check then
+ran again on commit 5924e5d and caught 29 of 30 and 19 of 20, with survivors
+top 21 and 108.
 
-========= ======================= ===============================================
-Mutant    Result                  First failure
-========= ======================= ===============================================
-slice 19  ``replay_faults`` fails cycle 4417 on link A, serial 1266 (sequence
-                                  30) delivered on FDI with rows that differ
-                                  from those sent, and likewise on link B
-slice 110 ``crc_nak`` fails       cycle 3877 on link A, module 0 idle with the
-                                  PHY ready between the flit begun after the
-                                  NAK and the resend, in 15 resends on link A
-                                  and 16 on link B
-top 21    every run passes        none, in slice 1 alone or in all slices, and
-                                  every adapter output keeps its cycle
-========= ======================= ===============================================
+========= ========================== ===============================================
+Mutant    Result                     First failure
+========= ========================== ===============================================
+slice 19  ``replay_faults`` fails    cycle 4417 on link A, serial 1266 (sequence
+                                     30) delivered on FDI with rows that differ
+                                     from those sent, and likewise on link B
+slice 110 ``crc_nak`` fails          cycle 3877 on link A, module 0 idle with the
+                                     PHY ready between the flit begun after the
+                                     NAK and the resend, in 15 resends on link A
+                                     and 16 on link B
+top 6     ``sb_credit_late_reset``   cycle 3722, link B returned 7 sets (28
+          fails                      credits) to a remote in reset, 4 sets of 4
+                                     expected
+top 21    every run passes           none, in slice 1 alone or in all slices, and
+                                     every adapter output keeps its cycle
+========= ========================== ===============================================
