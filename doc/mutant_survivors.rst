@@ -25,9 +25,9 @@ Mutant    Place                              Change                             
 ========= ================================== ============================================== ==========
 top 6     ``d2d_sideband`` line 225          ``repeats_left - 2'd1`` becomes                caught
           (link B)                           ``repeats_left - 2'd0``
-top 21    ``d2d_rx_checker`` line 770        ``~rows_held[7]`` stuck at 1 in case item      open
+top 21    ``d2d_rx_checker`` line 786        ``~rows_held[7]`` stuck at 1 in case item      open
           (slice 1)                          ``4'b0101`` of ``ready_rows``
-top 108   ``d2d_tx_framer`` line 643         ``queue_count > 0`` for queue slot 0 becomes   equivalent
+top 108   ``d2d_tx_framer`` line 651         ``queue_count > 0`` for queue slot 0 becomes   equivalent
           (slice 1)                          ``queue_count > 1`` in ``header_in_flight``
 slice 6   ``d2d_rx_checker``, landing_seq    reset value of one entry is 64                 unobservable
 slice 8   ``d2d_tx_framer`` line 270         ``current_entry`` is always ``send_entry``     equivalent

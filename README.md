@@ -28,21 +28,38 @@ row miss ran through the decode); the function is unchanged. Both
 levels are synthesized at full size (8 slices, 32 macros, DEPTH 16) and
 placed on the floorplan of the specification.
 
-The slice is **signed off**: the sign-off command's full run on slice run 14
-(`signoff run signoff/d2d_slice.toml -j 8 --record`) ends in SIGNOFF PASS
-(`runs/slice_route.rst` section 18, `runs/signoff.csv`). Run 14 is the
-build of commit 320fabc by `make` (transmit stage of commit 06698b3,
-timing-driven placement), and the build now holds it. Its final extraction
+Verification against the specification and the interface specification
+then found defects of the receive stage, the retry engine, the replay, the
+re-stripe and start-up rules, the sideband credits, the full-rate window and
+the scan shift constraints. Each is mended after the freeze with a
+regression run that fails before its mend and passes after it (merge commits
+66eda39 to b35cfb8, the runs listed under Use). The rules that changed stand
+in the specification: the window of DEPTH x N flits (section 4.2), a
+duplicate that makes its module carry the acknowledge again (section 5.1),
+the acknowledges that are applied and the voiding of a flit whose
+acknowledge stepped 64 times while it was sent (sections 3.2 and 6.1), the
+live-module report that every PROPOSE carries in bits 23:20, so that no side
+takes the remote's map (sections 6.3 and 7), the freeze and quiet time that
+wait for every flit begun and the numbered copies of the start-up PROPOSE
+(sections 6.4 and 6.6), and the sideband credit sets (section 7). The scan
+shift mode now holds the scan flops' SE pins rather than `scan_en`, so the
+flops behind clock gates are timed in that mode. The RTL of both levels has
+therefore changed since the layouts below were made.
+
+Slice run 14, of commit 320fabc, was **signed off**: the sign-off
+command's full run on it (`signoff run signoff/d2d_slice.toml -j 8
+--record`) ends in SIGNOFF PASS (`runs/slice_route.rst` section 18,
+`runs/signoff.csv`). Run 14 is the build of commit 320fabc by `make`
+(transmit stage of commit 06698b3, timing-driven placement). Its final extraction
 reads setup +2.2 ps at SS and hold +2.2 ps at FF in the flow's report, and
 the sign-off run setup +2.9 ps at SS and hold +2.2 ps at FF, with no router
-marker, port skew 19.9 ps at SS against 44.4 ps, static drop 0.49% on VDD and 0.36% on VSS and the slice's utilization at 54.5% with
-macros. Run 13 (setup -41.8 ps at SS, 373 endpoints behind the slot and
+marker, port skew 19.9 ps at SS against 44.4 ps, static drop 0.49% on VDD
+and 0.36% on VSS and the slice's utilization at 54.5% with macros. Run 13 (setup -41.8 ps at SS, 373 endpoints behind the slot and
 control ports) and the trials that did not close it (useful skew, split
 long wires, a decode pulled toward its ports, a resistance-aware global
 route; sections 13 to 17) are kept in the record. The top's routed runs
 below were made on run 13's views. On run 14's views the top was taken to
-global route only (run top18, in a build folder of its own; the build keeps
-top17): its clock stage estimates 608.5 ps of insertion and 66.2 ps of skew
+global route only (run top18, in a build folder of its own): its clock stage estimates 608.5 ps of insertion and 66.2 ps of skew
 (top16: 623.3 and 81.7 ps), and its global route overflows by 1,434,557,
 as top16's did (`runs/top_route.rst` section 23).
 The top has been placed and given its clock tree on run 12's views
@@ -99,22 +116,22 @@ models at 6.0% for VDD and 4.8% for VSS (`runs/top_ir.rst`). Every miss is
 listed in `signoff/pending`.
 
 The following table sets the specification's targets against the measured
-figures. Bench and coverage figures of the adapter come from the RTL and
-bench of commit d44a1f9 (`make bench`, `signoff run --only
-mutants,coverage`). The adapter's mutant figures come from the bench with
-the stalled resend of every retry entry; the slice's come from the full
-sign-off runs of slice runs 11 and 12, with the bench of commit a0739e4, which adds
-the resend-timing and repeated-PROPOSE cases. `doc/mutant_survivors.rst`
-gives the reason of each survivor. Implementation figures come from the runs
+figures. Bench, coverage and the adapter's mutant figures come from the RTL
+and bench of commit b35cfb8 (`make bench`, `signoff run --only
+mutants,coverage`), with the regression runs of the two extra benches. The
+slice's mutant figures come from the full sign-off runs of slice runs 12 to
+14, with the bench of commit a0739e4. `doc/mutant_survivors.rst` gives the
+reason of each survivor. Implementation figures come from the runs
 recorded in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput, full width | 4 flits / 9 cycles | 4.0 | bench `workload` |
 | Throughput, one module out | 3 flits / 9 cycles | 3.0 | bench `workload` |
+| Full rate up to an acknowledge loop of DEPTH x 9 cycles | 144 cycles | 4.0 flits / 9 cycles at a loop of 144 cycles, 3.76 at 146 (a window of (DEPTH - 1) x N + 1 flits gave 3.76 at 147) | regression run `window_full_loop`, commit b35cfb8 |
 | Latency FDI to RDI | at most 6 cycles | 5 | bench `latency` |
 | Latency RDI to FDI | at most 8 cycles | 4 | bench `latency` |
-| Coverage, lines and branches | at least 90% | 99.4%, 99.3% | `signoff --only coverage` |
+| Coverage, lines and branches | at least 90% | 99.4%, 99.4% with the regression runs; 99.0%, 99.0% by the main bench alone | `signoff --only coverage`, commit b35cfb8 |
 | Mutants caught, adapter | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (test command on commit d515054) | `signoff --only mutants` |
 | Mutants caught, slice | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | full sign-off runs of slice runs 12, 13 and 14 |
 | Slice cells at synthesis | 22,000 planned, 66,000 limit | 44,134 | slice synthesis of commit 6c5f689 |
@@ -187,6 +204,26 @@ mutant and coverage checks, the four-state reset check, the slice through
 placement with the flow's own checks and its scan shift simulation, the early
 constraint checks of both levels, and the floorplan and scan target check
 and the placement check (each with its negative case).
+
+The bench check runs the twelve runs of `design.json`. The regression runs
+below stand in two `[[extra_bench]]` tables of `signoff/d2d_adapter.toml`,
+which the sign-off command runs under its coverage and mutant checks, so
+`make test` runs them too. Each failed on the RTL before its mend.
+
+| Run | Rule (specification section) | What it checks |
+|---|---|---|
+| `rx_dropped_row +dropped=nop`, `+dropped=gap` | 5.1, 5.2 | a NOP or a gap-dropped flit whose verdict meets the delivery of the held flit |
+| `retry_rewind_lap` | 4.1, 6.2 | a rewind whose entry retired and was allocated again resends in entry order |
+| `retry_acked_resend` | 15 (M10) | an entry acknowledged during its resend is not started again |
+| `replay_short_timeout` | 6.4 | the replay goes on at TIMEOUT 16 after module outages |
+| `ack_stale`, `ack_old_session` | 3.2, 6.1 | an old acknowledge from a long PHY stall or an ended session is not applied |
+| `freeze_queued_rows` | 6.4, 6.6 | the PROPOSE and the quiet time wait for rows still queued at RDI |
+| `state_blip` | interface 2.4 | a one-cycle state excursion ends the flit at both ends |
+| `propose_cross` | 6.3 | crossing PROPOSE messages settle on a map |
+| `startup_resend` | 6.6 | a start-up PROPOSE resent across the CONFIRM clears nothing of the new session |
+| `startup_ack_hold` | 5.1, 6.6 | an acknowledge that falls in the start-up hold still retires the flit |
+| `sb_credit_late_reset`, `sb_credit_reset_mid` | 7 | each side holds four credits and the exchange stops after resets in either order |
+| `window_full_loop` | 4.2, 14.2 | DEPTH x N flits beyond the acknowledge and full rate at a loop of 144 cycles |
 
 | Target | What it does |
 |---|---|
