@@ -203,7 +203,8 @@ equivalent, and top 108 is top 105 on its new line. Top 6 was run from the
 check's own mutated netlist (``+signoff_mutant=6``) against the testbench
 with the longer remote reset in ``sb_credit_late_reset``, and the check then
 ran again on commit 5924e5d and caught 29 of 30 and 19 of 20, with survivors
-top 21 and 108.
+top 21 and 108, as it did on commit d6ba343, which holds every mend of the
+receive stage, retry engine, replay, re-stripe, start-up and sideband rules.
 
 ========= ========================== ===============================================
 Mutant    Result                     First failure

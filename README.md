@@ -132,7 +132,7 @@ recorded in `runs/`.
 | Latency FDI to RDI | at most 6 cycles | 5 | bench `latency` |
 | Latency RDI to FDI | at most 8 cycles | 4 | bench `latency` |
 | Coverage, lines and branches | at least 90% | 99.4%, 99.4% with the regression runs; 99.0%, 99.0% by the main bench alone | `signoff --only coverage`, commit b35cfb8 |
-| Mutants caught, adapter | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (test command on commit d515054) | `signoff --only mutants` |
+| Mutants caught, adapter | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (28 of 30 and 19 of 20 by the main bench alone), commit d6ba343 | `signoff --only mutants` |
 | Mutants caught, slice | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | full sign-off runs of slice runs 12, 13 and 14 |
 | Slice cells at synthesis | 22,000 planned, 66,000 limit | 44,134 | slice synthesis of commit 6c5f689 |
 | Top cells at synthesis (own logic) | 18,000 planned, 54,000 limit | 24,306 | top synthesis of commit 6c5f689 |
