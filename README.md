@@ -54,7 +54,14 @@ command's full run on it (`signoff run signoff/d2d_slice.toml -j 8
 reads setup +2.2 ps at SS and hold +2.2 ps at FF in the flow's report, and
 the sign-off run setup +2.9 ps at SS and hold +2.2 ps at FF, with no router
 marker, port skew 19.9 ps at SS against 44.4 ps, static drop 0.49% on VDD
-and 0.36% on VSS and the slice's utilization at 54.5% with macros. Run 13 (setup -41.8 ps at SS, 373 endpoints behind the slot and
+and 0.36% on VSS and the slice's utilization at 54.5% with macros.
+Slice run 15, the build of commit b35cfb8 with the mends, met timing at
+placement (+4.1 ps) and after the clock stage, and its global route missed
+by 5.3 ps before the ECO stage, whose rounds began at +1.5 and +2.6 ps of
+setup. Its route left 3 router markers on M4 at the edge of a retry macro,
+on one `wd_in` net, which the ECO stage's rerouting did not clear, so the
+build stopped at the stage's gate and the new slice has no GDS, views or
+sign-off run yet (`runs/slice_route.rst` section 20). Run 13 (setup -41.8 ps at SS, 373 endpoints behind the slot and
 control ports) and the trials that did not close it (useful skew, split
 long wires, a decode pulled toward its ports, a resistance-aware global
 route; sections 13 to 17) are kept in the record. The top's routed runs
@@ -122,7 +129,8 @@ mutants,coverage`), with the regression runs of the two extra benches. The
 slice's mutant figures come from the full sign-off runs of slice runs 12 to
 14, with the bench of commit a0739e4. `doc/mutant_survivors.rst` gives the
 reason of each survivor. Implementation figures come from the runs
-recorded in `runs/`.
+recorded in `runs/`, which were made on the RTL before the mends unless a row
+names slice run 15.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
