@@ -154,8 +154,9 @@ Addr   Name           Reset Bits
                             state, 23:16 next transmit sequence
 0x10   CRCERR         0     15:0, flits dropped for a CRC error
 0x14   SEQERR         0     15:0, flits dropped for a sequence gap
-0x18   RESTRIPES      0     15:0, transmit map changes begun, a change
-                            to the empty map included; start-up
+0x18   RESTRIPES      0     15:0, transmit re-stripes begun, for a
+                            map change (to the empty map included)
+                            or a new report of live modules; start-up
                             exchanges and replay restarts are not
                             counted
 0x1C   TIMEOUTS       0     15:0, slice and link timer expiries
