@@ -336,6 +336,81 @@ begin
   return false;
 end;
 
+-- The epochs of one direction are only compared with each other. The
+-- transmit epoch therefore stays at its reset value, and a PROPOSE moves
+-- every other epoch of that direction back by one instead.
+procedure ShiftEpochs(i: side_t);
+begin
+  if rx[1-i].ready then
+    rx[1-i].epoch := (rx[1-i].epoch + EPOCHS - 1) % EPOCHS;
+  endif;
+  for m: module_t do
+    for k: lane_t do
+      if k < lane[i][m].count then
+        if lane[i][m].flit[k].data then
+          lane[i][m].flit[k].epoch := (lane[i][m].flit[k].epoch + EPOCHS - 1) % EPOCHS;
+        endif;
+      endif;
+      if k < lane[1-i][m].count then
+        lane[1-i][m].flit[k].repoch := (lane[1-i][m].flit[k].repoch + EPOCHS - 1) % EPOCHS;
+      endif;
+    endfor;
+  endfor;
+  for k: sideband_slot_t do
+    if k < sideband[i].count then
+      if sideband[i].msg[k].propose then
+        sideband[i].msg[k].epoch := (sideband[i].msg[k].epoch + EPOCHS - 1) % EPOCHS;
+      endif;
+    endif;
+    if k < sideband[1-i].count then
+      if !sideband[1-i].msg[k].propose then
+        sideband[1-i].msg[k].epoch := (sideband[1-i].msg[k].epoch + EPOCHS - 1) % EPOCHS;
+      endif;
+    endif;
+  endfor;
+end;
+
+-- Lives are kept the same way at the end of each quiet time. LIVES marks
+-- a receiver with no life and is not moved.
+function Earlier(n: life_t): life_t;
+begin
+  if n = LIVES then
+    return n;
+  endif;
+  return (n + LIVES - 1) % LIVES;
+end;
+
+procedure ShiftLives(i: side_t);
+begin
+  rx[1-i].life := Earlier(rx[1-i].life);
+  for m: module_t do
+    for k: lane_t do
+      if k < lane[i][m].count then
+        if lane[i][m].flit[k].data then
+          lane[i][m].flit[k].life := Earlier(lane[i][m].flit[k].life);
+        endif;
+      endif;
+    endfor;
+    for k: slot_t do
+      if k < rx[1-i].land[m].count then
+        rx[1-i].land[m].entry[k].life := Earlier(rx[1-i].land[m].entry[k].life);
+      endif;
+    endfor;
+  endfor;
+  for k: sideband_slot_t do
+    if k < sideband[i].count then
+      if sideband[i].msg[k].propose then
+        sideband[i].msg[k].life := Earlier(sideband[i].msg[k].life);
+      endif;
+    endif;
+    if k < sideband[1-i].count then
+      if !sideband[1-i].msg[k].propose then
+        sideband[1-i].msg[k].life := Earlier(sideband[1-i].msg[k].life);
+      endif;
+    endif;
+  endfor;
+end;
+
 function NopModule(i: side_t): module_t;
 begin
   for m: module_t do
@@ -498,6 +573,15 @@ end;
 -- Transmit direction
 -- ======================================================================
 
+-- a replay can restart only while a replay-owned entry remains
+procedure ForgetReplay(i: side_t);
+begin
+  if !tx[i].replay & !ReplayOwned(i) then
+    undefine tx[i].replay_base;
+    undefine tx[i].replay_end;
+  endif;
+end;
+
 procedure Retire(i: side_t; last: num_t);
 var d: num_t;
 begin
@@ -509,6 +593,7 @@ begin
     endwhile;
   endfor;
   tx[i].acked := last;
+  ForgetReplay(i);
 end;
 
 procedure ClearTx(i: side_t);
@@ -839,6 +924,7 @@ ruleset i: side_t do
       tx[i].state := TX_ACTIVE;
       tx[i].first := false;
       undefine tx[i].replay_next;
+      ForgetReplay(i);
     endif;
   endrule;
 
@@ -904,7 +990,7 @@ ruleset i: side_t do
     & !ConfirmQueued(1-i)
   ==>
   begin
-    tx[i].life := (tx[i].life + 1) % LIVES;
+    ShiftLives(i);
     tx[i].map := tx[i].want;
     if Live(tx[i].want) = 0 then
       tx[i].state := TX_DISABLED;
@@ -920,7 +1006,7 @@ ruleset i: side_t do
   ==>
   var msg: msg_t;
   begin
-    tx[i].epoch := (tx[i].epoch + 1) % EPOCHS;
+    ShiftEpochs(i);
     undefine msg;
     msg.propose := true;
     msg.flag := tx[i].flag;
@@ -1133,6 +1219,8 @@ ruleset j: side_t do
       if msg.flag then
         tx[j].settle := true;
       endif;
+      tx[j].answered := false;
+      tx[j].copied := false;
       tx[j].replay_base := ne;
       tx[j].replay_end := tx[j].next;
       if ne = tx[j].next then
@@ -1144,7 +1232,7 @@ ruleset j: side_t do
         tx[j].first := true;
         tx[j].replay_next := ne;
       endif;
-    elsif tx[j].state = TX_WAIT & tx[j].flag & msg.flag then
+    elsif tx[j].state = TX_WAIT & tx[j].flag & msg.flag & !tx[j].copied then
       -- the answer to an earlier copy
       tx[j].answered := true;
     endif;
