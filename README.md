@@ -43,7 +43,10 @@ takes the remote's map (sections 6.3 and 7), the freeze and quiet time that
 wait for every flit begun and the numbered copies of the start-up PROPOSE
 (sections 6.4 and 6.6), and the sideband credit sets (section 7). The scan
 shift mode now holds the scan flops' SE pins rather than `scan_en`, so the
-flops behind clock gates are timed in that mode. The RTL of both levels has
+flops behind clock gates are timed in that mode. With the new rules the
+protocol models find no error, but the message model's runs with losses and
+with module failure do not end within the 300 s of `make model`, which
+therefore fails (`model/README.rst`, pending row `protocol_model`). The RTL of both levels has
 therefore changed since the layouts below were made.
 
 Slice run 14, of commit 320fabc, was **signed off**: the sign-off
@@ -238,7 +241,7 @@ which the sign-off command runs under its coverage and mutant checks, so
 | `make slice-place`, `make top-place` | flow of one level up to placement |
 | `make slice-cts`, `slice-route`, `slice-eco`, `slice-final` (`top-` alike) | the stages after placement: clock tree, route, ECO on the routed database, fill and extraction, GDS; `ROUTE_ALLOW_OVERFLOW=1` and `ROUTE_ALLOW_DRC=1` let a route go on past overflow or router violations; the top routes in two stages, `top-grt` (`flow/grt_top.tcl`, global route with its overflow) and `top-route` (`flow/route_top.tcl`, `TOP_DR_PASSES` detailed passes, default 1), and has no ECO round while its route has violations; `slice-views` also writes the slice's typical-corner Liberty, which only the top's sign-off reads |
 | `make slice-synth DEPTH=8` | trial synthesis at another buffer depth |
-| `make model` | the protocol models (outside CI) |
+| `make model` | the protocol models (outside CI; fails at present, see Status) |
 | `make bench` | the testbench through the sign-off command |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF) |
 | `make signoff` | every level to GDS, the full sign-off and the own checks (`scripts/signoff_all.sh`; hours) |
