@@ -75,7 +75,7 @@ FORCE:
 # Slice
 # ----------------------------------------------------------------------
 .PHONY: slice-synth slice-floorplan slice-pdn slice-place slice-check slice-cts \
-        slice-route slice-eco slice-finish slice-gds slice-views slice-final
+        slice-route slice-eco slice-marker slice-finish slice-gds slice-views slice-final
 slice-synth:     $(SLICE)/synth.hash
 slice-floorplan: $(SLICE)/floorplan.hash
 slice-pdn:       $(SLICE)/pdn.hash
@@ -84,6 +84,7 @@ slice-check:     $(SLICE)/check.hash
 slice-cts:       $(SLICE)/cts.hash
 slice-route:     $(SLICE)/route.hash
 slice-eco:       $(SLICE)/eco.hash
+slice-marker:    $(SLICE)/marker.hash
 slice-finish:    $(SLICE)/finish.hash
 slice-gds:       $(SLICE)/gds.hash
 slice-views:     $(SLICE)/views.hash $(SLICE)/views_tt.hash
@@ -111,19 +112,23 @@ $(SLICE)/cts.hash: $(SLICE)/place.hash flow/cts.tcl flow/corners.tcl flow/stage_
                    constraints/d2d_slice.func.sdc FORCE
 	$(call run_stage,cts,,$(SLICE_ENV) $(OPENROAD) flow/cts.tcl)
 
-# The slice's route leaves its markers to the ECO stage, whose last round
-# fails on any that remain.
+# The slice's route leaves its markers to the ECO stage, and the ECO stage
+# its last round's markers to the marker stage, which fails on any that
+# remain.
 $(SLICE)/route.hash: $(SLICE)/cts.hash flow/route.tcl flow/corners.tcl flow/stage_report.tcl \
                      constraints/d2d_slice.func.sdc FORCE
 	$(call run_stage,route,ROUTE_ALLOW_OVERFLOW=$(ROUTE_ALLOW_OVERFLOW),$(SLICE_ENV) ROUTE_ALLOW_DRC=1 $(ROUTED) flow/route.tcl)
 
 $(SLICE)/eco.hash: $(SLICE)/route.hash flow/eco.tcl flow/corners.tcl flow/stage_report.tcl \
                    constraints/d2d_slice.func.sdc FORCE
-	$(call run_stage,eco,,$(SLICE_ENV) $(ECO))
+	$(call run_stage,eco,,$(SLICE_ENV) ROUTE_ALLOW_DRC=1 $(ECO))
 
-$(SLICE)/finish.hash: $(SLICE)/eco.hash flow/finish.tcl flow/corners.tcl flow/stage_report.tcl flow/layout_image.py \
+$(SLICE)/marker.hash: $(SLICE)/eco.hash flow/eco_marker.tcl FORCE
+	$(call run_stage,marker,,$(SLICE_ENV) $(OPENROAD) flow/eco_marker.tcl)
+
+$(SLICE)/finish.hash: $(SLICE)/marker.hash flow/finish.tcl flow/corners.tcl flow/stage_report.tcl flow/layout_image.py \
                       constraints/d2d_slice.func.sdc FORCE
-	$(call run_stage,finish,,$(SLICE_ENV) $(OPENROAD) flow/finish.tcl)
+	$(call run_stage,finish,,$(SLICE_ENV) FINISH_FROM=eco_marker $(OPENROAD) flow/finish.tcl)
 
 $(SLICE)/gds.hash: $(SLICE)/finish.hash flow/gds.py FORCE
 	$(call run_stage,gds,,$(SLICE_ENV) $(GDS) -rd design=d2d_slice -rd def_file=$(SLICE)/final.def \

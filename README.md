@@ -239,7 +239,7 @@ which the sign-off command runs under its coverage and mutant checks, so
 | Target | What it does |
 |---|---|
 | `make slice-place`, `make top-place` | flow of one level up to placement |
-| `make slice-cts`, `slice-route`, `slice-eco`, `slice-final` (`top-` alike) | the stages after placement: clock tree, route, ECO on the routed database, fill and extraction, GDS; `ROUTE_ALLOW_OVERFLOW=1` and `ROUTE_ALLOW_DRC=1` let a route go on past overflow or router violations; the top routes in two stages, `top-grt` (`flow/grt_top.tcl`, global route with its overflow) and `top-route` (`flow/route_top.tcl`, `TOP_DR_PASSES` detailed passes, default 1), and has no ECO round while its route has violations; `slice-views` also writes the slice's typical-corner Liberty, which only the top's sign-off reads |
+| `make slice-cts`, `slice-route`, `slice-eco`, `slice-final` (`top-` alike) | the stages after placement: clock tree, route, ECO on the routed database, fill and extraction, GDS; the slice's marker stage (`slice-marker`, `flow/eco_marker.tcl`) routes again a net that the ECO stage leaves shorted into an SRAM's pin edge, under an M5 blockage over that edge, and fails on any marker left; `ROUTE_ALLOW_OVERFLOW=1` and `ROUTE_ALLOW_DRC=1` let a route go on past overflow or router violations; the top routes in two stages, `top-grt` (`flow/grt_top.tcl`, global route with its overflow) and `top-route` (`flow/route_top.tcl`, `TOP_DR_PASSES` detailed passes, default 1), and has no ECO round while its route has violations; `slice-views` also writes the slice's typical-corner Liberty, which only the top's sign-off reads |
 | `make slice-synth DEPTH=8` | trial synthesis at another buffer depth |
 | `make model` | the protocol models (outside CI; fails at present, see Status) |
 | `make bench` | the testbench through the sign-off command |
