@@ -53,6 +53,65 @@ load_ff   = 4.0
 name  = "fakeram7_64x256"
 model = ["tb/fakeram7_64x256.sv"]
 
+# ----------------------------------------------------------------------
+# Regression runs through the adapter, at most twelve a bench
+# ----------------------------------------------------------------------
+[[extra_bench]]
+top      = "d2d_adapter_tb"
+files    = [
+    "rtl/d2d_sync.sv",
+    "rtl/d2d_sideband.sv",
+    "rtl/d2d_mgmt.sv",
+    "rtl/d2d_stripe_tx.sv",
+    "rtl/d2d_merge_rx.sv",
+    "rtl/d2d_replay.sv",
+    "rtl/d2d_restripe_ctrl.sv",
+    "rtl/d2d_link.sv",
+    "rtl/d2d_adapter.sv",
+    "tb/fakeram7_64x256.sv",
+    "model/d2d_ref_pkg.sv",
+    "tb/d2d_link_env.sv",
+    "tb/d2d_adapter_tb.sv",
+]
+plusargs = [
+    "+test=startup",
+    "+test=freeze_queued_rows",
+    "+test=state_blip",
+    "+test=replay_short_timeout",
+    "+test=ack_stale",
+    "+test=ack_old_session",
+    "+test=sb_credit_late_reset",
+    "+test=sb_credit_reset_mid",
+    "+test=window_full_loop",
+    "+test=retry_rewind_lap",
+    "+test=retry_acked_resend",
+    "+test=rx_dropped_row +dropped=nop",
+]
+
+[[extra_bench]]
+top      = "d2d_adapter_tb"
+files    = [
+    "rtl/d2d_sync.sv",
+    "rtl/d2d_sideband.sv",
+    "rtl/d2d_mgmt.sv",
+    "rtl/d2d_stripe_tx.sv",
+    "rtl/d2d_merge_rx.sv",
+    "rtl/d2d_replay.sv",
+    "rtl/d2d_restripe_ctrl.sv",
+    "rtl/d2d_link.sv",
+    "rtl/d2d_adapter.sv",
+    "tb/fakeram7_64x256.sv",
+    "model/d2d_ref_pkg.sv",
+    "tb/d2d_link_env.sv",
+    "tb/d2d_adapter_tb.sv",
+]
+plusargs = [
+    "+test=rx_dropped_row +dropped=gap",
+    "+test=startup_ack_hold",
+    "+test=startup_resend",
+    "+test=propose_cross",
+]
+
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]

@@ -58,13 +58,19 @@ reads setup +2.2 ps at SS and hold +2.2 ps at FF in the flow's report, and
 the sign-off run setup +2.9 ps at SS and hold +2.2 ps at FF, with no router
 marker, port skew 19.9 ps at SS against 44.4 ps, static drop 0.49% on VDD
 and 0.36% on VSS and the slice's utilization at 54.5% with macros.
-Slice run 15, the build of commit b35cfb8 with the mends, met timing at
-placement (+4.1 ps) and after the clock stage, and its global route missed
-by 5.3 ps before the ECO stage, whose rounds began at +1.5 and +2.6 ps of
-setup. Its route left 3 router markers on M4 at the edge of a retry macro,
-on one `wd_in` net, which the ECO stage's rerouting did not clear, so the
-build stopped at the stage's gate and the new slice has no GDS, views or
-sign-off run yet (`runs/slice_route.rst` section 20). Run 13 (setup -41.8 ps at SS, 373 endpoints behind the slot and
+Slice run 15 is the build of commit b35cfb8, with the mends, to GDS and
+views. It meets setup at placement (+4.1 ps) and at the final extraction
+(+2.6 ps at SS), and its route left 3 router markers at a retry macro's pin
+edge, which the ECO rounds kept and the marker stage of commit a940e48
+clears. The sign-off command's full run on it (`signoff run
+signoff/d2d_slice.toml -j 8 --record`) ends in SIGNOFF FAIL on two checks,
+now listed in `signoff/pending`: hold misses by 4.2 ps at FF on two scan
+inputs that the ECO rounds' hold repair left, and the `scan_en` port meets 11
+scan flops with no buffer between. Every other check passes: setup +3.7 ps
+at SS, port skew 24.6 ps, clock slew 48.4 ps, static drop 0.44%,
+utilization 54.9%, the deck on its 52 windows, LVS traced, and mutants 27 of
+30 and 15 of 20 (`runs/slice_route.rst` section 20, `runs/signoff.csv`).
+Run 13 (setup -41.8 ps at SS, 373 endpoints behind the slot and
 control ports) and the trials that did not close it (useful skew, split
 long wires, a decode pulled toward its ports, a resistance-aware global
 route; sections 13 to 17) are kept in the record. The top's routed runs
