@@ -46,8 +46,9 @@ shift mode now holds the scan flops' SE pins rather than `scan_en`, so the
 flops behind clock gates are timed in that mode. With the new rules the
 protocol models find no error, but the message model's runs with losses and
 with module failure do not end within the 300 s of `make model`, which
-therefore fails (`model/README.rst`, pending row `protocol_model`). The RTL of both levels has
-therefore changed since the layouts below were made.
+therefore fails (`model/README.rst`, pending row `protocol_model`). Slice
+run 15 is laid out on the mended RTL; every other layout below was made on
+the RTL before the mends.
 
 Slice run 14, of commit 320fabc, was **signed off**: the sign-off
 command's full run on it (`signoff run signoff/d2d_slice.toml -j 8
