@@ -502,9 +502,9 @@ PROPOSE no earlier than the quiet time after its reset ends. A side that
 learns of the remote's reset first closes FDI and drains its transmit
 direction as in step 1 of section 6.4. No data flit starts after the learning
 other than those that the drain needs, which are entries that a sender starts
-until the freeze reaches its slice. The side clears its transmit direction
-once every flit begun, NOPs included, has left the adapter, and the quiet
-time runs from that clear. Every row sent before the reset or the clear has
+until the freeze reaches its slice, and a replay flit already in a stage.
+The side clears its transmit direction once every flit begun, NOPs
+included, has left the adapter, and the quiet time runs from that clear. Every row sent before the reset or the clear has
 therefore reached the remote before the flagged PROPOSE leaves, so no flit
 from before them arrives after the remote's clear. No data flit is sent in
 the quiet time; NOPs of a
