@@ -425,8 +425,9 @@ module d2d_rx_checker #(
     assign count_next         = flush ? '0 : (count + (ENTRY_BITS+1)'(accept) - (ENTRY_BITS+1)'(deliver));
     assign target_next        = flush ? write_pointer_next : (deliver ? read_pointer_plus : read_pointer);
 
-    // A flit arriving while the buffer is full, or full but for a flit awaiting its verdict, is not stored
-    assign overflow  = count_full | (verdict_pending & count_almost_full);
+    // A flit arriving while the buffer is full, or full but for a flit that its verdict will accept unless
+    // its CRC fails, is not stored. A flit behind a duplicate or a gap still finds its entry.
+    assign overflow  = count_full | (verdict_pending & accept_ready & count_almost_full);
     assign row_entry = new_flit ? write_pointer_next : arrival_entry;
     assign row_drop  = new_flit ? overflow : arrival_drop;
 
