@@ -198,6 +198,7 @@ module d2d_retry_engine #(
     // Send pointer and rewind
     // ------------------------------------------------------------------
 
+    logic                  rewind_armed;
     logic [ENTRY_BITS:0]   rewind_pointer;
     logic [ENTRY_BITS:0]   send_pointer_plus;
     logic [ENTRY_BITS-1:0] send_index;
@@ -211,8 +212,8 @@ module d2d_retry_engine #(
     assign send_at_head  = send_pointer == head;
     assign send_entry_ok = ~send_at_head & entry_valid[send_index] & entry_local[send_index];
     assign send_entry    = send_index;
-    assign apply_rewind  = rewind_pending & (send_done | ~entry_busy);
-    assign rewind_now    = rewind_pending & ~entry_busy;
+    assign apply_rewind  = rewind_armed & (send_done | ~entry_busy);
+    assign rewind_now    = rewind_armed & ~entry_busy;
     assign clamp         = ~entry_busy & ~send_at_head & ~send_entry_ok;
 
     // Sent flags follow send_done a cycle later. No flag is set on an entry that is allocated again in
@@ -228,8 +229,8 @@ module d2d_retry_engine #(
             sent_index <= '0;
         end
         else begin
-            sent_mark  <= send_done & ~rewind_pending & ~(alloc & (head[ENTRY_BITS-1:0] == send_index));
-            sent_wipe  <= rewind_now | (send_done & rewind_pending);
+            sent_mark  <= send_done & ~rewind_armed & ~(alloc & (head[ENTRY_BITS-1:0] == send_index));
+            sent_wipe  <= rewind_now | (send_done & rewind_armed);
             sent_index <= send_index;
         end
     end
@@ -278,7 +279,7 @@ module d2d_retry_engine #(
     logic [ENTRY_BITS:0]   send_pointer_next;
     logic [ENTRY_BITS:0]   send_pointer_plus_next;
     logic [ENTRY_BITS:0]   oldest_local_next;
-    logic                  rewind_pending_next;
+    logic                  rewind_armed_next;
     logic [ENTRY_BITS:0]   rewind_pointer_next;
     logic                  rewind_step;
     logic [DEPTH-1:0]      valid_next;
@@ -292,8 +293,8 @@ module d2d_retry_engine #(
     logic [ENTRY_BITS:0]   pointer_if_not;
     logic [ENTRY_BITS:0]   pointer_plus_if_not;
 
-    assign pointer_if_done      = rewind_pending ? rewind_pointer : send_pointer_plus;
-    assign pointer_plus_if_done = (rewind_pending ? rewind_pointer : send_pointer_plus) + (ENTRY_BITS+1)'(1);
+    assign pointer_if_done      = rewind_armed ? rewind_pointer : send_pointer_plus;
+    assign pointer_plus_if_done = (rewind_armed ? rewind_pointer : send_pointer_plus) + (ENTRY_BITS+1)'(1);
 
     always_comb begin
         if (rewind_now) begin
@@ -314,19 +315,19 @@ module d2d_retry_engine #(
         head_next              = head + (ENTRY_BITS+1)'(alloc);
         send_pointer_next      = send_done ? pointer_if_done : pointer_if_not;
         send_pointer_plus_next = send_done ? pointer_plus_if_done : pointer_plus_if_not;
-        rewind_pending_next    = rewind_pending;
+        rewind_armed_next      = rewind_armed;
         rewind_pointer_next    = rewind_step ? rewind_pointer + (ENTRY_BITS+1)'(1) : rewind_pointer;
 
         if (timer_expired) begin
-            rewind_pending_next = 1'b1;
+            rewind_armed_next   = 1'b1;
             rewind_pointer_next = oldest_local_next;
         end
         else if (nak_rewind) begin
-            rewind_pending_next = 1'b1;
+            rewind_armed_next   = 1'b1;
             rewind_pointer_next = {nak_lap, nak_entry};
         end
         else if (apply_rewind) begin
-            rewind_pending_next = 1'b0;
+            rewind_armed_next   = 1'b0;
         end
 
         for (int e = 0; e < DEPTH; e++) begin
@@ -356,7 +357,7 @@ module d2d_retry_engine #(
             head_next              = '0;
             send_pointer_next      = '0;
             send_pointer_plus_next = (ENTRY_BITS+1)'(1);
-            rewind_pending_next    = 1'b0;
+            rewind_armed_next      = 1'b0;
             rewind_pointer_next    = '0;
             valid_next             = '0;
             local_next             = '0;
@@ -367,6 +368,10 @@ module d2d_retry_engine #(
     // The oldest local entry and the rewind target step one entry a cycle past entries that are free,
     // retiring or held. A free entry at head can be allocated in the next cycle, and a pointer left on it
     // would name the new flit one lap ahead.
+    logic oldest_step;
+
+    assign oldest_step = (oldest_local != head) & (entry_gone[oldest_local[ENTRY_BITS-1:0]] | held_at_oldest);
+
     always_comb begin
         if (clear) begin
             oldest_local_next = '0;
@@ -374,7 +379,7 @@ module d2d_retry_engine #(
         else if (own_replay) begin
             oldest_local_next = head;
         end
-        else if (oldest_local != head && (entry_gone[oldest_local[ENTRY_BITS-1:0]] || held_at_oldest)) begin
+        else if (oldest_step) begin
             oldest_local_next = oldest_local + (ENTRY_BITS+1)'(1);
         end
         else begin
@@ -383,6 +388,15 @@ module d2d_retry_engine #(
     end
 
     assign rewind_step = (rewind_pointer != head) & (entry_gone[rewind_pointer[ENTRY_BITS-1:0]] | held_at_rewind);
+
+    // NOP hold
+    // The framer starts no NOP while rewind_pending is high. The flag is also raised while the send pointer
+    // stands on an acknowledged entry and the oldest local entry still steps towards an open one, because
+    // send_pending stays low through that walk and a NOP chosen in it would go out ahead of the open entry.
+    logic send_walk;
+
+    assign send_walk      = ~send_at_head & entry_gone[send_index] & oldest_step & (nak_open != '0) & ~clear;
+    assign rewind_pending = rewind_armed | send_walk;
 
     // Pending flag candidates
     logic [DEPTH-1:0] entry_ok_next;
@@ -402,7 +416,7 @@ module d2d_retry_engine #(
 
     always_comb begin
         if (send_done) begin
-            pending_selected = rewind_pending ? pending_rewind : pending_advance;
+            pending_selected = rewind_armed ? pending_rewind : pending_advance;
         end
         else if (rewind_now) begin
             pending_selected = pending_rewind;
@@ -415,14 +429,14 @@ module d2d_retry_engine #(
         end
     end
 
-    assign send_pending_next = pending_selected & ~rewind_pending_next & ~clear;
+    assign send_pending_next = pending_selected & ~rewind_armed_next & ~clear;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             head              <= '0;
             send_pointer      <= '0;
             send_pointer_plus <= (ENTRY_BITS+1)'(1);
-            rewind_pending    <= 1'b0;
+            rewind_armed      <= 1'b0;
             rewind_pointer    <= '0;
             entry_valid       <= '0;
             entry_local       <= '0;
@@ -434,7 +448,7 @@ module d2d_retry_engine #(
             head              <= head_next;
             send_pointer      <= send_pointer_next;
             send_pointer_plus <= send_pointer_plus_next;
-            rewind_pending    <= rewind_pending_next;
+            rewind_armed      <= rewind_armed_next;
             rewind_pointer    <= rewind_pointer_next;
             entry_valid       <= valid_next;
             entry_local       <= local_next;
