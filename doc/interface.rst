@@ -190,7 +190,7 @@ Port                   Dir   Width Meaning
 ``rst_n``              in    1     synchronous reset, active low
 ``slot_select``        in    1     the slot bus carries a beat or row for here
 ``slot_beat``          in    1     data beat index (0 rows 0-3, 1 rows 4-7)
-``slot_replay``        in    1     a replay row in ``slot_data[255:0]``
+``slot_replay``        in    1     a replay row on all four quarters of ``slot_data``
 ``slot_row``           in    3     replay row index
 ``slot_seq``           in    8     sequence number of the flit
 ``slot_data``          in    1024  beat data
@@ -271,7 +271,8 @@ on the stage writer not being held by a replay read, so the top issues
 ``ctl_replay_read`` only while FDI is closed to data flits.
 
 A replay flit is eight cycles with ``slot_select`` = 1 and ``slot_replay`` = 1,
-rows 0 to 7 in order. The top sends one only to a slice that reports
+rows 0 to 7 in order, each row repeated on the four 256-bit quarters of
+``slot_data``. The top sends one only to a slice that reports
 ``sts_tx_idle``. The slice sends it once, not storing it.
 
 ``ctl_replay_read`` with ``ctl_replay_seq`` = s makes the slice that holds s

@@ -272,11 +272,12 @@ module d2d_stripe_tx #(
 
     // Capture on every ready cycle, so lp_valid and the flit type stay off
     // the 1024-bit enable. The data only matters in the cycle after a take,
-    // when slot_select is set. The low quarter also carries replay rows,
-    // which come only while FDI is closed, so the two loads never meet.
+    // when slot_select is set. A replay row goes out on all four quarters,
+    // so each stage row of a slice reads one quarter whatever the source.
+    // Replay rows come only while FDI is closed, so the two loads never meet.
     always_ff @(posedge clk) begin
         if (replay_row_valid) begin
-            slot_data[255:0] <= replay_row_data;
+            slot_data <= {4{replay_row_data}};
         end else if (fdi_pl_trdy) begin
             slot_data <= fdi_lp_data;
         end

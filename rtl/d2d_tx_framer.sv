@@ -115,12 +115,11 @@ module d2d_tx_framer #(
     assign alloc     = take_beat0;
     assign alloc_seq = slot_seq;
 
-    // A beat write needs slot_replay low and a replay write needs it high, so the row's data is chosen by
-    // the slot_replay port alone and the decoded write enables stay off the data path, which is the
-    // slice's setup-critical path from the slot ports. Header bits 63:10 of a beat are stored as zero, so
-    // the stamped fields can be added to the CRC on their own; they are masked by slot_replay rather than
-    // selected against a constant, so that synthesis keeps them as enabled registers behind the row's
-    // clock gate.
+    // A replay row comes on every quarter of the slot bus, so rows 1 to 7 take their quarter from either
+    // source and only the header row depends on slot_replay. Header bits 63:10 of a beat are stored as
+    // zero, so the stamped fields can be added to the CRC on their own. They are masked by slot_replay
+    // rather than selected against a constant, so that synthesis keeps them as enabled registers behind
+    // the row's clock gate.
     logic [255:0] header_row;
 
     assign header_row = {slot_data[255:64], slot_data[63:10] & {54{slot_replay}},
@@ -137,11 +136,8 @@ module d2d_tx_framer #(
         if (r == 0) begin : g_header
             assign row_data = header_row;
         end
-        else if (r == 4) begin : g_low
-            assign row_data = slot_data[255:0];
-        end
         else begin : g_body
-            assign row_data = slot_replay ? slot_data[255:0] : slot_data[256 * (r % 4) +: 256];
+            assign row_data = slot_data[256 * (r % 4) +: 256];
         end
 
         always_ff @(posedge clk) begin
