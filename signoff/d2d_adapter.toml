@@ -99,6 +99,8 @@ plusargs = [
     "+test=resend_skips_acked",
     "+test=quiet_transit_flit",
     "+test=epoch_wrap_held_flit +hold=transit",
+    "+test=landing_long_loop",
+    "+test=resend_skips_two_acked",
 ]
 
 [[inserted]]
