@@ -3562,6 +3562,77 @@ module d2d_adapter_tb;
   endtask
 
   // ====================================================================
+  // Acknowledge of a row 7 that waits at RDI
+  // ====================================================================
+
+  // Row 7 of a flit on link A waits at RDI for hundreds of cycles while the
+  // other modules go on. With side=remote it is the remote's NOP on module
+  // 0, while the adapter sends at full rate with about 3% of its flits
+  // corrupted (4 rows in 1,000). With side=adapter it is the adapter's data
+  // flit on module 0, then on module 2, while the remote sends at full
+  // rate. No flit may reach the far end with an acknowledge 64 or more
+  // behind its sender's, every flit is delivered and FDI opens again.
+  localparam int REMOTE_ROW7_HOLDS  [6] = '{420, 470, 520, 580, 630, 680};
+  localparam int ADAPTER_ROW7_HOLDS [2] = '{320, 320};
+
+  task automatic run_ack_row7_wait();
+    string side;
+    int    waited;
+    int    m;
+    if (!$value$plusargs("side=%s", side)) begin
+      side = "remote";
+    end
+    env_a.ack_age_watch = 1'b1;
+    env_a.window_watch = 1'b1;
+    env_a.remote.void_stale_ack = 1'b1;
+
+    if (side == "remote") begin
+      env_a.corrupt_to_remote_rate = 4;
+      env_a.dut_traffic = 1'b1;
+      wait_cycles(100);
+      foreach (REMOTE_ROW7_HOLDS[k]) begin
+        env_a.stall_row7_nop_to_dut[0] = REMOTE_ROW7_HOLDS[k];
+        waited = 0;
+        while (env_a.stall_row7_nop_to_dut[0] > 0 || env_a.row7_stall_due[0] > 0) begin
+          wait_cycles(1);
+          waited++;
+          if (waited > 600) begin
+            fail("no NOP of the remote took the row 7 stall");
+          end
+        end
+        wait_cycles(REMOTE_ROW7_HOLDS[k] + 200);
+        $display("row 7 held %0d cycles with acknowledge %0d, the remote has delivered up to %0d",
+                 REMOTE_ROW7_HOLDS[k], env_a.stalled_ack_to_dut[0], seq_t'(env_a.remote.expected_link - 8'd1));
+      end
+      env_a.corrupt_to_remote_rate = 0;
+    end else if (side == "adapter") begin
+      env_a.dut_traffic = 1'b1;
+      env_a.remote_traffic = 1'b1;
+      wait_cycles(100);
+      foreach (ADAPTER_ROW7_HOLDS[k]) begin
+        m = 2 * k;
+        env_a.stall_row7_data_to_remote[m] = ADAPTER_ROW7_HOLDS[k];
+        waited = 0;
+        while (env_a.stall_row7_data_to_remote[m] > 0) begin
+          wait_cycles(1);
+          waited++;
+          if (waited > 200) begin
+            fail($sformatf("no data flit of the adapter on module %0d took the row 7 stall", m));
+          end
+        end
+        wait_cycles(ADAPTER_ROW7_HOLDS[k] + 200);
+      end
+    end else begin
+      fail($sformatf("unknown side %s", side));
+    end
+
+    expect_fdi_open($sformatf("row 7 waits on the %s side", side));
+    drain($sformatf("ack_row7_wait on the %s side", side));
+    $display("oldest acknowledge at row 7's arrival: %0d at the adapter, %0d at the remote",
+             env_a.ack_age_to_dut, env_a.ack_age_to_remote);
+  endtask
+
+  // ====================================================================
   // Flits in the PHY across a reset
   // ====================================================================
 
@@ -3671,6 +3742,7 @@ module d2d_adapter_tb;
       "resend_skips_acked": run_resend_skips_acked(80, 8, 1'b1);
       "resend_skips_two_acked": run_resend_skips_acked(26, 12, 1'b0);
       "quiet_transit_flit": run_quiet_transit_flit();
+      "ack_row7_wait": run_ack_row7_wait();
       default:         fail($sformatf("unknown test %s", test));
     endcase
 

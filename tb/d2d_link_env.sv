@@ -400,6 +400,15 @@ module d2d_link_env
   int          stall_row7_nop_to_dut [4] = '{default: 0};
   int          row7_stall_due [4] = '{default: 0};
 
+  // Age of the acknowledge that each flit carries when its row 7 reaches
+  // the far end, against the sender's own acknowledge at that cycle, and a
+  // PHY stall of row 7 of the adapter's next data flit on a module
+  bit          ack_age_watch = 1'b0;
+  int          ack_age_to_dut = 0;
+  int          ack_age_to_remote = 0;
+  flit_t       remote_arrive_flit [4];
+  int          stall_row7_data_to_remote [4] = '{default: 0};
+
   // Data flits of a session that has ended must reach each receiver
   // before its clear: the cycle at which the PHY took each row 0, the
   // receivers' last clears and the closest row 0 before each
@@ -853,6 +862,7 @@ module d2d_link_env
       check_outputs();
       phy_to_remote();
       watch_clears();
+      watch_ack_age_to_remote();
       run_remote();
       phy_to_dut();
       sideband();
@@ -1401,6 +1411,11 @@ module d2d_link_env
       hold_due[m] = 1'b0;
       hold_tx[m] = hold_length[m];
     end
+    if (to_remote_index[m] == ROWS - 2 && stall_row7_data_to_remote[m] > 0) begin
+      hold_tx[m] = stall_row7_data_to_remote[m];
+      stall_row7_data_to_remote[m] = 0;
+      stalled_ack_to_remote[m] = header_of(wire_flit[m]).ack;
+    end
     if (to_remote_index[m] == ROWS - 2 && blip_armed[m]) begin
       blip_armed[m] = 1'b0;
       hold_tx[m] = 3;
@@ -1658,6 +1673,57 @@ module d2d_link_env
   endtask
 
   // ====================================================================
+  // Acknowledge age at row 7's arrival
+  // ====================================================================
+
+  // The sender's acknowledge is taken at FDI for the adapter, a cycle or
+  // two after the stamping stage sees it, so a carried value up to
+  // ACK_LEAD ahead of it counts as current.
+  localparam int ACK_LEAD = 4;
+
+  function automatic void check_ack_age(bit to_dut, int m, flit_t flit, seq_t current, ref int worst);
+    header_t header;
+    int      age;
+    string   receiver;
+    string   sender;
+    receiver = to_dut ? "adapter" : "remote";
+    sender = to_dut ? "remote" : "adapter";
+    if (!crc_good(flit)) begin
+      return;
+    end
+    header = header_of(flit);
+    age = seq_distance(header.ack, current);
+    if (age > 255 - ACK_LEAD) begin
+      age = 0;
+    end
+    if (age > worst) begin
+      worst = age;
+    end
+    if (age >= STALE_ACK) begin
+      violation("no acknowledge 64 behind at row 7's arrival",
+                $sformatf("module %0d: a flit of type %0d reached the %s with acknowledge %0d, %0d behind the %s's %0d",
+                          m, header.flit_type, receiver, header.ack, age, sender, current));
+    end
+  endfunction
+
+  task automatic watch_ack_age_to_remote();
+    int index;
+    if (!ack_age_watch || remote_reset_cycles > 0) begin
+      return;
+    end
+    for (int m = 0; m < 4; m++) begin
+      if (!remote.rx_valid[m] || rdi_pl_state_sts[m] != STATE_ACTIVE) begin
+        continue;
+      end
+      index = remote.rx_row_index[m];
+      remote_arrive_flit[m][index*ROW_BITS +: ROW_BITS] = remote.rx_row[m];
+      if (index == ROWS - 1) begin
+        check_ack_age(1'b0, m, remote_arrive_flit[m], last_delivered_seq, ack_age_to_remote);
+      end
+    end
+  endtask
+
+  // ====================================================================
   // Old flits against each receiver's clear
   // ====================================================================
 
@@ -1784,6 +1850,9 @@ module d2d_link_env
       if (valid) begin
         watch_arrival(m, row, index);
         watch_landing(m, index);
+        if (ack_age_watch && index == ROWS - 1) begin
+          check_ack_age(1'b1, m, arrive_flit[m], seq_t'(remote.expected_link - 8'd1), ack_age_to_dut);
+        end
         if (index == 0) begin
           header = header_of(flit_t'(row));
           to_dut_serial[m] = (header.flit_type == TYPE_DATA) ? int'(row[95:64]) : -1;
