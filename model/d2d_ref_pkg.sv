@@ -23,6 +23,8 @@ package d2d_ref_pkg;
   localparam int ACK_SETTLE = 32;
   localparam int NEVER      = 32'h7FFF_FFFF;
 
+  localparam int ACK_HOLD_STEPS = 56;
+
   localparam int SB_SET_SPACING    = 64;
   localparam int SB_ANSWER_HOLDOFF = 48;
   localparam int SB_SET_REPEATS    = 3;
@@ -403,14 +405,13 @@ package d2d_ref_pkg;
     int          stale_sent_cycle;
     int          acks_from;
 
-    // A flit whose acknowledge changed 64 times between the loads of its
-    // row 0 and its row 7 ends with an inverted CRC. Row 7 is taken as
-    // loaded when row 6 leaves, so a wait before row 7 alone voids nothing.
-    bit          void_stale_ack;
+    // Deliveries stop while a flit whose row 7 has not gone carries an
+    // acknowledge that has since changed ACK_HOLD_STEPS times, so no
+    // acknowledge 64 or more behind is carried.
+    bit          hold_aged_ack;
     int          ack_changes;
     int          ack_changes_at_row0 [MODULES];
-    bit          void_due [MODULES];
-    int          acks_voided;
+    int          ack_holds;
 
     function new(string label);
       name = label;
@@ -421,9 +422,9 @@ package d2d_ref_pkg;
       idle_ignores_rdi = 1'b0;
       nop_fill = 1'b0;
       startup_resend = 0;
-      void_stale_ack = 1'b0;
+      hold_aged_ack = 1'b0;
       ack_changes = 0;
-      acks_voided = 0;
+      ack_holds = 0;
       deliver_period = 2;
       cycle = 0;
       foreach (active[m]) begin
@@ -1102,6 +1103,7 @@ package d2d_ref_pkg;
       if (stale_nops[m].size() > 0) begin
         send_flit[m] = sealed(with_header('0, stale_nops[m].pop_front()));
         sending[m] = 1'b1;
+        ack_changes_at_row0[m] = ack_changes;
         stale_sent_cycle = cycle;
         return;
       end
@@ -1158,13 +1160,6 @@ package d2d_ref_pkg;
         if (sending[m]) begin
           tx_valid[m] = 1'b1;
           tx_row[m] = send_flit[m][send_row[m]*ROW_BITS +: ROW_BITS];
-          if (send_row[m] == ROWS - 2) begin
-            void_due[m] = void_stale_ack && ack_changes - ack_changes_at_row0[m] >= 64;
-          end
-          if (send_row[m] == ROWS - 1 && void_due[m]) begin
-            tx_row[m][ROW_BITS-1 -: 32] = ~tx_row[m][ROW_BITS-1 -: 32];
-            acks_voided++;
-          end
           send_row[m]++;
           if (send_row[m] == ROWS) begin
             sending[m] = 1'b0;
@@ -1321,13 +1316,26 @@ package d2d_ref_pkg;
     // Merge
     // ==================================================================
 
+    function bit ack_aged();
+      if (!hold_aged_ack) begin
+        return 1'b0;
+      end
+      for (int m = 0; m < MODULES; m++) begin
+        if (active[m] && sending[m] && ack_changes - ack_changes_at_row0[m] >= ACK_HOLD_STEPS) begin
+          ack_holds++;
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
     function void merge();
       int    m;
       flit_t flit;
       if (deliver_gap > 0) begin
         deliver_gap--;
       end
-      if (!deliver_allowed || deliver_gap > 0 || rx_map == 0) begin
+      if (!deliver_allowed || deliver_gap > 0 || rx_map == 0 || ack_aged()) begin
         return;
       end
       m = map_module(rx_map, rx_turn);

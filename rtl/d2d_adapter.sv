@@ -202,6 +202,7 @@ module d2d_adapter (
     logic [7:0]          sts_crc_error;
     logic [7:0]          sts_seq_error;
     logic [7:0]          sts_timeout;
+    logic [7:0]          sts_ack_hold;
 
     // ------------------------------------------------------------------
     // Links
@@ -264,7 +265,8 @@ module d2d_adapter (
         .sts_fail         (sts_fail[3:0]),
         .sts_crc_error    (sts_crc_error[3:0]),
         .sts_seq_error    (sts_seq_error[3:0]),
-        .sts_timeout      (sts_timeout[3:0])
+        .sts_timeout      (sts_timeout[3:0]),
+        .sts_ack_hold     (sts_ack_hold[3:0])
     );
 
     d2d_link #(
@@ -324,7 +326,8 @@ module d2d_adapter (
         .sts_fail         (sts_fail[7:4]),
         .sts_crc_error    (sts_crc_error[7:4]),
         .sts_seq_error    (sts_seq_error[7:4]),
-        .sts_timeout      (sts_timeout[7:4])
+        .sts_timeout      (sts_timeout[7:4]),
+        .sts_ack_hold     (sts_ack_hold[7:4])
     );
 
     // ------------------------------------------------------------------
@@ -375,6 +378,7 @@ module d2d_adapter (
         .sts_crc_error    (sts_crc_error[0]),
         .sts_seq_error    (sts_seq_error[0]),
         .sts_timeout      (sts_timeout[0]),
+        .sts_ack_hold     (sts_ack_hold[0]),
         .rdi_lp_data      (rdi_a0_lp_data),
         .rdi_lp_valid     (rdi_a0_lp_valid),
         .rdi_pl_trdy      (rdi_a0_pl_trdy),
@@ -431,6 +435,7 @@ module d2d_adapter (
         .sts_crc_error    (sts_crc_error[1]),
         .sts_seq_error    (sts_seq_error[1]),
         .sts_timeout      (sts_timeout[1]),
+        .sts_ack_hold     (sts_ack_hold[1]),
         .rdi_lp_data      (rdi_a1_lp_data),
         .rdi_lp_valid     (rdi_a1_lp_valid),
         .rdi_pl_trdy      (rdi_a1_pl_trdy),
@@ -487,6 +492,7 @@ module d2d_adapter (
         .sts_crc_error    (sts_crc_error[2]),
         .sts_seq_error    (sts_seq_error[2]),
         .sts_timeout      (sts_timeout[2]),
+        .sts_ack_hold     (sts_ack_hold[2]),
         .rdi_lp_data      (rdi_a2_lp_data),
         .rdi_lp_valid     (rdi_a2_lp_valid),
         .rdi_pl_trdy      (rdi_a2_pl_trdy),
@@ -543,6 +549,7 @@ module d2d_adapter (
         .sts_crc_error    (sts_crc_error[3]),
         .sts_seq_error    (sts_seq_error[3]),
         .sts_timeout      (sts_timeout[3]),
+        .sts_ack_hold     (sts_ack_hold[3]),
         .rdi_lp_data      (rdi_a3_lp_data),
         .rdi_lp_valid     (rdi_a3_lp_valid),
         .rdi_pl_trdy      (rdi_a3_pl_trdy),
@@ -599,6 +606,7 @@ module d2d_adapter (
         .sts_crc_error    (sts_crc_error[4]),
         .sts_seq_error    (sts_seq_error[4]),
         .sts_timeout      (sts_timeout[4]),
+        .sts_ack_hold     (sts_ack_hold[4]),
         .rdi_lp_data      (rdi_b0_lp_data),
         .rdi_lp_valid     (rdi_b0_lp_valid),
         .rdi_pl_trdy      (rdi_b0_pl_trdy),
@@ -655,6 +663,7 @@ module d2d_adapter (
         .sts_crc_error    (sts_crc_error[5]),
         .sts_seq_error    (sts_seq_error[5]),
         .sts_timeout      (sts_timeout[5]),
+        .sts_ack_hold     (sts_ack_hold[5]),
         .rdi_lp_data      (rdi_b1_lp_data),
         .rdi_lp_valid     (rdi_b1_lp_valid),
         .rdi_pl_trdy      (rdi_b1_pl_trdy),
@@ -711,6 +720,7 @@ module d2d_adapter (
         .sts_crc_error    (sts_crc_error[6]),
         .sts_seq_error    (sts_seq_error[6]),
         .sts_timeout      (sts_timeout[6]),
+        .sts_ack_hold     (sts_ack_hold[6]),
         .rdi_lp_data      (rdi_b2_lp_data),
         .rdi_lp_valid     (rdi_b2_lp_valid),
         .rdi_pl_trdy      (rdi_b2_pl_trdy),
@@ -767,6 +777,7 @@ module d2d_adapter (
         .sts_crc_error    (sts_crc_error[7]),
         .sts_seq_error    (sts_seq_error[7]),
         .sts_timeout      (sts_timeout[7]),
+        .sts_ack_hold     (sts_ack_hold[7]),
         .rdi_lp_data      (rdi_b3_lp_data),
         .rdi_lp_valid     (rdi_b3_lp_valid),
         .rdi_pl_trdy      (rdi_b3_pl_trdy),

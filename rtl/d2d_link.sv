@@ -70,7 +70,8 @@ module d2d_link #(
     input  logic [3:0]         sts_fail,
     input  logic [3:0]         sts_crc_error,
     input  logic [3:0]         sts_seq_error,
-    input  logic [3:0]         sts_timeout
+    input  logic [3:0]         sts_timeout,
+    input  logic [3:0]         sts_ack_hold
 );
 
     // ------------------------------------------------------------------
@@ -200,6 +201,7 @@ module d2d_link #(
         .merge_beat      (ctl_merge_beat),
         .rx_map          (ctl_rx_live),
         .hold            (merge_hold),
+        .ack_hold        (sts_ack_hold),
         .load            (merge_load),
         .load_seq        (merge_load_seq),
         .load_turn_index (merge_load_turn_index),

@@ -17,6 +17,7 @@ module d2d_merge_rx (
     // receive map and reload
     input  logic [3:0]           rx_map,
     input  logic                 hold,
+    input  logic [3:0]           ack_hold,
     input  logic                 load,
     input  logic [7:0]           load_seq,
     input  logic [1:0]           load_turn_index,
@@ -52,6 +53,7 @@ module d2d_merge_rx (
     logic       response_first;
     logic       response_second;
     logic [2:0] settle;
+    logic       ack_held;
 
     // ------------------------------------------------------------------
     // Grant decision
@@ -69,7 +71,7 @@ module d2d_merge_rx (
     assign turn_match = rx_valid[turn_index] & rx_map[turn_index] & (rx_seq[turn_index] == expected);
 
     assign start_response = slot_free & response_valid & ~response_second;
-    assign start_flit = slot_free & ~start_response & ~hold & (settle == 3'd0) & turn_match;
+    assign start_flit = slot_free & ~start_response & ~hold & ~ack_held & (settle == 3'd0) & turn_match;
 
     // ------------------------------------------------------------------
     // Merge state
@@ -97,6 +99,7 @@ module d2d_merge_rx (
             response_first <= 1'b0;
             response_second <= 1'b0;
             settle <= 3'd0;
+            ack_held <= 1'b0;
         end else begin
             if (granting_first) begin
                 merge_beat <= 1'b1;
@@ -126,6 +129,10 @@ module d2d_merge_rx (
 
             response_first <= start_response;
             response_second <= response_first;
+
+            // A slice whose row 7 waits at RDI stops the acknowledge. The request is registered here, away from
+            // the grant loop, because it crosses half the link.
+            ack_held <= |ack_hold;
 
             if (load) begin
                 settle <= SETTLE_CYCLES;

@@ -58,6 +58,7 @@ module d2d_slice #(
     output logic       sts_crc_error,
     output logic       sts_seq_error,
     output logic       sts_timeout,
+    output logic       sts_ack_hold,
 
     // RDI
     output logic [255:0] rdi_lp_data,
@@ -232,7 +233,8 @@ module d2d_slice #(
         .rdi_lp_valid    (rdi_lp_valid),
         .rdi_pl_trdy     (rdi_pl_trdy),
         .sts_tx_ready    (sts_tx_ready),
-        .sts_tx_idle     (sts_tx_idle)
+        .sts_tx_idle     (sts_tx_idle),
+        .sts_ack_hold    (sts_ack_hold)
     );
 
     d2d_retry_engine #(.DEPTH(DEPTH)) u_retry_engine (

@@ -61,7 +61,8 @@ module d2d_tx_framer #(
     output logic         rdi_lp_valid,
     input  logic         rdi_pl_trdy,
     output logic         sts_tx_ready,
-    output logic         sts_tx_idle
+    output logic         sts_tx_idle,
+    output logic         sts_ack_hold
 );
 
     typedef enum logic [1:0] {
@@ -557,13 +558,14 @@ module d2d_tx_framer #(
     logic [1:0]   repoch_carried;
     logic         carried_valid;
     logic [7:0]   ack_before;
-    logic [6:0]   ack_steps;
+    logic [5:0]   ack_steps;
     logic [255:0] stamped_row;
     logic [31:0]  crc_running;
     logic [31:0]  crc_row;
     logic [31:0]  crc_last;
     logic [255:0] rdi_next;
     logic         rdi_nop;
+    logic         rdi_last;
     logic [53:0]  header_fields;
     logic [31:0]  crc_header;
     logic [31:0]  crc_payload;
@@ -600,8 +602,8 @@ module d2d_tx_framer #(
         .crc_out (crc_last)
     );
 
-    // A flit cut by ctl_clear, or whose acknowledge went stale, ends with an inverted CRC, so the receiver drops it
-    assign rdi_next = queue_last[0] ? {crc_last ^ {32{queue_poison[0] | ack_steps[6]}}, queue_data[0][223:0]} : stamped_row;
+    // A flit cut by ctl_clear ends with an inverted CRC, so the receiver drops it
+    assign rdi_next = queue_last[0] ? {crc_last ^ {32{queue_poison[0]}}, queue_data[0][223:0]} : stamped_row;
 
     // The row presented is withdrawn on the first edge at which the state is not Active, taken from the
     // port because active follows a cycle later and the PHY may take the row again once the state returns
@@ -627,6 +629,7 @@ module d2d_tx_framer #(
         if (load_rdi) begin
             rdi_lp_data <= rdi_next;
             rdi_nop     <= queue_nop[0];
+            rdi_last    <= queue_last[0];
         end
     end
 
@@ -635,6 +638,7 @@ module d2d_tx_framer #(
     // ------------------------------------------------------------------
 
     logic header_loaded;
+    logic row7_taken;
     logic header_in_flight;
     logic [7:0] ack_request_distance;
     logic ack_request_after;
@@ -644,6 +648,7 @@ module d2d_tx_framer #(
     assign ack_request_after    = ack_request_distance[7];
 
     assign header_loaded = load_rdi & queue_first[0];
+    assign row7_taken    = rdi_lp_valid & rdi_pl_trdy & rdi_last;
 
     always_comb begin
         header_in_flight = return_valid & return_first;
@@ -656,21 +661,47 @@ module d2d_tx_framer #(
 
     assign nop_needed = ~header_in_flight & (~carried_valid | (ack_carried != ack_seq) | (repoch_carried != rx_epoch) | nak_pending);
 
-    // A row held long at RDI lets the acknowledge move on, and one 64 or more behind can read as new at the
-    // remote, so such a flit is voided at row 7. Changes are counted rather than the distance taken, because a
-    // clear of the receive direction makes the acknowledge jump.
+    // Acknowledge hold
+    // The acknowledge carried must stay less than 64 behind the link's until the PHY takes row 7, however long
+    // that takes. At ACK_HOLD_STEPS changes since row 0 was loaded the slice stops the merge, and the registers
+    // on the way let one more delivery and one clear through. Changes are counted rather than the distance
+    // taken, because a clear of the receive direction makes the acknowledge jump.
+    localparam logic [5:0] ACK_HOLD_STEPS = 6'd56;
+
+    logic ack_open;
+    logic ack_step;
+    logic ack_hold_next;
+
+    assign ack_step      = ack_open & (ack_seq != ack_before) & (ack_steps != ACK_HOLD_STEPS);
+    assign ack_hold_next = active & ack_open & ~header_loaded & ~row7_taken
+                         & ((ack_steps == ACK_HOLD_STEPS) | (ack_step & (ack_steps == ACK_HOLD_STEPS - 6'd1)));
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            ack_before <= 8'hFF;
-            ack_steps  <= '0;
+            ack_before   <= 8'hFF;
+            ack_steps    <= '0;
+            ack_open     <= 1'b0;
+            sts_ack_hold <= 1'b0;
         end
         else begin
-            ack_before <= ack_seq;
+            ack_before   <= ack_seq;
+            sts_ack_hold <= ack_hold_next;
+
             if (!active || header_loaded) begin
                 ack_steps <= '0;
             end
-            else if (ack_seq != ack_before && !ack_steps[6]) begin
-                ack_steps <= ack_steps + 7'd1;
+            else if (ack_step) begin
+                ack_steps <= ack_steps + 6'd1;
+            end
+
+            if (!active) begin
+                ack_open <= 1'b0;
+            end
+            else if (header_loaded) begin
+                ack_open <= 1'b1;
+            end
+            else if (row7_taken) begin
+                ack_open <= 1'b0;
             end
         end
     end

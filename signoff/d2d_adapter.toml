@@ -101,6 +101,14 @@ plusargs = [
     "+test=epoch_wrap_held_flit +hold=transit",
 ]
 
+[[extra_bench]]
+top      = "d2d_adapter_tb"
+files    = ["tb/fakeram7_64x256.sv", "model/d2d_ref_pkg.sv", "tb/d2d_link_env.sv", "tb/d2d_adapter_tb.sv"]
+plusargs = [
+    "+test=ack_row7_wait +side=remote",
+    "+test=ack_row7_wait +side=adapter",
+]
+
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]

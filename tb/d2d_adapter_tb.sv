@@ -12,7 +12,7 @@ module d2d_adapter_tb;
   localparam int BACKLOG_WAIT = 60;
   localparam int TX_LATENCY_LIMIT = 6;
   localparam int STEP_TIMEOUT = 200;
-  localparam int STALE_AGES [2] = '{160, 220};
+  localparam int NOP_STALLS [2] = '{400, 600};
   localparam int PHY_TRANSIT = 64;
 
   // ====================================================================
@@ -1804,11 +1804,14 @@ module d2d_adapter_tb;
   endtask
 
   // A NOP whose row 0 has gone waits at RDI while the other modules carry
-  // newer acknowledges, so its own arrives far behind. The adapter must
-  // ignore one that reads as ahead of every flit it has numbered, and must
-  // end its own such NOP with an inverted CRC.
+  // newer acknowledges. The adapter must ignore one of the remote's that
+  // reads as ahead of every flit it has numbered, and must stop its own
+  // acknowledge ACK_HOLD_STEPS past its own such NOP until the PHY takes
+  // the NOP's row 7.
   task automatic run_ack_stale();
     int waited;
+    int moved;
+    int distance;
     env_a.dut_traffic = 1'b1;
     wait_cycles(100);
 
@@ -1834,22 +1837,22 @@ module d2d_adapter_tb;
     wait_remote_bound("adapter's NOP stall set-up", LONG_WAIT);
     env_a.remote_traffic = 1'b1;
     wait_cycles(100);
-    foreach (STALE_AGES[k]) begin
-      env_a.stall_nop_to_remote[0] = 2000;
+    foreach (NOP_STALLS[k]) begin
+      env_a.stall_nop_to_remote[0] = NOP_STALLS[k];
       wait_stall_taken("of the adapter's NOP");
-      waited = 0;
-      while (seq_distance(env_a.stalled_ack_to_remote[0], env_a.last_delivered_seq) < STALE_AGES[k]) begin
+      moved = 0;
+      while (env_a.hold_tx[0] > 0) begin
         wait_cycles(1);
-        waited++;
-        if (waited > 1500) begin
-          fail($sformatf("the adapter's acknowledge did not move %0d past the stalled NOP", STALE_AGES[k]));
+        distance = seq_distance(env_a.stalled_ack_to_remote[0], env_a.last_delivered_seq);
+        if (distance < 128 && distance > moved) begin
+          moved = distance;
         end
       end
-      env_a.hold_tx[0] = 0;
+      if (moved >= 64 || moved < ACK_HOLD_STEPS) begin
+        fail($sformatf("the adapter's acknowledge moved %0d past its NOP held %0d cycles, %0d to 63 expected", moved,
+                       NOP_STALLS[k], ACK_HOLD_STEPS));
+      end
       wait_cycles(100);
-    end
-    if (env_a.stale_acks_voided != 2) begin
-      fail($sformatf("%0d of 2 NOPs 64 acknowledges behind ended with an inverted CRC", env_a.stale_acks_voided));
     end
     drain("ack_stale");
   endtask
@@ -3473,27 +3476,24 @@ module d2d_adapter_tb;
   // An old acknowledge kept at the remote's RDI
   // ====================================================================
 
-  // The remote's NOP on module 0 of link A waits at its RDI while the
-  // adapter's flits are delivered and acknowledged on the other modules,
-  // until its acknowledge is 195 to 255 numbers old. The remote then holds
-  // its deliveries, so the adapter fills its window, and the NOP goes on.
-  // Held after row 0, it must end with an inverted CRC. Held with row 7
-  // alone waiting, it goes out as stamped (datasheet, section 6.1). FDI
-  // must open again, and the adapter must never take a flit more than
-  // DEPTH x N numbers after the remote's last delivery, which would show a
-  // flit retired before delivery.
-  localparam int AGED_ACKS [2] = '{200, 250};
+  // The remote's NOP on module 0 of link A waits at its RDI, after row 0 or
+  // with row 7 alone, while the adapter's flits are delivered and
+  // acknowledged on the other modules. The remote stops delivering once
+  // the NOP's acknowledge is ACK_HOLD_STEPS behind (datasheet, section
+  // 6.1), so the adapter fills its window and FDI closes. The NOP then goes
+  // on. FDI must open again, and the adapter must never take a flit more
+  // than DEPTH x N numbers after the remote's last delivery, which would
+  // show a flit retired before delivery.
+  localparam int AGED_ROUNDS = 2;
 
-  task automatic aged_ack(bit row7, int age);
-    int voided;
+  task automatic aged_ack(bit row7);
     int waited;
     int quiet;
     int taken;
-    env_a.deliver_hold = 1'b0;
+    int age;
     env_a.remote_traffic = 1'b0;
     env_a.dut_traffic = 1'b1;
     wait_cycles(100);
-    voided = env_a.remote.acks_voided;
     if (row7) begin
       env_a.stall_row7_nop_to_dut[0] = 3000;
     end else begin
@@ -3508,16 +3508,15 @@ module d2d_adapter_tb;
       end
     end
     waited = 0;
-    while (seq_distance(env_a.stalled_ack_to_dut[0], seq_t'(env_a.remote.expected_link - 8'd1)) < age) begin
+    while (seq_distance(env_a.stalled_ack_to_dut[0], seq_t'(env_a.remote.expected_link - 8'd1)) < ACK_HOLD_STEPS) begin
       wait_cycles(1);
       waited++;
       if (waited > 1500) begin
-        fail($sformatf("the remote's acknowledge did not move %0d past the stalled NOP", age));
+        fail($sformatf("the remote's acknowledge did not move %0d past the stalled NOP", ACK_HOLD_STEPS));
       end
     end
 
-    // window filled against held deliveries
-    env_a.deliver_hold = 1'b1;
+    // window filled against the remote's held deliveries
     taken = env_a.dut_next_seq;
     quiet = 0;
     waited = 0;
@@ -3530,20 +3529,16 @@ module d2d_adapter_tb;
         fail("FDI did not close with the remote's deliveries held");
       end
     end
+    age = seq_distance(env_a.stalled_ack_to_dut[0], seq_t'(env_a.remote.expected_link - 8'd1));
     $display("%s held: acknowledge %0d stamped, %0d delivered since, adapter window at %0d flits", row7 ? "row 7" : "row 0",
-             env_a.stalled_ack_to_dut[0], seq_distance(env_a.stalled_ack_to_dut[0],
-                                                       seq_t'(env_a.remote.expected_link - 8'd1)), env_a.window_peak);
+             env_a.stalled_ack_to_dut[0], age, env_a.window_peak);
+    if (age != ACK_HOLD_STEPS) begin
+      fail($sformatf("the remote delivered %0d flits past a NOP whose row waits, %0d expected", age, ACK_HOLD_STEPS));
+    end
     env_a.hold_rx[0] = 0;
     wait_cycles(150);
-    if (!row7 && env_a.remote.acks_voided != voided + 1) begin
-      fail($sformatf("the remote voided %0d NOPs, 1 expected", env_a.remote.acks_voided - voided));
-    end
-    if (row7 && env_a.remote.acks_voided != voided) begin
-      fail("the remote voided a NOP whose row 7 alone waited");
-    end
-    env_a.deliver_hold = 1'b0;
-    expect_fdi_open($sformatf("an acknowledge %0d numbers old arrived", age));
-    drain($sformatf("acknowledge %0d numbers old", age));
+    expect_fdi_open("a NOP held at the remote's RDI went on");
+    drain("acknowledge of a held NOP");
   endtask
 
   task automatic run_ack_aged_row();
@@ -3554,10 +3549,11 @@ module d2d_adapter_tb;
     if (held != "row0" && held != "row7") begin
       fail($sformatf("unknown held row %s", held));
     end
-    env_a.remote.void_stale_ack = 1'b1;
+    env_a.remote.hold_aged_ack = 1'b1;
     env_a.window_watch = 1'b1;
-    foreach (AGED_ACKS[k]) begin
-      aged_ack(held == "row7", AGED_ACKS[k]);
+    env_a.ack_age_watch = 1'b1;
+    repeat (AGED_ROUNDS) begin
+      aged_ack(held == "row7");
     end
   endtask
 
@@ -3584,7 +3580,7 @@ module d2d_adapter_tb;
     end
     env_a.ack_age_watch = 1'b1;
     env_a.window_watch = 1'b1;
-    env_a.remote.void_stale_ack = 1'b1;
+    env_a.remote.hold_aged_ack = 1'b1;
 
     if (side == "remote") begin
       env_a.corrupt_to_remote_rate = 4;
@@ -3604,7 +3600,9 @@ module d2d_adapter_tb;
         $display("row 7 held %0d cycles with acknowledge %0d, the remote has delivered up to %0d",
                  REMOTE_ROW7_HOLDS[k], env_a.stalled_ack_to_dut[0], seq_t'(env_a.remote.expected_link - 8'd1));
       end
+      // a flit lost while its NAK waited is resent at the adapter's timeout of 512 cycles
       env_a.corrupt_to_remote_rate = 0;
+      wait_cycles(600);
     end else if (side == "adapter") begin
       env_a.dut_traffic = 1'b1;
       env_a.remote_traffic = 1'b1;

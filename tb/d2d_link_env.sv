@@ -50,7 +50,6 @@ module d2d_link_env
   localparam int SERVE_LIMIT      = 12;
   localparam int ACK_GRACE        = 30;
   localparam int STALE_ACK        = 64;
-  localparam int STALE_SLACK      = 8;
   localparam int NAK_GRACE        = 20;
   localparam logic [3:0] PHY_DOWN = 4'b1011;
 
@@ -325,7 +324,6 @@ module d2d_link_env
   int          stall_nop_to_remote [4] = '{default: 0};
   seq_t        stalled_ack_to_dut    [4];
   seq_t        stalled_ack_to_remote [4];
-  int          stale_acks_voided = 0;
   // random faults and PHY pauses, off unless a test sets them
   int          corrupt_to_remote_rate = 0;   // per thousand rows
   int          corrupt_to_dut_rate    = 0;   // per thousand rows
@@ -408,6 +406,13 @@ module d2d_link_env
   int          ack_age_to_remote = 0;
   flit_t       remote_arrive_flit [4];
   int          stall_row7_data_to_remote [4] = '{default: 0};
+
+  // The adapter's flits from row 0 presented to row 7 taken, with the FDI
+  // deliveries at row 0. Once the acknowledge may have stopped for one of
+  // them, deliveries wait and the receive spacing is not checked.
+  bit          ack_open      [4] = '{default: 1'b0};
+  int          ack_open_from [4];
+  int          ack_hold_cycles = 0;
 
   // Data flits of a session that has ended must reach each receiver
   // before its clear: the cycle at which the PHY took each row 0, the
@@ -860,6 +865,7 @@ module d2d_link_env
     if (!failed) begin
       track_reset();
       check_outputs();
+      watch_ack_hold();
       phy_to_remote();
       watch_clears();
       watch_ack_age_to_remote();
@@ -1352,10 +1358,9 @@ module d2d_link_env
     end
   endtask
 
-  // A flit whose acknowledge stepped 64 times while it was sent must end
-  // with an inverted CRC, which the remote then counts. The acknowledge
-  // steps with each FDI delivery and once at a clear of the receive
-  // direction.
+  // The acknowledge that a flit carries has stepped fewer than 64 times
+  // when the PHY takes its row 7. It steps with each FDI delivery and once
+  // at a clear of the receive direction.
   function automatic void check_carried_ack(int m);
     header_t header;
     int      steps;
@@ -1364,10 +1369,7 @@ module d2d_link_env
     end
     header = header_of(wire_flit[m]);
     steps = fdi_rx_count - wire_deliveries[m] + receive_clears - wire_clears[m];
-    if (!crc_good(wire_flit[m]) && steps >= STALE_ACK - STALE_SLACK) begin
-      injected_to_remote++;
-      stale_acks_voided++;
-    end else if (crc_good(wire_flit[m]) && steps >= STALE_ACK + STALE_SLACK) begin
+    if (crc_good(wire_flit[m]) && steps >= STALE_ACK) begin
       violation("no acknowledge 64 behind", $sformatf("module %0d sent acknowledge %0d after %0d steps, the delivered %0d",
                                                       m, header.ack, steps, last_delivered_seq));
     end
@@ -1705,6 +1707,30 @@ module d2d_link_env
                           m, header.flit_type, receiver, header.ack, age, sender, current));
     end
   endfunction
+
+  task automatic watch_ack_hold();
+    bit held;
+    held = 1'b0;
+    for (int m = 0; m < 4; m++) begin
+      if (rdi_pl_state_sts[m] != STATE_ACTIVE) begin
+        ack_open[m] = 1'b0;
+        continue;
+      end
+      if (ack_open[m] && rdi_lp_valid[m] && rdi_pl_trdy[m] && to_remote_index[m] == ROWS - 1) begin
+        ack_open[m] = 1'b0;
+      end else if (!ack_open[m] && rdi_lp_valid[m] && to_remote_index[m] == 0) begin
+        ack_open[m] = 1'b1;
+        ack_open_from[m] = fdi_rx_count;
+      end
+      if (ack_open[m] && fdi_rx_count - ack_open_from[m] >= ACK_HOLD_STEPS - ACK_LEAD) begin
+        held = 1'b1;
+      end
+    end
+    if (held) begin
+      queue_check_from = cycle;
+      ack_hold_cycles++;
+    end
+  endtask
 
   task automatic watch_ack_age_to_remote();
     int index;
