@@ -119,12 +119,13 @@ V5   A remote released from reset later than the adapter     critical  Credits c
 V6   The PROPOSE and the quiet time leave while rows of a    critical  sts_tx_idle waits for every data row in the slice,  ``freeze_queued_rows``
      data flit still wait at RDI                                       and the quiet time counts from the clear (6.4, 6.6)
 V7   An old acknowledge from a long PHY stall or an ended    critical  An acknowledge is applied only before the next      ``ack_stale``, ``ack_old_session``
-     session reads as new, and FDI closes for good                     sequence number; a flit whose acknowledge stepped
-                                                                       64 times while sent is voided (3.2, 6.1)
+     session reads as new, and FDI closes for good                     sequence number; the merge stops while a flit
+                                                                       carries an acknowledge 56 changes old (3.2, 6.1)
 V8   A data flit in the PHY for the full transit that a      critical  The PHY transit is bounded at 64 cycles and the     ``quiet_transit_flit``
      144-cycle loop allows reaches the remote after its                quiet time is 72 (interface 2.4, datasheet 6.6)
      clear, since the quiet time was 32 cycles
-V9   A row 7 held at RDI for hundreds of cycles carries an   serious   pl_trdy stays low at most 128 cycles while a module ``ack_aged_row`` (row 0 passes; row 7
-     acknowledge 192 or more numbers old, which reads as new           is Active (interface 2.4, datasheet 6.1); beyond it beyond the bound fails, listed)
-                                                                       the design fails
+V9   A row 7 held at RDI for hundreds of cycles carries an   critical  A slice whose flit carries an acknowledge 56        ``ack_row7_wait``, ``ack_aged_row``
+     acknowledge 140 to 250 numbers old, which reads as new,           changes old stops the merge until the PHY takes
+     so flits retire undelivered and transmit can stop                 its row 7, so none is carried 64 or more behind;
+                                                                       pl_trdy needs no bound (6.1, interface 2.4)
 ==== ======================================================= ========= =================================================== =====================================

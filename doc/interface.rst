@@ -104,14 +104,13 @@ state is not Active and drops every row it holds. The adapter's receiver
 restarts its framing on every such edge, so the next row it takes is row 0,
 and the remote's receiver must do the same.
 
-While a module is Active the PHY must keep two bounds, on which the
-sequence, acknowledge and epoch checks of both sides rely (the adapter's
-specification, sections 6.1, 6.5 and 6.6). ``rdi_Lm_pl_trdy`` stays 0 for at most
-128 consecutive cycles while a row is presented, and a row that the PHY takes
-on an edge is presented at the remote's RDI no more than 64 cycles later. The
-64 cycles include the 56 cycles each way at which the acknowledge loop
-reaches the 144 cycles of full rate (the adapter's specification, section
-14.2).
+While a module is Active the PHY must present a row that it takes on an
+edge at the remote's RDI no more than 64 cycles later. The sequence,
+acknowledge and epoch checks of both sides rely on this bound (the adapter's
+specification, sections 6.1, 6.5 and 6.6). The 64 cycles include the 56
+cycles each way at which the acknowledge loop reaches the 144 cycles of full
+rate (the adapter's specification, section 14.2). ``rdi_Lm_pl_trdy`` may stay
+0 for any number of cycles while a row is presented.
 
 2.5 Sideband
 ------------
@@ -229,6 +228,7 @@ Port                   Dir   Width Meaning
 ``sts_crc_error``      out   1     pulse per CRC drop
 ``sts_seq_error``      out   1     pulse per sequence-gap drop
 ``sts_timeout``        out   1     pulse per slice timer expiry
+``sts_ack_hold``       out   1     a flit's acknowledge has changed 56 times and its row 7 is not taken
 ``rdi_lp_data``        out   256   RDI transmit row
 ``rdi_lp_valid``       out   1
 ``rdi_pl_trdy``        in    1

@@ -173,7 +173,7 @@ effect of one 256-bit row in one cycle. A row-7 update covers bits 223:0 only.
 
 Sequence numbers are 8 bits. "a is before b" means (b - a) mod 256 lies in
 1 to 127. A link never holds more than DEPTH x N = 64 flits unacknowledged,
-and a flit whose acknowledge falls 64 behind while it is sent is voided
+and a received acknowledge is at most 92 behind its sender's when it is used
 (section 6.1), so every comparison falls inside that half of the space
 (section 14.1).
 
@@ -331,7 +331,8 @@ the flit waits and beat 1 from the cycle after beat 0 is granted. The top
 gates each slice's ``merge_data`` with its own grant register and ORs the four
 into the FDI receive register, so no grant passes through a slice in the
 cycle that it is used. The delivered number E - 1 is the link acknowledge,
-stamped into every outgoing flit of the link.
+stamped into every outgoing flit of the link. No flit is granted while the
+acknowledge is held (section 6.1).
 
 6 Retry, acknowledge and re-stripe
 ==================================
@@ -348,19 +349,32 @@ A received acknowledge is applied only when it is after the current one and
 before the next sequence number to be assigned. One that names a flit not yet
 numbered is ignored.
 
-The stamping stage counts the changes of the link acknowledge from the cycle
-in which a flit's row 0 is loaded into the RDI register. If it has changed 64
-times by the time the flit's row 7 is loaded, the flit ends with an inverted
-CRC, so the receiver drops it and no acknowledge 64 or more behind is used.
-An acknowledge that ages while row 7 itself waits for ``pl_trdy`` is sent as
-stamped. The PHY takes row 7 within 129 cycles of its load and presents it at
-the remote within 64 more (interface specification, section 2.4), and a
-remote built as this adapter applies it 4 cycles later. The acknowledge moves
-at most once every 2 cycles, because the merge delivers a flit in two beats,
-so in those 197 cycles it moves at most 99 times. The acknowledge used is
-therefore at most 163 behind, short of the 192 at which it would fall
-between the remote's acknowledge and its next sequence number and read as
-new.
+A flit's acknowledge ages while its rows wait for ``pl_trdy``, and the PHY
+may hold a row for any number of cycles. The stamping stage therefore counts
+the changes of the link acknowledge from the cycle in which a flit's row 0 is
+loaded into the RDI register until the PHY takes its row 7, or the module
+leaves Active. At 56 changes the slice sets ``sts_ack_hold``, and the merge
+grants no flit while any slice of the link has it set, so the link
+acknowledge stops until that row 7 is taken. The remote's window (section 4.2)
+closes meanwhile. Management responses, receive loads and clears do not wait
+for the hold, and a module that fails ends it.
+
+The slice's status register and the merge's own register let one more
+delivery through, and a clear of the receive direction changes the
+acknowledge once more. A flit therefore carries an acknowledge less than 64
+behind the link's when the PHY takes its row 7 (57 at most, 58 changes across
+a clear), however long the row waits. The PHY presents row 7 at the remote
+within 64 cycles (interface specification, section 2.4), and a remote built
+as this adapter applies it 4 cycles later. The acknowledge moves at most once
+every 2 cycles, because the merge delivers a flit in two beats, so in those 68
+cycles it moves at most 34 times. The acknowledge used is therefore at most
+92 behind, so its comparison with the remote's acknowledge falls inside half
+the space (section 3.2), far short of the 192 at which it would fall between
+the remote's acknowledge and its next sequence number and read as new.
+
+Since the acknowledge moves at most once every 2 cycles, the hold comes no
+earlier than 112 cycles after the load of a flit's row 0, so shorter PHY
+stalls never stop the merge.
 
 6.2 Go-back-N on a module
 -------------------------

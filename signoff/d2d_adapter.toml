@@ -107,6 +107,7 @@ files    = ["tb/fakeram7_64x256.sv", "model/d2d_ref_pkg.sv", "tb/d2d_link_env.sv
 plusargs = [
     "+test=ack_row7_wait +side=remote",
     "+test=ack_row7_wait +side=adapter",
+    "+test=ack_aged_row +held=row7",
 ]
 
 [[inserted]]

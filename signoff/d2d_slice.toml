@@ -115,6 +115,7 @@ plusargs = [
     "+test=resend_skips_acked",
     "+test=quiet_transit_flit",
     "+test=epoch_wrap_held_flit +hold=transit",
+    "+test=ack_row7_wait +side=adapter",
 ]
 
 [[inserted]]

@@ -141,7 +141,7 @@ constraint checks of both levels, and the floorplan and scan target check
 and the placement check (each with its negative case).
 
 The bench check runs the twelve runs of `design.json`. The regression runs
-below stand in two `[[extra_bench]]` tables of `signoff/d2d_adapter.toml`,
+below stand in three `[[extra_bench]]` tables of `signoff/d2d_adapter.toml`,
 which the sign-off command runs under its coverage and mutant checks, so
 `make test` runs them too. The slice's configuration carries the same runs
 and `startup` for its own coverage and mutant checks. Each run that comes
@@ -164,7 +164,8 @@ mutant, and the RTL passes them as it stands.
 | `startup_ack_hold` | 5.1, 6.6 | an acknowledge that falls in the start-up hold still retires the flit |
 | `sb_credit_late_reset`, `sb_credit_reset_mid` | 7 | each side holds four credits and the exchange stops after resets in either order |
 | `window_full_loop` | 4.2, 14.2 | DEPTH x N flits beyond the acknowledge and full rate at a loop of 144 cycles |
-| `ack_aged_row +held=row0` | 3.2, 6.1 | a remote NOP held after row 0 until its acknowledge is 200 or 250 numbers old is voided, and no flit is taken beyond DEPTH x N past the remote's delivery |
+| `ack_aged_row +held=row0`, `+held=row7` | 3.2, 6.1 | a remote NOP held after row 0, or with row 7 alone waiting, stops the remote's deliveries 56 numbers past its acknowledge until it goes on, and no flit is taken beyond DEPTH x N past the remote's delivery |
+| `ack_row7_wait +side=remote`, `+side=adapter` | 3.2, 6.1; interface 2.4 | a row 7 held at RDI for 320 to 680 cycles, on either side, reaches the far end with an acknowledge less than 64 behind its sender's, and every flit is delivered |
 | `resend_back_to_back` | 4.3, 6.2 | with the PHY always ready, a resend starts in the cycle after the row 7 of the flit in progress (slice mutant 105) |
 | `resend_skips_acked` | 4.3 | a module whose held resend ends after its next entries are acknowledged begins the lost flit next, not a NOP (slice mutant 110) |
 | `epoch_wrap_held_flit +hold=transit` | 6.5; interface 2.4 | with link A's rows at the PHY's longest transit and modules failing every 10 cycles, a flit that arrives in its own epoch after four re-stripes is delivered once and in order |
@@ -172,9 +173,9 @@ mutant, and the RTL passes them as it stands.
 
 The following runs are in the testbench but in no extra bench, because they
 fail. `landing_long_loop` and `resend_skips_two_acked` fail on the present
-design. The other two give the PHY inputs beyond the bounds of section 2.4 of the interface specification,
-on which the design relies: a row held at RDI longer than `pl_trdy` may stay
-low, or in the PHY longer than its longest transit. Each is run by the bench's
+design. The other gives the PHY an input beyond the bound of section 2.4 of
+the interface specification, on which the design relies: a row held in the
+PHY longer than its longest transit. Each is run by the bench's
 program, which the sign-off command builds as `bench/obj/bench` in its output
 folder, with `+test=NAME` and the plusargs shown.
 
@@ -182,7 +183,6 @@ folder, with `+test=NAME` and the plusargs shown.
 |---|---|---|
 | `landing_long_loop` | 4.2, 5.1 | at loops of about 168 and 232 cycles with bit errors, the receive checker drops a flit that arrives whole and in order when its landing buffer holds DEPTH - 1 flits and the flit before it awaits its verdict; a later NAK recovers it; a one-input mend passes the run but waits for the slice's next layout (`runs/slice_route.rst` section 22) |
 | `resend_skips_two_acked` | 4.3 | when two entries after a held resend are acknowledged together a few cycles before it ends, the slice begins a NOP while the lost flit waits (`BENCH FAIL cycle 724: ... began a flit of type 0 ... with flit 12 waiting`) |
-| `ack_aged_row +held=row7` | 3.2, 6.1; interface 2.4 | a remote flit whose row 7 alone waits at RDI for hundreds of cycles keeps its stamped acknowledge; 200 numbers old it reads as ahead, and the adapter retires undelivered flits, takes a flit 65 numbers past the remote's delivery and overflows the remote's landing buffer |
 | `epoch_wrap_held_flit`, `+toward=remote` | 6.5; interface 2.4 | a remote flit held in the PHY for 1,557 cycles over 20 re-stripes is delivered in place of the new flit of its number and epoch, and toward the remote the adapter's flit held for 7,519 cycles over 56 re-stripes is taken likewise |
 
 | Target | What it does |
