@@ -108,6 +108,8 @@ plusargs = [
     "+test=ack_row7_wait +side=remote",
     "+test=ack_row7_wait +side=adapter",
     "+test=ack_aged_row +held=row7",
+    "+test=ack_row7_wait +side=adapter +during=fail",
+    "+test=ack_row7_wait +side=adapter +during=reset",
 ]
 
 [[inserted]]

@@ -3568,15 +3568,58 @@ module d2d_adapter_tb;
   // flit on module 0, then on module 2, while the remote sends at full
   // rate. No flit may reach the far end with an acknowledge 64 or more
   // behind its sender's, every flit is delivered and FDI opens again.
+  // With side=adapter and during=fail or reset, the adapter's row 7 on
+  // module 0 first waits 600 cycles, and once its acknowledge has stopped,
+  // module 0 fails and returns, or the remote is reset, which re-stripes or
+  // clears the adapter's receive direction while the merge is held.
   localparam int REMOTE_ROW7_HOLDS  [6] = '{420, 470, 520, 580, 630, 680};
   localparam int ADAPTER_ROW7_HOLDS [2] = '{320, 320};
+  localparam int EVENT_ROW7_HOLD = 600;
+
+  task automatic row7_wait_event(string what);
+    int waited;
+    int held_from;
+    held_from = env_a.ack_hold_cycles;
+    env_a.stall_row7_data_to_remote[0] = EVENT_ROW7_HOLD;
+    waited = 0;
+    while (env_a.ack_hold_cycles == held_from) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 400) begin
+        fail("the adapter's acknowledge did not stop for its row 7 held at RDI");
+      end
+    end
+    wait_cycles(20);
+    case (what)
+      "fail": begin
+        env_a.set_module(0, 1'b0);
+        wait_restripe("failure of a module whose row 7 waits");
+        wait_cycles(100);
+        env_a.set_module(0, 1'b1);
+        wait_restripe("return of the module");
+      end
+      "reset": begin
+        env_a.reset_remote(12);
+        wait_cycles(30);
+        wait_active(LONG_WAIT, "reset of the remote while row 7 waits");
+      end
+      default: begin
+        fail($sformatf("unknown event %s", what));
+      end
+    endcase
+    wait_cycles(EVENT_ROW7_HOLD);
+  endtask
 
   task automatic run_ack_row7_wait();
     string side;
+    string during;
     int    waited;
     int    m;
     if (!$value$plusargs("side=%s", side)) begin
       side = "remote";
+    end
+    if (!$value$plusargs("during=%s", during)) begin
+      during = "";
     end
     env_a.ack_age_watch = 1'b1;
     env_a.window_watch = 1'b1;
@@ -3607,6 +3650,9 @@ module d2d_adapter_tb;
       env_a.dut_traffic = 1'b1;
       env_a.remote_traffic = 1'b1;
       wait_cycles(100);
+      if (during != "") begin
+        row7_wait_event(during);
+      end
       foreach (ADAPTER_ROW7_HOLDS[k]) begin
         m = 2 * k;
         env_a.stall_row7_data_to_remote[m] = ADAPTER_ROW7_HOLDS[k];
