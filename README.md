@@ -166,6 +166,7 @@ mutant, and the RTL passes them as it stands.
 | `window_full_loop` | 4.2, 14.2 | DEPTH x N flits beyond the acknowledge and full rate at a loop of 144 cycles |
 | `ack_aged_row +held=row0`, `+held=row7` | 3.2, 6.1 | a remote NOP held after row 0, or with row 7 alone waiting, stops the remote's deliveries 56 numbers past its acknowledge until it goes on, and no flit is taken beyond DEPTH x N past the remote's delivery |
 | `ack_row7_wait +side=remote`, `+side=adapter` | 3.2, 6.1; interface 2.4 | a row 7 held at RDI for 320 to 680 cycles, on either side, reaches the far end with an acknowledge less than 64 behind its sender's, and every flit is delivered |
+| `ack_row7_wait +side=adapter +during=fail`, `+during=reset` | 5.3, 6.1, 6.3, 6.6 | a module failure or a remote reset while the adapter's acknowledge is held for its waiting row 7 settles, and the link goes on |
 | `resend_back_to_back` | 4.3, 6.2 | with the PHY always ready, a resend starts in the cycle after the row 7 of the flit in progress (slice mutant 105) |
 | `resend_skips_acked` | 4.3 | a module whose held resend ends after its next entries are acknowledged begins the lost flit next, not a NOP (slice mutant 110) |
 | `epoch_wrap_held_flit +hold=transit` | 6.5; interface 2.4 | with link A's rows at the PHY's longest transit and modules failing every 10 cycles, a flit that arrives in its own epoch after four re-stripes is delivered once and in order |
