@@ -103,6 +103,17 @@ plusargs = [
     "+test=resend_skips_two_acked",
 ]
 
+[[extra_bench]]
+top      = "d2d_adapter_tb"
+files    = ["tb/fakeram7_64x256.sv", "model/d2d_ref_pkg.sv", "tb/d2d_link_env.sv", "tb/d2d_adapter_tb.sv"]
+plusargs = [
+    "+test=ack_row7_wait +side=remote",
+    "+test=ack_row7_wait +side=adapter",
+    "+test=ack_aged_row +held=row7",
+    "+test=ack_row7_wait +side=adapter +during=fail",
+    "+test=ack_row7_wait +side=adapter +during=reset",
+]
+
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]

@@ -117,6 +117,7 @@ plusargs = [
     "+test=epoch_wrap_held_flit +hold=transit",
     "+test=landing_long_loop",
     "+test=resend_skips_two_acked",
+    "+test=ack_row7_wait +side=adapter",
 ]
 
 [[inserted]]
