@@ -120,6 +120,30 @@ plusargs = [
     "+test=ack_row7_wait +side=adapter",
 ]
 
+[[extra_bench]]
+top      = "d2d_adapter_tb"
+files    = [
+    "rtl/d2d_sync.sv",
+    "rtl/d2d_sideband.sv",
+    "rtl/d2d_mgmt.sv",
+    "rtl/d2d_stripe_tx.sv",
+    "rtl/d2d_merge_rx.sv",
+    "rtl/d2d_replay.sv",
+    "rtl/d2d_restripe_ctrl.sv",
+    "rtl/d2d_link.sv",
+    "rtl/d2d_adapter.sv",
+    "tb/fakeram7_64x256.sv",
+    "model/d2d_ref_pkg.sv",
+    "tb/d2d_link_env.sv",
+    "tb/d2d_adapter_tb.sv",
+]
+plusargs = [
+    "+test=ack_row7_wait +side=remote",
+    "+test=ack_aged_row +held=row7",
+    "+test=ack_row7_wait +side=adapter +during=fail",
+    "+test=ack_row7_wait +side=adapter +during=reset",
+]
+
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
