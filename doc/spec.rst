@@ -518,9 +518,10 @@ direction as in step 1 of section 6.4. No data flit starts after the learning
 other than those that the drain needs, which are entries that a sender starts
 until the freeze reaches its slice, and a replay flit already in a stage.
 The side clears its transmit direction once every flit begun, NOPs
-included, has left the adapter, and the quiet time runs from that clear. Every row sent before the reset or the clear has
-therefore reached the remote before the flagged PROPOSE leaves, so no flit
-from before them arrives after the remote's clear. No data flit is sent in
+included, has left the adapter, and the quiet time runs from that clear.
+Every row sent before the reset or the clear has therefore reached the
+remote before the flagged PROPOSE leaves, so no flit from before them
+arrives after the remote's clear. No data flit is sent in
 the quiet time; NOPs of a
 receive direction that is set up may be. An unflagged PROPOSE already issued
 in the cycle of the restart may still leave, and the remote drops it and
