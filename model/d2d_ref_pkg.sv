@@ -411,7 +411,6 @@ package d2d_ref_pkg;
     bit          hold_aged_ack;
     int          ack_changes;
     int          ack_changes_at_row0 [MODULES];
-    int          ack_holds;
 
     function new(string label);
       name = label;
@@ -424,7 +423,6 @@ package d2d_ref_pkg;
       startup_resend = 0;
       hold_aged_ack = 1'b0;
       ack_changes = 0;
-      ack_holds = 0;
       deliver_period = 2;
       cycle = 0;
       foreach (active[m]) begin
@@ -1322,7 +1320,6 @@ package d2d_ref_pkg;
       end
       for (int m = 0; m < MODULES; m++) begin
         if (active[m] && sending[m] && ack_changes - ack_changes_at_row0[m] >= ACK_HOLD_STEPS) begin
-          ack_holds++;
           return 1'b1;
         end
       end
