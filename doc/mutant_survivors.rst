@@ -30,9 +30,9 @@ top 21    ``d2d_rx_checker`` line 786        ``~rows_held[7]`` stuck at 1 in cas
 top 109   ``d2d_tx_framer`` line 656         ``queue_count > 0`` for queue slot 0 becomes   equivalent
           (slice 1)                          ``queue_count > 1`` in ``header_in_flight``
 slice 6   ``d2d_rx_checker``, landing_seq    reset value of one entry is 64                 unobservable
-slice 9   ``d2d_tx_framer`` line 286         ``current_entry`` is always ``send_entry``     equivalent
+slice 10  ``d2d_tx_framer`` line 287         ``current_entry`` is always ``send_entry``     equivalent
 slice 20  ``d2d_rx_checker`` line 262        ``arrival_drop`` ignored in ``data_usable``    caught
-slice 28  ``d2d_rx_checker`` line 512        ``row_drop`` ignored in ``row_write``          unobservable
+slice 29  ``d2d_rx_checker`` line 512        ``row_drop`` ignored in ``row_write``          unobservable
 slice 91  ``d2d_retry_engine`` line 497      ``clear`` ignored in ``replay_hit``            unreachable
 slice 93  ``d2d_retry_engine`` line 400      ``pending_rewind`` ignores a target at head    open
 slice 105 ``d2d_tx_framer`` line 316         ``readable_start`` inverted                    caught
@@ -73,7 +73,7 @@ drawn earlier as top 105 and top 108.
 entry an accept has written (the accept cycle itself takes ``header_seq``).
 The reset value is never reported with valid.
 
-**slice 9.** During a send from a retry entry the retry engine's send pointer
+**slice 10.** During a send from a retry entry the retry engine's send pointer
 moves only at ``send_done``, the issue of row 7, so ``send_entry`` equals
 ``send_entry_held`` in every cycle in which ``read_entry`` is used.
 ``send_entry_held`` differs only after a NOP or stage send, and every entry
@@ -95,7 +95,7 @@ epoch. The bench requires two CONFIRM messages, every
 flit delivered once and whole, and a SEQERR count of at least one, which shows
 that the second load cut a flit. The mutant is caught (section 3).
 
-**slice 28.** Beyond the overflow, which needs a sender beyond its credits,
+**slice 29.** Beyond the overflow, which needs a sender beyond its credits,
 the mutant writes the rows of a flit cut by ``ctl_rx_load`` into the free
 entry at the write pointer and into the stage. That flit is still dropped at
 its verdict with the buffer empty, which clears the stage, ``sts_rx_valid``
@@ -280,7 +280,9 @@ slice 6, 9, 28, 91 and 93. The adapter's check on commit ca16278 (``signoff run
 signoff/d2d_adapter.toml -j 4 --only design,mutants``) caught 29 of 30 and 19
 of 20, with survivors top 21 and 108 as before. On the acknowledge hold of
 commit 528d59b it caught 29 of 30 and 19 of 20 again, with survivors top
-21 and 109, which is top 108 on its new line.
+21 and 109, which is top 108 on its new line, and the slice's check caught 27
+of 30 and 18 of 20, with survivors slice 6, 10, 29, 91 and 93 (slice 9 and 28
+drawn again as 10 and 29).
 
 ========= ========================== ===============================================
 Mutant    Result                     First failure
