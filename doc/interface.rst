@@ -195,6 +195,7 @@ Port                   Dir   Width Meaning
 ``slot_data``          in    1024  beat data
 ``ctl_merge_grant``    in    1     the top takes ``merge_data`` this cycle
 ``ctl_merge_beat``     in    1     the beat taken is beat 1
+``ctl_merge_shift``    in    1     beat 0 is taken (grant with beat 0)
 ``ctl_ack_seq``        in    8     link acknowledge to stamp in flits
 ``ctl_tx_epoch``       in    2     transmit epoch
 ``ctl_rx_epoch``       in    2     receive epoch
@@ -283,7 +284,11 @@ does not hold s answers nothing.
 ``merge_data`` is a register that holds the beat the slice presents next.
 While the stage flit waits it holds beat 0, and from the cycle after beat 0
 is granted it holds beat 1. ``ctl_merge_grant`` marks a cycle in which the top
-takes ``merge_data``, and ``ctl_merge_beat`` gives the beat taken. The top
+takes ``merge_data``, and ``ctl_merge_beat`` gives the beat taken.
+``ctl_merge_shift`` is 1 exactly when ``ctl_merge_grant`` is 1 and
+``ctl_merge_beat`` is 0. It comes from a register of its own, because it
+moves the slice's upper rows into the 1,024-bit merge register and a gate of
+the other two ports ahead of that load would cost the path its margin. The top
 grants a slice only when ``sts_rx_valid`` is 1 with the expected sequence
 number, grants beat 0 and then beat 1 in the next cycle, and gates each
 slice's ``merge_data`` with its own grant register before the OR into the FDI

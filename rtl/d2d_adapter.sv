@@ -164,6 +164,7 @@ module d2d_adapter (
 
     logic [1:0][3:0]     ctl_merge_grant;
     logic [1:0]          ctl_merge_beat;
+    logic [1:0][3:0]     ctl_merge_shift;
     logic [1:0][7:0]     ctl_ack_seq;
     logic [1:0][1:0]     ctl_tx_epoch;
     logic [1:0][1:0]     ctl_rx_epoch;
@@ -233,6 +234,7 @@ module d2d_adapter (
         .slot_data        (slot_data[0]),
         .ctl_merge_grant  (ctl_merge_grant[0]),
         .ctl_merge_beat   (ctl_merge_beat[0]),
+        .ctl_merge_shift  (ctl_merge_shift[0]),
         .ctl_ack_seq      (ctl_ack_seq[0]),
         .ctl_tx_epoch     (ctl_tx_epoch[0]),
         .ctl_rx_epoch     (ctl_rx_epoch[0]),
@@ -294,6 +296,7 @@ module d2d_adapter (
         .slot_data        (slot_data[1]),
         .ctl_merge_grant  (ctl_merge_grant[1]),
         .ctl_merge_beat   (ctl_merge_beat[1]),
+        .ctl_merge_shift  (ctl_merge_shift[1]),
         .ctl_ack_seq      (ctl_ack_seq[1]),
         .ctl_tx_epoch     (ctl_tx_epoch[1]),
         .ctl_rx_epoch     (ctl_rx_epoch[1]),
@@ -345,6 +348,7 @@ module d2d_adapter (
         .slot_data        (slot_data[0]),
         .ctl_merge_grant  (ctl_merge_grant[0][0]),
         .ctl_merge_beat   (ctl_merge_beat[0]),
+        .ctl_merge_shift  (ctl_merge_shift[0][0]),
         .ctl_ack_seq      (ctl_ack_seq[0]),
         .ctl_tx_epoch     (ctl_tx_epoch[0]),
         .ctl_rx_epoch     (ctl_rx_epoch[0]),
@@ -402,6 +406,7 @@ module d2d_adapter (
         .slot_data        (slot_data[0]),
         .ctl_merge_grant  (ctl_merge_grant[0][1]),
         .ctl_merge_beat   (ctl_merge_beat[0]),
+        .ctl_merge_shift  (ctl_merge_shift[0][1]),
         .ctl_ack_seq      (ctl_ack_seq[0]),
         .ctl_tx_epoch     (ctl_tx_epoch[0]),
         .ctl_rx_epoch     (ctl_rx_epoch[0]),
@@ -459,6 +464,7 @@ module d2d_adapter (
         .slot_data        (slot_data[0]),
         .ctl_merge_grant  (ctl_merge_grant[0][2]),
         .ctl_merge_beat   (ctl_merge_beat[0]),
+        .ctl_merge_shift  (ctl_merge_shift[0][2]),
         .ctl_ack_seq      (ctl_ack_seq[0]),
         .ctl_tx_epoch     (ctl_tx_epoch[0]),
         .ctl_rx_epoch     (ctl_rx_epoch[0]),
@@ -516,6 +522,7 @@ module d2d_adapter (
         .slot_data        (slot_data[0]),
         .ctl_merge_grant  (ctl_merge_grant[0][3]),
         .ctl_merge_beat   (ctl_merge_beat[0]),
+        .ctl_merge_shift  (ctl_merge_shift[0][3]),
         .ctl_ack_seq      (ctl_ack_seq[0]),
         .ctl_tx_epoch     (ctl_tx_epoch[0]),
         .ctl_rx_epoch     (ctl_rx_epoch[0]),
@@ -573,6 +580,7 @@ module d2d_adapter (
         .slot_data        (slot_data[1]),
         .ctl_merge_grant  (ctl_merge_grant[1][0]),
         .ctl_merge_beat   (ctl_merge_beat[1]),
+        .ctl_merge_shift  (ctl_merge_shift[1][0]),
         .ctl_ack_seq      (ctl_ack_seq[1]),
         .ctl_tx_epoch     (ctl_tx_epoch[1]),
         .ctl_rx_epoch     (ctl_rx_epoch[1]),
@@ -630,6 +638,7 @@ module d2d_adapter (
         .slot_data        (slot_data[1]),
         .ctl_merge_grant  (ctl_merge_grant[1][1]),
         .ctl_merge_beat   (ctl_merge_beat[1]),
+        .ctl_merge_shift  (ctl_merge_shift[1][1]),
         .ctl_ack_seq      (ctl_ack_seq[1]),
         .ctl_tx_epoch     (ctl_tx_epoch[1]),
         .ctl_rx_epoch     (ctl_rx_epoch[1]),
@@ -687,6 +696,7 @@ module d2d_adapter (
         .slot_data        (slot_data[1]),
         .ctl_merge_grant  (ctl_merge_grant[1][2]),
         .ctl_merge_beat   (ctl_merge_beat[1]),
+        .ctl_merge_shift  (ctl_merge_shift[1][2]),
         .ctl_ack_seq      (ctl_ack_seq[1]),
         .ctl_tx_epoch     (ctl_tx_epoch[1]),
         .ctl_rx_epoch     (ctl_rx_epoch[1]),
@@ -744,6 +754,7 @@ module d2d_adapter (
         .slot_data        (slot_data[1]),
         .ctl_merge_grant  (ctl_merge_grant[1][3]),
         .ctl_merge_beat   (ctl_merge_beat[1]),
+        .ctl_merge_shift  (ctl_merge_shift[1][3]),
         .ctl_ack_seq      (ctl_ack_seq[1]),
         .ctl_tx_epoch     (ctl_tx_epoch[1]),
         .ctl_rx_epoch     (ctl_rx_epoch[1]),

@@ -36,6 +36,7 @@ module d2d_link #(
     // slice control
     output logic [3:0]         ctl_merge_grant,
     output logic               ctl_merge_beat,
+    output logic [3:0]         ctl_merge_shift,
     output logic [7:0]         ctl_ack_seq,
     output logic [1:0]         ctl_tx_epoch,
     output logic [1:0]         ctl_rx_epoch,
@@ -199,6 +200,7 @@ module d2d_link #(
         .rx_seq          (sts_rx_seq),
         .merge_grant     (ctl_merge_grant),
         .merge_beat      (ctl_merge_beat),
+        .merge_shift     (ctl_merge_shift),
         .rx_map          (ctl_rx_live),
         .hold            (merge_hold),
         .ack_hold        (sts_ack_hold),

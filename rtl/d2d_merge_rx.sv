@@ -13,6 +13,7 @@ module d2d_merge_rx (
     input  logic [3:0][7:0]      rx_seq,
     output logic [3:0]           merge_grant,
     output logic                 merge_beat,
+    output logic [3:0]           merge_shift,
 
     // receive map and reload
     input  logic [3:0]           rx_map,
@@ -93,6 +94,7 @@ module d2d_merge_rx (
         if (!rst_n) begin
             merge_grant <= 4'd0;
             merge_beat <= 1'b0;
+            merge_shift <= 4'd0;
             expected <= 8'd0;
             ack_seq <= 8'hFF;
             turn_index <= 2'd0;
@@ -103,13 +105,17 @@ module d2d_merge_rx (
         end else begin
             if (granting_first) begin
                 merge_beat <= 1'b1;
+                merge_shift <= 4'd0;
             end else if (start_flit) begin
                 merge_grant <= 4'd0;
                 merge_grant[turn_index] <= 1'b1;
                 merge_beat <= 1'b0;
+                merge_shift <= 4'd0;
+                merge_shift[turn_index] <= 1'b1;
             end else begin
                 merge_grant <= 4'd0;
                 merge_beat <= 1'b0;
+                merge_shift <= 4'd0;
             end
 
             // The acknowledge trails expected by one, so a grant moves it to

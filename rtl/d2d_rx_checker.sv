@@ -26,6 +26,7 @@ module d2d_rx_checker #(
     // merge grant and register
     input  logic          merge_grant,
     input  logic          merge_beat,
+    input  logic          merge_shift,
     output logic [1023:0] merge_data,
 
     // to the framer and the retry engine
@@ -722,7 +723,7 @@ module d2d_rx_checker #(
     // Rows 0 to 3 are the merge register. A beat 0 grant moves rows 4 to 7 down at the same edge, together
     // with an upper row that lands then. Row data is written without the verdict, since only the present
     // bits say which rows belong to the target.
-    assign shift_now = merge_grant & ~merge_beat;
+    assign shift_now = merge_shift;
 
     for (genvar r = 4; r < 8; r++) begin : g_stage_high
         always_ff @(posedge clk) begin

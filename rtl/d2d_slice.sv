@@ -21,6 +21,7 @@ module d2d_slice #(
     // link control
     input  logic        ctl_merge_grant,
     input  logic        ctl_merge_beat,
+    input  logic        ctl_merge_shift,
     input  logic [7:0]  ctl_ack_seq,
     input  logic [1:0]  ctl_tx_epoch,
     input  logic [1:0]  ctl_rx_epoch,
@@ -294,6 +295,7 @@ module d2d_slice #(
         .rx_exp_seq       (rx_exp_seq),
         .merge_grant      (ctl_merge_grant),
         .merge_beat       (ctl_merge_beat),
+        .merge_shift      (ctl_merge_shift),
         .merge_data       (merge_data),
         .nak_request      (nak_request),
         .nak_request_seq  (nak_request_seq),
