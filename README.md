@@ -171,19 +171,18 @@ mutant, and the RTL passes them as it stands.
 | `resend_skips_acked` | 4.3 | a module whose held resend ends after its next entries are acknowledged begins the lost flit next, not a NOP (slice mutant 110) |
 | `epoch_wrap_held_flit +hold=transit` | 6.5; interface 2.4 | with link A's rows at the PHY's longest transit and modules failing every 10 cycles, a flit that arrives in its own epoch after four re-stripes is delivered once and in order |
 | `quiet_transit_flit` | 6.6; interface 2.4 | with every row at the PHY's longest transit each way, no data flit sent before a reset of the adapter or of the remote, or before the learning of it, reaches a receiver after its clear |
+| `landing_long_loop` | 4.2, 5.1 | at loops of about 168 and 232 cycles with bit errors, a flit that arrives whole and in order with DEPTH - 1 flits stored, behind a flit whose verdict will not accept it, is stored |
+| `resend_skips_two_acked` | 4.3 | when two entries after a held resend are acknowledged together a few cycles before it ends, the slice begins the lost flit, not a NOP |
 
-The following runs are in the testbench but in no extra bench, because they
-fail. `landing_long_loop` and `resend_skips_two_acked` fail on the present
-design. The other gives the PHY an input beyond the bound of section 2.4 of
-the interface specification, on which the design relies: a row held in the
-PHY longer than its longest transit. Each is run by the bench's
-program, which the sign-off command builds as `bench/obj/bench` in its output
-folder, with `+test=NAME` and the plusargs shown.
+The following run is in the testbench but in no extra bench, because it
+fails. It gives the PHY an input beyond the bound of section 2.4 of the
+interface specification, on which the design relies: a row held in the PHY
+longer than its longest transit. It is run by the bench's program, which
+the sign-off command builds as `bench/obj/bench` in its output folder, with
+`+test=NAME` and the plusargs shown.
 
 | Run | Rule (specification section) | Failure |
 |---|---|---|
-| `landing_long_loop` | 4.2, 5.1 | at loops of about 168 and 232 cycles with bit errors, the receive checker drops a flit that arrives whole and in order when its landing buffer holds DEPTH - 1 flits and the flit before it awaits its verdict; a later NAK recovers it; a one-input mend passes the run but waits for the slice's next layout (`runs/slice_route.rst` section 22) |
-| `resend_skips_two_acked` | 4.3 | when two entries after a held resend are acknowledged together a few cycles before it ends, the slice begins a NOP while the lost flit waits (`BENCH FAIL cycle 724: ... began a flit of type 0 ... with flit 12 waiting`) |
 | `epoch_wrap_held_flit`, `+toward=remote` | 6.5; interface 2.4 | a remote flit held in the PHY for 1,557 cycles over 20 re-stripes is delivered in place of the new flit of its number and epoch, and toward the remote the adapter's flit held for 7,519 cycles over 56 re-stripes is taken likewise |
 
 | Target | What it does |
