@@ -25,9 +25,9 @@ Mutant    Place                              Change                             
 ========= ================================== ============================================== ==========
 top 6     ``d2d_sideband`` line 225          ``repeats_left - 2'd1`` becomes                caught
           (link B)                           ``repeats_left - 2'd0``
-top 21    ``d2d_rx_checker`` line 786        ``~rows_held[7]`` stuck at 1 in case item      open
+top 21    ``d2d_rx_checker`` line 788        ``~rows_held[7]`` stuck at 1 in case item      open
           (slice 1)                          ``4'b0101`` of ``ready_rows``
-top 109   ``d2d_tx_framer`` line 656         ``queue_count > 0`` for queue slot 0 becomes   equivalent
+top 110   ``d2d_tx_framer`` line 652         ``queue_count > 0`` for queue slot 0 becomes   equivalent
           (slice 1)                          ``queue_count > 1`` in ``header_in_flight``
 slice 6   ``d2d_rx_checker``, landing_seq    reset value of one entry is 64                 unobservable
 slice 10  ``d2d_tx_framer`` line 287         ``current_entry`` is always ``send_entry``     equivalent
@@ -57,7 +57,7 @@ remote in reset for 400 cycles after the adapter's reset window, so that no
 credit comes back, and requires exactly four sets of four credits, 64 cycles
 apart, until the remote is released. The mutant is caught (section 3).
 
-**top 109.** ``header_in_flight`` is read only through ``nop_needed`` by
+**top 110.** ``header_in_flight`` is read only through ``nop_needed`` by
 ``start_nop``, which also needs ``send_busy`` low. The two versions differ
 only when the header row stands alone in queue slot 0 with no header in the
 return register. At most row 1 of its flit has then been issued behind it, and
@@ -66,7 +66,7 @@ Active, which also empties the queue. The sender is therefore still busy and
 no NOP can start in either version. A probe in a copy of the RTL outside the
 repository finds the state 37,733 times in all 24 runs of the testbench (4,460
 times in slice 1), every time with ``send_busy`` high. The same change was
-drawn earlier as top 105 and top 108.
+drawn earlier as top 105, 108 and 109.
 
 **slice 6.** The merge reads ``sts_rx_seq`` only together with
 ``sts_rx_valid``, and a slice reports valid only for a flit whose landing
@@ -282,7 +282,10 @@ of 20, with survivors top 21 and 108 as before. On the acknowledge hold of
 commit 528d59b it caught 29 of 30 and 19 of 20 again, with survivors top
 21 and 109, which is top 108 on its new line, and the slice's check caught 27
 of 30 and 18 of 20, with survivors slice 6, 10, 29, 91 and 93 (slice 9 and 28
-drawn again as 10 and 29).
+drawn again as 10 and 29). With the replay lanes and ``ctl_merge_shift``
+(merge 301901b) the adapter's check (``--only design,bench,coverage,mutants``)
+caught 29 of 30 and 19 of 20, with survivors top 21 and 110, which is top
+109 on its new line.
 
 ========= ========================== ===============================================
 Mutant    Result                     First failure
