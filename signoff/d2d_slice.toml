@@ -142,6 +142,7 @@ plusargs = [
     "+test=ack_aged_row +held=row7",
     "+test=ack_row7_wait +side=adapter +during=fail",
     "+test=ack_row7_wait +side=adapter +during=reset",
+    "+test=resend_skips_two_acked +hold=30",
 ]
 
 [[inserted]]

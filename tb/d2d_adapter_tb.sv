@@ -3784,7 +3784,13 @@ module d2d_adapter_tb;
       "ack_aged_row":  run_ack_aged_row();
       "resend_back_to_back": run_resend_back_to_back();
       "resend_skips_acked": run_resend_skips_acked(80, 8, 1'b1);
-      "resend_skips_two_acked": run_resend_skips_acked(26, 12, 1'b0);
+      "resend_skips_two_acked": begin
+        int hold;
+        int distance;
+        if (!$value$plusargs("hold=%d", hold)) hold = 28;
+        if (!$value$plusargs("distance=%d", distance)) distance = 16;
+        run_resend_skips_acked(hold, distance, 1'b0);
+      end
       "quiet_transit_flit": run_quiet_transit_flit();
       "ack_row7_wait": run_ack_row7_wait();
       default:         fail($sformatf("unknown test %s", test));

@@ -172,7 +172,7 @@ mutant, and the RTL passes them as it stands.
 | `epoch_wrap_held_flit +hold=transit` | 6.5; interface 2.4 | with link A's rows at the PHY's longest transit and modules failing every 10 cycles, a flit that arrives in its own epoch after four re-stripes is delivered once and in order |
 | `quiet_transit_flit` | 6.6; interface 2.4 | with every row at the PHY's longest transit each way, no data flit sent before a reset of the adapter or of the remote, or before the learning of it, reaches a receiver after its clear |
 | `landing_long_loop` | 4.2, 5.1 | at loops of about 168 and 232 cycles with bit errors, a flit that arrives whole and in order with DEPTH - 1 flits stored, behind a flit whose verdict will not accept it, is stored |
-| `resend_skips_two_acked` | 4.3 | when two entries after a held resend are acknowledged together a few cycles before it ends, the slice begins the lost flit, not a NOP |
+| `resend_skips_two_acked`, `+hold=30` | 4.3 | when two entries after a held resend are acknowledged together a few cycles before it ends, the slice begins the lost flit, not a NOP |
 
 The following run is in the testbench but in no extra bench, because it
 fails. It gives the PHY an input beyond the bound of section 2.4 of the
