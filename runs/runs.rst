@@ -79,6 +79,11 @@ slice_run16 slice final     +2.6     0        +2.5      -        0     7,364 (54
 top19       top   glob. rt. -1,346.2 -488.4   -291.0    1.42 M   -     8,342 (cells)
 slice_rx    slice ECO rd 3  -28.8    -4.73    +0.3      -        0     see record
 slice_fan   slice ECO rd 2  -7.7     -0.01    +2.4      -        0     see record
+slice_lane  slice ECO rd 2  -15.3    -0.13    +2.2      -        0     see record
+slice_run17 slice ECO rd 3  -12.3    -0.02    +1.6      -        2     see record
+slice_run18 slice placement -0.9     -0.001   -         -        -     see record
+slice_run18 slice glob. rt. +5.0     0        -3.3      0        -     7,261 (cells)
+slice_run18 slice final     +2.0     0        +2.0      -        0     7,262 (54.2%)
 =========== ===== ========= ======== ======== ========= ======== ===== =================
 
 The row ``slice_run13`` is the slice rebuilt by ``make`` on a new machine
@@ -93,7 +98,11 @@ signed off. The row ``top19`` is the top on the mended RTL and slice run
 (section 24 of the top route record). The row ``slice_rx`` is a slice
 rebuilt with the receive checker's mend, stopped after its ECO stage, and
 ``slice_fan`` one with both slice mends and a fanout limit at placement,
-stopped in its third ECO round (section 22 of the slice record). The rows ``topz``, ``topx`` and
+stopped in its third ECO round (section 22 of the slice record). The rows
+``slice_lane`` and ``slice_run17`` are slices with the replay lanes, and
+run 17 with the acknowledge hold as well, which missed setup after routing
+on the merge register's shift and are not kept; ``slice_run18`` adds
+``ctl_merge_shift`` and is signed off (section 23). The rows ``topz``, ``topx`` and
 ``topy`` are exploratory tops on interim slice views, taken at global route
 before repair (section 15 of the top route record), and ``top16`` is the top
 on the views of slice run 13 at global route (section 16). The row
