@@ -30,11 +30,12 @@ top 21    ``d2d_rx_checker`` line 788        ``~rows_held[7]`` stuck at 1 in cas
 top 110   ``d2d_tx_framer`` line 652         ``queue_count > 0`` for queue slot 0 becomes   equivalent
           (slice 1)                          ``queue_count > 1`` in ``header_in_flight``
 slice 6   ``d2d_rx_checker``, landing_seq    reset value of one entry is 64                 unobservable
-slice 10  ``d2d_tx_framer`` line 287         ``current_entry`` is always ``send_entry``     equivalent
+slice 10  ``d2d_tx_framer`` line 283         ``current_entry`` is always ``send_entry``     equivalent
 slice 20  ``d2d_rx_checker`` line 262        ``arrival_drop`` ignored in ``data_usable``    caught
-slice 29  ``d2d_rx_checker`` line 512        ``row_drop`` ignored in ``row_write``          unobservable
-slice 91  ``d2d_retry_engine`` line 497      ``clear`` ignored in ``replay_hit``            unreachable
-slice 93  ``d2d_retry_engine`` line 400      ``pending_rewind`` ignores a target at head    open
+slice 30  ``d2d_rx_checker`` line 514        ``row_drop`` ignored in ``row_write``          unobservable
+slice 91  ``d2d_retry_engine`` line 511      ``clear`` ignored in ``replay_hit``            unreachable
+slice 93  ``d2d_retry_engine`` line 414      ``pending_rewind`` ignores a target at head    open
+slice 22  ``d2d_retry_engine`` line 398      ``~send_at_head`` stuck at 0 in ``send_walk``  caught
 slice 105 ``d2d_tx_framer`` line 316         ``readable_start`` inverted                    caught
 slice 110 ``d2d_retry_engine`` line 401      arms of ``pending_clamp`` swapped              caught
 earlier   ``d2d_retry_engine``               ``pending_rewind`` inverted                    caught
@@ -95,7 +96,7 @@ epoch. The bench requires two CONFIRM messages, every
 flit delivered once and whole, and a SEQERR count of at least one, which shows
 that the second load cut a flit. The mutant is caught (section 3).
 
-**slice 29.** Beyond the overflow, which needs a sender beyond its credits,
+**slice 30.** Beyond the overflow, which needs a sender beyond its credits,
 the mutant writes the rows of a flit cut by ``ctl_rx_load`` into the free
 entry at the write pointer and into the stage. That flit is still dropped at
 its verdict with the buffer empty, which clears the stage, ``sts_rx_valid``
@@ -285,7 +286,13 @@ of 30 and 18 of 20, with survivors slice 6, 10, 29, 91 and 93 (slice 9 and 28
 drawn again as 10 and 29). With the replay lanes and ``ctl_merge_shift``
 (merge 301901b) the adapter's check (``--only design,bench,coverage,mutants``)
 caught 29 of 30 and 19 of 20, with survivors top 21 and 110, which is top
-109 on its new line.
+109 on its new line. The slice's full run on slice run 18 caught 26 of 30 and 18 of 20, with
+slice 22 surviving beside slice 6, 10, 30, 91 and 93 (slice 29 drawn
+again as 30). ``resend_skips_two_acked`` had stopped reaching its race on
+the new RTL, so slice 22, which switches the NOP hold off, passed it. With
+the run's hold and distance moved to 28 and 16 and a second run at a hold
+of 30 (commit de36be2), the slice's check (``--only mutants``) caught 27 of
+30 and 18 of 20, with survivors slice 6, 10, 30, 91 and 93.
 
 ========= ========================== ===============================================
 Mutant    Result                     First failure
