@@ -16,26 +16,28 @@ re-stripe logic of both links.
 The slice is **signed off**; the top is **not**. Every open item is listed in
 `signoff/pending`.
 
-**Slice.** Slice run 16 is the build of the mended RTL (commit b35cfb8) by
-`make`, through the marker stage and the patch stage (`flow/eco_patch.tcl`,
-which buffers the `scan_en` port and puts a delay cell in front of the two
-scan inputs that the ECO rounds left under the hold margin). The sign-off
-command's full run on it (`signoff run signoff/d2d_slice.toml -j 8 --record`,
-last on commit 7ed0103) ends in SIGNOFF PASS: setup +3.7 ps at SS, hold +2.5 ps at FF in both modes,
-scan shift setup +6.65 ns, port skew 24.6 ps against 44.4 ps, clock slew
-48.4 ps, static drop 0.44% (VDD) and 0.42% (VSS) with supplies at the
-slice's pins, no router marker, the deck clean on 52 of 256 windows and LVS
-traced (`runs/slice_route.rst` section 21, `runs/signoff.csv`).
+**Slice.** Slice run 18 is the build of the present slice RTL (commit
+2f7cca8, the same slice files as main) by `make`, through the marker and
+patch stages. The sign-off command's full run on it (`signoff run
+signoff/d2d_slice.toml -j 8 --record`) ends in SIGNOFF PASS: setup +0.9 ps
+at SS, hold +2.0 ps at FF in both modes, scan shift setup +6.83 ns, port
+skew 17.4 ps against 44.4 ps, clock slew 24.0 ps, static drop 0.51% (VDD)
+and 0.39% (VSS) with supplies at the slice's pins, no router marker, the
+deck clean on 52 of 256 windows and LVS traced (`runs/slice_route.rst`
+section 23, `runs/signoff.csv`). The slice's boundary changed for it: a
+replay row now comes on all four quarters of `slot_data`, the link sends
+`ctl_merge_shift` (the grant of beat 0) from a register of its own, and the
+slice reports `sts_ack_hold` (interface specification, section 4).
 
 **Top.** The top places and builds its H-tree on the slice's views but does
 not route clean. Each slice's slot, merge and replay buses run to its link's
 centre through the 97 um strip, whose horizontal tracks (about 4,000 after
 derating) must carry 2,400 to 4,900 nets across every line over a link. On
-the mended RTL and slice run 16's views (run top19, to global route) the
-global route overflows by 1,416,049, setup reads -1,346.2 ps and hold
--291.0 ps. Flat timing across both levels on that estimate reads func setup
--510.0 ps and hold -291.4 ps, and scan shift setup +156.4 ps with the flops
-behind clock gates timed (`runs/top_route.rst` section 24). The only routed
+the present RTL and slice run 18's views (run top20, to global route) the
+global route overflows by 1,153,273, setup reads -1,361.5 ps and hold
+-348.9 ps. Flat timing across both levels on that estimate reads func setup
+-653.2 ps and hold -349.3 ps, and scan shift setup +195.0 ps
+(`runs/top_route.rst` section 25). The only routed
 top is run top17, on the RTL before the mends: 2,001,886 router violations
 after one detailed pass, setup -728.7 ps and hold -298.3 ps extracted, and
 a full sign-off run that the kernel's out-of-memory handler stopped at
@@ -51,18 +53,20 @@ the receive stage, retry engine, replay, re-stripe and start-up rules,
 sideband credits, full-rate window and scan shift constraints (merges
 66eda39 to b35cfb8), and a quiet time of 72 cycles after a reset or clear,
 longer than the PHY transit that interface 2.4 now bounds at 64 cycles
-(merge d837c6b, top RTL only, after run top19). Each mend has a regression
-run that fails before it and passes after it (under Use). Runs whose inputs
-lie beyond the interface's bounds, or that show a slice defect whose mend
-waits for the slice's next layout, stay in the testbench as listed
-misses. With the mended rules `make model` passes: every protocol model run
-ends with no error within its limit of 900 s (`model/README.rst`, section
-4).
+(merge d837c6b, top RTL only), the receive checker's overflow term and the
+retry engine's NOP hold (b6ea18e, 7ecf023), and the acknowledge hold that
+bounds the age of an acknowledge in a row held at RDI (merge a1a8796). Each
+mend has a regression run that fails before it and passes after it (under
+Use). A run whose input lies beyond the interface's bounds stays in the
+testbench as a listed miss. `make model` passed on commit 6dcdd07: every
+protocol model run ended with no error within its limit of 900 s
+(`model/README.rst`, section 4). The models do not represent the
+acknowledge's age, so the acknowledge hold has not been run through them.
 
 The following table sets the specification's targets against the measured
 figures. Function figures come from the RTL and bench of the commit named;
-slice figures from slice run 16 unless another run is named; top figures
-from the runs named, on the RTL before the mends unless the run is top19.
+slice figures from slice run 18 unless another run is named; top figures
+from the runs named.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -71,32 +75,32 @@ from the runs named, on the RTL before the mends unless the run is top19.
 | Full rate up to an acknowledge loop of DEPTH x 9 cycles | 144 cycles | 4.0 flits / 9 cycles at 144 cycles, 3.76 at 146 | regression run `window_full_loop` |
 | Latency FDI to RDI | at most 6 cycles | 5 | bench `latency` |
 | Latency RDI to FDI | at most 8 cycles | 4 | bench `latency` |
-| Coverage, lines and branches | at least 90% | adapter 99.4%, 99.4% (99.0%, 99.0% by the main bench alone); slice 99.3%, 99.5% | `make test` on commit 6dcdd07; slice run 16's sign-off run |
-| Mutants caught, adapter | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors top 21 and 108) | `make test` on commit 6dcdd07 |
-| Mutants caught, slice | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | slice run 16's sign-off run on commit 7ed0103 |
-| Slice cells at synthesis | 22,000 planned, 66,000 limit | 42,740 | slice run 16 |
-| Top cells at synthesis (own logic) | 18,000 planned, 54,000 limit | 27,899 | run top19 |
-| Slice utilization | 52% | 51% placed, 54.6% final with macros | `scripts/check_layout.tcl` |
-| Slice WNS at placement (SS, 5% OCV, ideal clock) | at least -44 ps | +4.1 ps | `build/d2d_slice/place_timing.rpt` |
-| Top WNS at placement | at least -44 ps | -147.4 ps | run top19 |
+| Coverage, lines and branches | at least 90% | adapter 99.4%, 99.5% (99.0%, 99.0% by the main bench alone); slice 99.3%, 99.5% | sign-off command on merge 301901b; slice run 18's sign-off run |
+| Mutants caught, adapter | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (survivors top 21 and 110) | sign-off command on merge 301901b |
+| Mutants caught, slice | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (26 of 30 in the full run before the run `resend_skips_two_acked` was moved, section 23 of the slice record) | slice mutant check on commit de36be2; slice run 18's sign-off run |
+| Slice cells at synthesis | 22,000 planned, 66,000 limit | 41,123 | slice run 18 |
+| Top cells at synthesis (own logic) | 18,000 planned, 54,000 limit | 27,642 (Yosys's 29,641 without 1,990 buffers, a tie cell and the 8 slices) | run top20 |
+| Slice utilization | 52% | 54.2% final with macros | `scripts/check_layout.tcl` |
+| Slice WNS at placement (SS, 5% OCV, ideal clock) | at least -44 ps | -0.9 ps | `build/d2d_slice/place_timing.rpt` |
+| Top WNS at placement | at least -44 ps | -162.1 ps | run top20 |
 | Channels between slices | at most 10 um | 9.776 um | `scripts/check_layout.tcl` on the placed top |
-| SLVT share of cells | at most 28% | slice 2.1%, top 3.1% | flow's reports, runs 16 and top19 |
-| H-tree tap arrivals | within 15 ps | 4.9 ps at the tap buffers' inputs (estimate); 133.9 ps at the slices' clk pins flat on run top17 | runs top19 and top17 |
-| Insertion delay | at most 595 ps | 601.6 ps (estimate at the clock stage), 922.2 ps flat on run top17's routed data | runs top19 and top17 |
-| Skew at registers, both levels | at most 100 ps | 61.0 ps (estimate at the clock stage), 427.8 ps flat on run top17 | runs top19 and top17 |
-| Port skew at the slice's port registers | within 5% of the period (44.4 ps) of the mean arrival | 21.6 ps SS, 23.1 ps TT, 24.6 ps FF | slice run 16's sign-off run |
-| Clock slew | at most 60 ps | slice 48.4 ps; top 175.5 ps at global route (run top19) | sign-off run; `runs/top_route.rst` |
-| Hold buffers | under 10% of cell area | slice 5.0%, top 2.5% | flow's reports |
-| Slice global route and detailed route | no overflow, no violation | 0 overflow; 3 router markers after the route, 0 after the marker and patch stages | `runs/slice_route.rst` sections 20 and 21 |
-| Slice timing, final (extracted) | no miss | setup +3.7 ps (SS), hold +2.5 ps (FF), both modes, every corner | slice run 16's sign-off run |
-| Slice DRC, LVS, slew | clean | pass (deck on 52 of 256 windows; LVS traced, the macros as black boxes) | slice run 16's sign-off run |
+| SLVT share of cells | at most 28% | slice 1.9%, top 2.6% | flow's reports, runs 18 and top20 |
+| H-tree tap arrivals | within 15 ps | 5.6 ps at the tap buffers' inputs (estimate); 133.9 ps at the slices' clk pins flat on run top17 | runs top20 and top17 |
+| Insertion delay | at most 595 ps | 621.2 ps (estimate at the clock stage), 922.2 ps flat on run top17's routed data | runs top20 and top17 |
+| Skew at registers, both levels | at most 100 ps | 98.3 ps (estimate at the clock stage), 427.8 ps flat on run top17 | runs top20 and top17 |
+| Port skew at the slice's port registers | within 5% of the period (44.4 ps) of the mean arrival | 17.4 ps SS, 15.4 ps TT, 16.6 ps FF | slice run 18's sign-off run |
+| Clock slew | at most 60 ps | slice 24.0 ps; top 173.6 ps at global route (run top20) | sign-off run; `runs/top_route.rst` |
+| Hold buffers | under 10% of cell area | slice 5.5%, top 3.6% | flow's reports, runs 18 and top20 |
+| Slice global route and detailed route | no overflow, no violation | 0 overflow, 0 router markers | `runs/slice_route.rst` section 23 |
+| Slice timing, final (extracted) | no miss | setup +0.9 ps (SS), hold +2.0 ps (FF), both modes, every corner | slice run 18's sign-off run |
+| Slice DRC, LVS, slew | clean | pass (deck on 52 of 256 windows; LVS traced, the macros as black boxes) | slice run 18's sign-off run |
 | Slice GDS and views | delivered | written and signed off | `make slice-final slice-views` |
-| Top global route | no overflow | 1,416,049 (run top19) | `runs/top_route.rst` section 24 |
+| Top global route | no overflow | 1,153,273 (run top20) | `runs/top_route.rst` section 25 |
 | Top detailed route | no violation | 2,001,886 after one pass (run top17) | `runs/top_route.rst` section 18 |
-| Top timing | no miss | setup -1,346.2 ps, hold -291.0 ps at global route (run top19); -728.7 ps and -298.3 ps extracted (run top17) | `runs/top_route.rst` sections 18 and 24 |
-| Flat timing, both levels | no miss | func setup -510.0 ps, hold -291.4 ps; scan shift setup +156.4 ps, hold -291.4 ps, on run top19's estimate with slice run 16 | `scripts/flat_timing.tcl`, `runs/flat_timing_top19/` |
+| Top timing | no miss | setup -1,361.5 ps, hold -348.9 ps at global route (run top20); -728.7 ps and -298.3 ps extracted (run top17) | `runs/top_route.rst` sections 18 and 25 |
+| Flat timing, both levels | no miss | func setup -653.2 ps, hold -349.3 ps; scan shift setup +195.0 ps, hold -349.3 ps, on run top20's estimate with slice run 18 | `scripts/flat_timing.tcl`, `runs/flat_timing_top20/` |
 | Top GDS | delivered | written with the router's violations (run top17) | `make top-final ROUTE_ALLOW_DRC=1` |
-| IR drop at the assumed bumps | within 2% per rail (top's share 1.4%) | slice 0.44% and 0.42% with supplies at its pins; top VDD 6.08% (42.6 mV) on run top17, VSS not run to the end | sign-off command, ir; `runs/top_ir.rst` |
+| IR drop at the assumed bumps | within 2% per rail (top's share 1.4%) | slice 0.51% and 0.39% with supplies at its pins; top VDD 6.08% (42.6 mV) on run top17, VSS not run to the end | sign-off command, ir; `runs/top_ir.rst` |
 
 Figures marked as estimates rest on placement or global-route parasitics.
 The SRAM has a typical timing view only. The slice holds about twice the
@@ -114,10 +118,10 @@ input.
 |---|---|---|---|
 | Floorplan and scan targets of the placed slice | `scripts/check_targets.tcl` | `check_targets_bad.sh` | pass (CI) |
 | Constraints of both modes, macros and supplies at placement (no name that matches nothing, no unconstrained endpoint in func or scan shift) | `flow/check_place.tcl` (`make slice-check`) | `check_place_bad.sh` | pass on the placed slice in both modes; scan shift times the same 16,735 register and output endpoints as func (6,067 with `scan_en` held at the port) |
-| Utilization, channels, keep-out, SLVT, hold buffers, layers | `scripts/check_layout.tcl` | `check_layout_bad.sh` | slice run 16 alone: pass (utilization 54.6%, SLVT 2.1%, hold buffers 5.0%, no wire above M5); both levels, run top17 on slice run 13: fails the slice's utilization (56.5% against 50% to 56%) and passes the rest |
-| Scan shift through every chain, both levels | `scripts/scan_shift.py` | `scan_shift_bad.sh` | pass on the final database of slice run 16 (4 chains, 7,079 flops), and of slice run 13 with run top17 (36 chains, 62,514 scan flops) |
+| Utilization, channels, keep-out, SLVT, hold buffers, layers | `scripts/check_layout.tcl` | `check_layout_bad.sh` | slice run 18 alone: pass (utilization 54.2%, SLVT 1.9%, hold buffers 5.5%, no wire above M5); both levels, run top17 on slice run 13: fails the slice's utilization (56.5% against 50% to 56%) and passes the rest |
+| Scan shift through every chain, both levels | `scripts/scan_shift.py` | `scan_shift_bad.sh` | pass on the final database of slice run 18 (4 chains, 7,081 flops), and of slice run 13 with run top17 (36 chains, 62,514 scan flops) |
 | No unknown control output after reset | `scripts/xprop_reset.sh` | `xprop_reset_bad.sh` | pass |
-| Flat timing across both levels | `scripts/flat_timing.tcl` | | fails on run top19's global-route estimate with slice run 16 (func setup -510.0 ps, hold -291.4 ps; shift setup +156.4 ps, hold -291.4 ps), as on runs top15 and top17, whose failure was its first seen failure |
+| Flat timing across both levels | `scripts/flat_timing.tcl` | | fails on run top20's global-route estimate with slice run 18 (func setup -653.2 ps, hold -349.3 ps; shift setup +195.0 ps, hold -349.3 ps), as on runs top15, top17 and top19, whose failure was its first seen failure |
 | Flat clock arrival, insertion and skew | `scripts/flat_clock.tcl` | `flat_clock_bad.sh` | fails on run top17's routed data (tap spread 133.9 ps, insertion 922.2 ps, skew 427.8 ps, clock slew 179.0 ps); passed on estimated parasitics of the top's clock stage (run topclk) |
 
 ## Tools
