@@ -58,7 +58,7 @@ retry engine's NOP hold (b6ea18e, 7ecf023), and the acknowledge hold that
 bounds the age of an acknowledge in a row held at RDI (merge a1a8796). Each
 mend has a regression run that fails before it and passes after it (under
 Use). A run whose input lies beyond the interface's bounds stays in the
-testbench as a listed miss. `make model` passed on commit 6dcdd07: every
+testbench as a listed miss. `make model` passed on commit d115774: every
 protocol model run ended with no error within its limit of 900 s
 (`model/README.rst`, section 4). The models do not represent the
 acknowledge's age, so the acknowledge hold has not been run through them.
