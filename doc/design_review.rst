@@ -129,3 +129,25 @@ V9   A row 7 held at RDI for hundreds of cycles carries an   critical  A slice w
      so flits retire undelivered and transmit can stop                 its row 7, so none is carried 64 or more behind;
                                                                        pl_trdy needs no bound (6.1, interface 2.4)
 ==== ======================================================= ========= =================================================== =====================================
+
+5 Findings of the floorplan review
+==================================
+
+The lanes of the strip and the FDI pin order (datasheet 11) were worked
+through by the same kind of cases. The slot and merge distances against the
+port budgets, the grant broadcast, vertical tracks, hold on the slot, merge
+and replay paths, the clock's reach to the registers, the keep-out and scan
+stitching gave no fault, though the slot and merge margins fall to about
+20 ps at the slow estimate of wire delay, which placement and flat timing
+must confirm. The following case was found and fixed.
+
+==== ======================================================= ========= =================================================== =====================================
+ID   Failing case                                            Severity  Fix or reason                                       Cover
+==== ======================================================= ========= =================================================== =====================================
+L1   The track count gives one merge wire a bit, but the     serious   The receive pins, and the receive registers under   global route of the top
+     merge is fed from four slices. With the receive                   them, stand between the merge pins of the link's
+     registers spread over the FDI range, a line between a             two inner slices, where the merge's halves meet, so
+     bit's second and third source carries two of its                  one merge wire a bit crosses each line
+     wires: 3,586 bus wires at x = 400 um against 4,000
+     derated tracks
+==== ======================================================= ========= =================================================== =====================================

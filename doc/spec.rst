@@ -699,13 +699,29 @@ The die is 1,360 x 257 um (5.3 to 1). The slices, 160 x 160 um each, stand in
 one row at y = 2.16 um, slice k at x = 5.184 + 169.776k (393 steps of the
 0.432 um placement grid), with channels of 9.776 um. The north
 strip above them, 95 um high, holds the link logic, link A over slices 0 to 3
-and link B over slices 4 to 7. Each link's FDI pins are grouped over the
-middle 300 um of its half (x 190 to 490 um for A, 870 to 1,170 um for B),
-with the FDI registers in a column beneath them at x = 340 um (A) and
-1,020 um (B). The sideband pins lie on the south edge in the channel between
+and link B over slices 4 to 7. Each link's FDI pins are spread evenly over
+the middle 300 um of its half (x 190 to 490 um for A, 870 to 1,170 um for B)
+in bit order, each transmit bit beside its receive bit and the seven control
+pins in the middle, and each FDI register stands under its own pin. The sideband pins lie on the south edge in the channel between
 slices 1 and 2 (A) or 5 and 6 (B). The process and thermal monitor keep-out
 covers x 650 to 680 um and y 217 to 247 um, with no cell and no M1 to M7
 wire.
+
+The strip is laid out in lanes. Every slot, merge and replay bit runs the
+length of its link, so each vertical line across the strip over a link is
+crossed by about 2,300 bus wires (1,024 slot, 1,024 merge and 257 replay)
+before the link logic is counted, against some 4,000 horizontal tracks on M2,
+M4 and M6 after derating. Each bit's path (its FDI or replay register, the
+gates that feed only that register, the merge gates and the repeaters) is
+placed at one height, and the 2,321 paths of a link are spread evenly over
+the strip's height in name order, spaced by the golden ratio. A bit's
+horizontal wire then runs at its own height, and only its drops to the slice
+pins are vertical. The same applies to the FDI wires, which drop straight
+from each pin to its register. Left to the placer, the paths crowded the
+strip's south edge next to the slice pins, the pins of each link packed into
+60 um at one end of their range, and the global route overflowed by over a
+million while the strip's upper half stayed empty (run record "the top's
+global route", sections 18 and 26).
 
 The plan's slice of 140 x 143 um was sized for 22,000 cells. The trial
 netlist holds about 42,000 cells and 6,300 um2 of them, mostly because every

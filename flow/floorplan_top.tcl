@@ -152,9 +152,65 @@ foreach k [array names slices] {
 set_io_pin_constraint -region bottom:[join $sideband_a_pins -] -pin_names [get_ports sb_a_*]
 set_io_pin_constraint -region bottom:[join $sideband_b_pins -] -pin_names [get_ports sb_b_*]
 
-# FDI over the middle 300 um of each link's half, above its FDI registers.
-set_io_pin_constraint -region top:[join $fdi_a_pins -] -pin_names [get_ports fdi_a_*]
-set_io_pin_constraint -region top:[join $fdi_b_pins -] -pin_names [get_ports fdi_b_*]
+# FDI over the middle 300 um of each link's half. The receive pins take the
+# part between the merge pins of the link's two inner slices, where the
+# merge's two halves meet, so that each receive register under its pin is
+# reached by one wire a bit from either side. The transmit pins share the
+# rest of the range in bit order, and the control pins stand in the middle.
+# Left to the pin placer, a link's 2,055 pins packed into 60 um at one end of
+# the range, and the FDI registers and their wires with them. Pins alternate
+# between M3 and M5, each on its layer's nearest track.
+set merge_west 1e9
+set merge_east 0
+foreach mterm [[$slices(0) getMaster] getMTerms] {
+    if {[string match merge_* [$mterm getName]]} {
+        set box [$mterm getBBox]
+        set merge_west [expr {min($merge_west, [$box xMin])}]
+        set merge_east [expr {max($merge_east, [$box xMax])}]
+    }
+}
+
+proc place_fdi_pins {names west east} {
+    global die_height
+    set step [expr {double($east - $west) / [llength $names]}]
+    set index 0
+    foreach name $names {
+        set layer [expr {$index % 2 ? "M5" : "M3"}]
+        lassign [expr {$layer eq "M3" ? {0.009 0.036 0.018} : {0.012 0.048 0.024}}] offset pitch wire
+        set x [expr {$west + ($index + 0.5) * $step}]
+        set x [expr {$offset + round(($x - $offset) / $pitch) * $pitch}]
+        place_pin -pin_name $name -layer $layer -location [list $x $die_height] \
+            -pin_size [list $wire 0.4] -force_to_die_boundary
+        incr index
+    }
+}
+
+foreach link {a b} range [list $fdi_a_pins $fdi_b_pins] inner {1 5} {
+    lassign $range west east
+    set receive_west [expr {([lindex [$slices($inner) getLocation] 0] + $merge_east) / double($dbu)}]
+    set receive_east [expr {([lindex [$slices([expr {$inner + 1}]) getLocation] 0] + $merge_west) / double($dbu)}]
+
+    set width [llength [get_ports fdi_${link}_lp_data*]]
+    set transmit {}
+    set receive  {}
+    for {set bit 0} {$bit < $width} {incr bit} {
+        lappend transmit fdi_${link}_lp_data\[$bit\]
+        lappend receive  fdi_${link}_pl_data\[$bit\]
+    }
+    set control {}
+    foreach port [get_ports fdi_${link}_*] {
+        if {![string match *_data* [get_name $port]]} {
+            lappend control [get_name $port]
+        }
+    }
+    set half [expr {$width / 2}]
+    place_fdi_pins [concat [lrange $receive 0 [expr {$half - 1}]] $control [lrange $receive $half end]] \
+        $receive_west $receive_east
+
+    set split [expr {round($width * ($receive_west - $west) / ($east - $west - $receive_east + $receive_west))}]
+    place_fdi_pins [lrange $transmit 0 [expr {$split - 1}]] $west $receive_west
+    place_fdi_pins [lrange $transmit $split end] $receive_east $east
+}
 
 # Scan on the west edge.
 set_io_pin_constraint -region left:[join $scan_pins -] -pin_names [get_ports scan_*]

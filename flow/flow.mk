@@ -12,8 +12,8 @@ ROUTE_ALLOW_OVERFLOW ?= 0
 export ROUTE_ALLOW_OVERFLOW
 ROUTE_ALLOW_DRC ?= 0
 export ROUTE_ALLOW_DRC
-# Detailed-route passes of the top's capped route (route_top.tcl).
-TOP_DR_PASSES ?= 1
+# Detailed-route passes of the top (route_top.tcl).
+TOP_DR_PASSES ?= 10
 export TOP_DR_PASSES
 TIME      := /usr/bin/time -f "%e s elapsed, %M kB peak"
 
@@ -182,7 +182,7 @@ $(TOP)/floorplan.hash: $(TOP)/synth.hash build/d2d_slice/views.hash flow/floorpl
 $(TOP)/pdn.hash: $(TOP)/floorplan.hash flow/pdn_top.tcl flow/setup.tcl FORCE
 	$(call run_stage,pdn,,$(TOP_ENV) $(OPENROAD) flow/pdn_top.tcl)
 
-$(TOP)/place.hash: $(TOP)/pdn.hash flow/place.tcl flow/setup.tcl flow/scan_stitch.tcl \
+$(TOP)/place.hash: $(TOP)/pdn.hash flow/place.tcl flow/lanes.tcl flow/setup.tcl flow/scan_stitch.tcl \
                    flow/scan_rejoin.tcl flow/layout_image.py constraints/d2d_adapter.func.sdc FORCE
 	$(call run_stage,place,,$(TOP_ENV) $(OPENROAD) flow/place.tcl)
 
@@ -194,8 +194,8 @@ $(TOP)/cts.hash: $(TOP)/place.hash flow/cts_top.tcl $(wildcard flow/htree.tcl) f
                  constraints/d2d_adapter.func.sdc FORCE
 	$(call run_stage,cts,,$(TOP_ENV) $(OPENROAD) flow/cts_top.tcl)
 
-# The top routes with its overflow (grt_top.tcl) and a capped detailed route
-# (route_top.tcl), each a stage with its own database.
+# The top's global route with its repair (grt_top.tcl) and its detailed route
+# (route_top.tcl) are stages with their own databases.
 $(TOP)/grt.hash: $(TOP)/cts.hash flow/grt_top.tcl flow/corners.tcl flow/stage_report.tcl \
                  constraints/d2d_adapter.func.sdc FORCE
 	$(call run_stage,grt,,$(TOP_ENV) $(OPENROAD) flow/grt_top.tcl)

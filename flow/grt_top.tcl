@@ -1,27 +1,17 @@
 # ======================================================================
 # grt_top.tcl
-# The top's global route
+# The top's global route and repair
 # ======================================================================
-# The top's strip over each link carries more nets than it has tracks, so its
-# global route overflows however the link logic is placed (the top route
-# record, section 8). This stage takes the top to a routed layout with that
-# overflow and the router's violations, so that the decks, extraction and
-# flat timing can run on it:
-# - global route with few congestion passes, since more passes did not clear
-#   the strip and a 30-pass route ran over two hours;
-# - no repair on global-route parasitics, since each repair's incremental
-#   route goes through the overflowed strip again; the timing is reported;
-# - a capped detailed route in a stage of its own (route_top.tcl), which
-#   starts from this stage's database and guides, so that a change to it
-#   does not repeat the hour of global route.
-# The slice's stage stays in route.tcl.
+# The detailed route is a stage of its own (route_top.tcl), which starts from
+# this stage's database and guides, so that a change to it does not repeat
+# the global route and its repair.
 read_db $env(BUILD_DIR)/cts.odb
 source flow/corners.tcl
 source $kit/setRC.tcl
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQNx1_* SDFL* DHL* DLL*}
 
-set gr_passes 3
+set gr_passes 8
 
 # ----------------------------------------------------------------------
 # Layers
@@ -61,7 +51,6 @@ set start [clock seconds]
 pin_access
 global_route -allow_congestion -congestion_iterations $gr_passes \
     -congestion_report_file $build/route_congestion.rpt -verbose
-write_guides $build/route.guide
 puts "grt_top: global route [expr {[clock seconds] - $start}] s"
 
 estimate_parasitics -global_routing
@@ -69,16 +58,55 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
     -fields {slew cap input_pins fanout} -format full_clock_expanded -digits 1 \
     > $build/route_paths_first.rpt
 
+set handle [open $report w]
+puts $handle "global route, before repair"
+close $handle
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_tns >> $report
+
+# ----------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------
+# As in the clock stage, scan_mode is held at 0 for timing repair, so that the
+# chain ends across the die are not repaired at the functional clock.
+set_dont_touch [get_cells htree_*]
+repair_design -slew_margin 30
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_mode]
+repair_timing -setup -setup_margin 5 -repair_tns 50 -max_passes 6 -skip_buffer_removal
+
+set rdi_nets [get_nets -of_objects [get_pins u_slice_*/rdi_pl_data*]]
+set_dont_touch $rdi_nets
+repair_timing -hold -setup_margin 5 -hold_margin 5 -max_buffer_percent 8 -max_passes 4
+unset_dont_touch $rdi_nets
+unset_case_analysis [get_ports scan_mode]
+
+set congestion $build/route_congestion_repair.rpt
+file delete $congestion
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+check_placement
+global_connect
+write_guides $build/route.guide
+puts "grt_top: repair routed [expr {[clock seconds] - $start}] s"
+
+estimate_parasitics -global_routing
 set overflow 0
-if {[file exists $build/route_congestion.rpt]} {
-    set handle [open $build/route_congestion.rpt]
+if {[file exists $congestion]} {
+    set handle [open $congestion]
     foreach {match count} [regexp -all -inline {overflow:([0-9]+)} [read $handle]] {
         incr overflow $count
     }
     close $handle
 }
-set handle [open $report w]
-puts $handle "global route, no repair ($gr_passes congestion passes)"
+set handle [open $report a]
+puts $handle "\nglobal route, after repair"
 puts $handle [format "%-28s %10d" "global route overflow" $overflow]
 close $handle
 source flow/stage_report.tcl
@@ -86,8 +114,8 @@ source flow/stage_report.tcl
 # ----------------------------------------------------------------------
 # Estimated parasitics and netlist for flat timing
 # ----------------------------------------------------------------------
-# The top's detailed route leaves it with router violations, so flat timing
-# can also be run on the global route's estimate (grt_SS.spef, grt_FF.spef).
+# Flat timing can run on the global route's estimate (grt_SS.spef,
+# grt_FF.spef) before the top is routed in detail.
 estimate_parasitics -global_routing -spef_file $build/grt.spef
 write_verilog -remove_cells {FILLER* TAPCELL*} $build/grt.v
 

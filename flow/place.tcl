@@ -61,6 +61,7 @@ if {$design eq "d2d_slice"} {
     }
 } else {
     global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1
+    source flow/lanes.tcl
 }
 
 # ----------------------------------------------------------------------
@@ -76,6 +77,9 @@ source flow/scan_stitch.tcl
 # length over which a buffer drives best on these wires (173 um).
 estimate_parasitics -placement
 repair_design -max_wire_length [expr {[rsz::find_max_wire_length] * 1e6}]
+if {$design eq "d2d_adapter"} {
+    source flow/lanes.tcl
+}
 
 repair_timing -setup -repair_tns 50 -max_passes 6
 source flow/scan_rejoin.tcl

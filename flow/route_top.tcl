@@ -1,17 +1,14 @@
 # ======================================================================
 # route_top.tcl
-# The top's capped detailed route
+# The top's detailed route
 # ======================================================================
 # Starts from the global route of grt_top.tcl, whose database keeps the
-# guides and the routing layers, and runs TOP_DR_PASSES detailed-route passes
-# (one by default). The router's -droute_end_iter N runs its passes 0 to N,
-# so N is one less: run top13 gave it 1 and so ran two passes of about
-# 1 h 40 min each at 12 threads, and the second ended with more violations
-# than the first.
+# guides and the routing layers. The router's -droute_end_iter N runs its
+# passes 0 to N, so TOP_DR_PASSES passes take N one less.
 read_db $env(BUILD_DIR)/grt.odb
 source flow/setup.tcl
 
-set passes [expr {[info exists ::env(TOP_DR_PASSES)] ? $::env(TOP_DR_PASSES) : 1}]
+set passes [expr {[info exists ::env(TOP_DR_PASSES)] ? $::env(TOP_DR_PASSES) : 10}]
 set report $build/route_timing.rpt
 file copy -force $build/grt_timing.rpt $report
 
