@@ -194,8 +194,8 @@ $(TOP)/cts.hash: $(TOP)/place.hash flow/cts_top.tcl $(wildcard flow/htree.tcl) f
                  constraints/d2d_adapter.func.sdc FORCE
 	$(call run_stage,cts,,$(TOP_ENV) $(OPENROAD) flow/cts_top.tcl)
 
-# The top's global route with its repair (grt_top.tcl) and its detailed route
-# (route_top.tcl) are stages with their own databases.
+# The top's global route (grt_top.tcl) and its detailed route (route_top.tcl)
+# are stages with their own databases.
 $(TOP)/grt.hash: $(TOP)/cts.hash flow/grt_top.tcl flow/corners.tcl flow/stage_report.tcl \
                  constraints/d2d_adapter.func.sdc FORCE
 	$(call run_stage,grt,,$(TOP_ENV) $(OPENROAD) flow/grt_top.tcl)

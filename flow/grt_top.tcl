@@ -1,17 +1,23 @@
 # ======================================================================
 # grt_top.tcl
-# The top's global route and repair
+# The top's global route
 # ======================================================================
-# The detailed route is a stage of its own (route_top.tcl), which starts from
-# this stage's database and guides, so that a change to it does not repeat
-# the global route and its repair.
+# The stage repairs nothing on global-route parasitics. On the top,
+# repair_design there ran on one thread for 25 minutes without ending its
+# first pass (the top route record, section 27). Three congestion passes
+# leave a few thousand overflows in the strip for the detailed router to
+# clear; eight took 30 minutes and removed 13% of them.
+#
+# The detailed route is a stage of its own (route_top.tcl), which starts
+# from this stage's database and guides, so that a change to it does not
+# repeat the global route.
 read_db $env(BUILD_DIR)/cts.odb
 source flow/corners.tcl
 source $kit/setRC.tcl
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQNx1_* SDFL* DHL* DLL*}
 
-set gr_passes 8
+set gr_passes 3
 
 # ----------------------------------------------------------------------
 # Layers
@@ -51,6 +57,7 @@ set start [clock seconds]
 pin_access
 global_route -allow_congestion -congestion_iterations $gr_passes \
     -congestion_report_file $build/route_congestion.rpt -verbose
+write_guides $build/route.guide
 puts "grt_top: global route [expr {[clock seconds] - $start}] s"
 
 estimate_parasitics -global_routing
@@ -58,55 +65,16 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
     -fields {slew cap input_pins fanout} -format full_clock_expanded -digits 1 \
     > $build/route_paths_first.rpt
 
-set handle [open $report w]
-puts $handle "global route, before repair"
-close $handle
-report_worst_slack -max >> $report
-report_worst_slack -min >> $report
-report_tns >> $report
-
-# ----------------------------------------------------------------------
-# Repair on global-route parasitics
-# ----------------------------------------------------------------------
-# As in the clock stage, scan_mode is held at 0 for timing repair, so that the
-# chain ends across the die are not repaired at the functional clock.
-set_dont_touch [get_cells htree_*]
-repair_design -slew_margin 30
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion
-
-estimate_parasitics -global_routing
-set_case_analysis 0 [get_ports scan_mode]
-repair_timing -setup -setup_margin 5 -repair_tns 50 -max_passes 6 -skip_buffer_removal
-
-set rdi_nets [get_nets -of_objects [get_pins u_slice_*/rdi_pl_data*]]
-set_dont_touch $rdi_nets
-repair_timing -hold -setup_margin 5 -hold_margin 5 -max_buffer_percent 8 -max_passes 4
-unset_dont_touch $rdi_nets
-unset_case_analysis [get_ports scan_mode]
-
-set congestion $build/route_congestion_repair.rpt
-file delete $congestion
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $congestion
-check_placement
-global_connect
-write_guides $build/route.guide
-puts "grt_top: repair routed [expr {[clock seconds] - $start}] s"
-
-estimate_parasitics -global_routing
 set overflow 0
-if {[file exists $congestion]} {
-    set handle [open $congestion]
+if {[file exists $build/route_congestion.rpt]} {
+    set handle [open $build/route_congestion.rpt]
     foreach {match count} [regexp -all -inline {overflow:([0-9]+)} [read $handle]] {
         incr overflow $count
     }
     close $handle
 }
-set handle [open $report a]
-puts $handle "\nglobal route, after repair"
+set handle [open $report w]
+puts $handle "global route, no repair ($gr_passes congestion passes)"
 puts $handle [format "%-28s %10d" "global route overflow" $overflow]
 close $handle
 source flow/stage_report.tcl
