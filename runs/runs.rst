@@ -84,6 +84,13 @@ slice_run17 slice ECO rd 3  -12.3    -0.02    +1.6      -        2     see recor
 slice_run18 slice placement -0.9     -0.001   -         -        -     see record
 slice_run18 slice glob. rt. +5.0     0        -3.3      0        -     7,261 (cells)
 slice_run18 slice final     +2.0     0        +2.0      -        0     7,262 (54.2%)
+top20       top   glob. rt. -1,361.5 -585.5   -348.9    1.15 M   -     8,341 (cells)
+lane_t1     top   glob. rt. -1,185.7 -281.4   -298.0    68,767   -     8,292 (cells)
+lane_t2     top   glob. rt. -1,390.8 -245.5   -245.7    199,772  -     see record
+lane_t3     top   glob. rt. -965.6   -63.0    -102.4    5,182    -     10,753 (cells)
+lane_t5a    top   glob. rt. -        -        -         4,501    -     see record
+lane_t5b    top   glob. rt. -        -        -         2,717    -     see record
+lane_t5n    top   glob. rt. -1,169.1 -54.4    -160.2    6,392    -     10,499 (cells)
 =========== ===== ========= ======== ======== ========= ======== ===== =================
 
 The row ``slice_run13`` is the slice rebuilt by ``make`` on a new machine
@@ -130,7 +137,13 @@ The records are ``depth_trial.rst``, ``trial_place.rst``,
 ``outline_place.rst``, ``top_place.rst``, ``top_place_gated.rst``,
 ``top_cts.rst``, ``slice_route.rst``, ``top_route.rst`` and ``top_ir.rst``.
 
-The row ``slice_route`` is taken at global route, after design repair. The
+The row ``top20`` is the top on slice run 18's views to global route (section
+25 of the top route record), and the rows ``lane_t1`` to ``lane_t5n`` are the
+trials of the strip's lanes and FDI pin order on the same views (sections 26
+and 27), at global route without repair, where setup is that of the scan
+chain ends, timed with ``scan_mode`` free. The rows ``lane_t5a`` and
+``lane_t5b`` give the overflow after eight congestion passes; their repair
+on global-route parasitics was stopped. The row ``slice_route`` is taken at global route, after design repair. The
 row ``slice_run5`` gives its setup and hold at global route after every
 repair and the router's violations after ten detailed passes, when the run
 was stopped; ``slice_run6`` and ``slice_run7`` are taken at their first
