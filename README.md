@@ -29,21 +29,22 @@ replay row now comes on all four quarters of `slot_data`, the link sends
 `ctl_merge_shift` (the grant of beat 0) from a register of its own, and the
 slice reports `sts_ack_hold` (interface specification, section 4).
 
-**Top.** The top places and builds its H-tree on the slice's views but does
-not route clean. Each slice's slot, merge and replay buses run to its link's
-centre through the 97 um strip, whose horizontal tracks (about 4,000 after
-derating) must carry 2,400 to 4,900 nets across every line over a link. On
-the present RTL and slice run 18's views (run top20, to global route) the
-global route overflows by 1,153,273, setup reads -1,361.5 ps and hold
--348.9 ps. Flat timing across both levels on that estimate reads func setup
--653.2 ps and hold -349.3 ps, and scan shift setup +195.0 ps
-(`runs/top_route.rst` section 25). The only routed
-top is run top17, on the RTL before the mends: 2,001,886 router violations
-after one detailed pass, setup -728.7 ps and hold -298.3 ps extracted, and
-a full sign-off run that the kernel's out-of-memory handler stopped at
-48.7 GB (sections 18 to 22). The placement trials that did not make the
-strip routable are in sections 8 and 15 to 20. The plan needs a taller
-strip, a chained receive merge or narrower buses.
+**Top.** The top now routes in detail without a violation, but its timing
+and clock targets are not met and no sign-off run has been made on a routed
+top, so it is not signed off. Each slice's slot, merge and replay bits run
+the length of their link through the 95 um strip. Placed freely, they
+crowded the slices' north edge, the FDI pins packed into 60 um of their
+300 um, and the global route overflowed by 1,153,273 (run top20). The strip
+is now laid out in lanes (datasheet 11, `flow/lanes.tcl`): each bit path
+stands at its own height and each FDI register under its own pin, spread in
+bit order over the link's 300 um. Run lane_t3, a side run of that layout on
+slice run 18's views, overflowed by 5,182 at global route and routed in
+detail with no violation after seven passes (50 minutes at 8 threads). Its
+extracted timing reads setup -350.1 ps at SS and hold -91.4 ps at FF, where
+the worst setup path runs from a per-slice reset stage of the top, clocked
+330 ps after the slice's clk pin. The clock stage estimates 640.5 ps of
+insertion against 595 ps on the committed floorplan, whose receive pins stand
+between the merge halves (`runs/top_route.rst` sections 26 to 28).
 
 **Function.** RTL freeze is declared at commit 6c5f689. The changes after it
 each have a reason from a report or a failing bench run: the retry timer's
