@@ -144,10 +144,10 @@ must confirm. The following case was found and fixed.
 ==== ======================================================= ========= =================================================== =====================================
 ID   Failing case                                            Severity  Fix or reason                                       Cover
 ==== ======================================================= ========= =================================================== =====================================
-L1   The track count gives one merge wire a bit, but the     serious   The receive pins, and the receive registers under   global route of the top
-     merge is fed from four slices. With the receive                   them, stand between the merge pins of the link's
-     registers spread over the FDI range, a line between a             two inner slices, where the merge's halves meet, so
-     bit's second and third source carries two of its                  one merge wire a bit crosses each line
-     wires: 3,586 bus wires at x = 400 um against 4,000
-     derated tracks
+L1   The track count gives one merge wire a bit, but the     serious   The receive pins, and the receive registers under   global and detailed route of the top:
+     merge is fed from four slices. With the receive                   them, stand between the merge pins of the link's    6,392 overflows at global route
+     registers spread over the FDI range, a line between a             two inner slices, where the merge's halves meet, so against 5,182 without the window
+     bit's second and third source carries two of its                  one merge wire a bit crosses each line              (runs lane_t5n and lane_t3), so the
+     wires: 3,586 bus wires at x = 400 um against 4,000                                                                    window brings no gain there; both
+     derated tracks                                                                                                        route in detail with no violation
 ==== ======================================================= ========= =================================================== =====================================

@@ -203,7 +203,7 @@ $(TOP)/grt.hash: $(TOP)/cts.hash flow/grt_top.tcl flow/corners.tcl flow/stage_re
 $(TOP)/route.hash: $(TOP)/grt.hash flow/route_top.tcl flow/setup.tcl FORCE
 	$(call run_stage,route,TOP_DR_PASSES=$(TOP_DR_PASSES),$(TOP_ENV) $(ROUTED) flow/route_top.tcl)
 
-# No ECO round on the top while its route has violations (eco_top.tcl).
+# The top has no ECO round yet (eco_top.tcl).
 $(TOP)/eco.hash: $(TOP)/route.hash flow/eco_top.tcl FORCE
 	$(call run_stage,eco,,$(TOP_ENV) $(OPENROAD) flow/eco_top.tcl)
 

@@ -91,6 +91,8 @@ lane_t3     top   glob. rt. -965.6   -63.0    -102.4    5,182    -     10,753 (c
 lane_t5a    top   glob. rt. -        -        -         4,501    -     see record
 lane_t5b    top   glob. rt. -        -        -         2,717    -     see record
 lane_t5n    top   glob. rt. -1,169.1 -54.4    -160.2    6,392    -     10,499 (cells)
+lane_t3     top   final     -350.1   -58.0    -91.4     5,182    0     10,753 (cells)
+top21       top   final     -165.8   -50.3    -179.1    6,392    0     10,499 (cells)
 =========== ===== ========= ======== ======== ========= ======== ===== =================
 
 The row ``slice_run13`` is the slice rebuilt by ``make`` on a new machine
@@ -143,7 +145,9 @@ trials of the strip's lanes and FDI pin order on the same views (sections 26
 and 27), at global route without repair, where setup is that of the scan
 chain ends, timed with ``scan_mode`` free. The rows ``lane_t5a`` and
 ``lane_t5b`` give the overflow after eight congestion passes; their repair
-on global-route parasitics was stopped. The row ``slice_route`` is taken at global route, after design repair. The
+on global-route parasitics was stopped. The second row ``lane_t3`` and the
+row ``top21`` are routed and extracted (sections 28 and 29), and their DRC
+column is the detailed router's count. The row ``slice_route`` is taken at global route, after design repair. The
 row ``slice_run5`` gives its setup and hold at global route after every
 repair and the router's violations after ten detailed passes, when the run
 was stopped; ``slice_run6`` and ``slice_run7`` are taken at their first

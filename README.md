@@ -9,7 +9,7 @@ hardened once and placed eight times with four `fakeram7_64x256` macros
 each, and the top `d2d_adapter`, which holds the stripe, merge, replay and
 re-stripe logic of both links.
 
-![Routed adapter, run top17, with the router's violations (V7 to M9 hidden)](runs/d2d_adapter_route.png)
+![Routed adapter, run top21 (V7 to M9 hidden)](runs/d2d_adapter_route.png)
 
 ## Status
 
@@ -83,24 +83,24 @@ from the runs named.
 | Top cells at synthesis (own logic) | 18,000 planned, 54,000 limit | 27,642 (Yosys's 29,641 without 1,990 buffers, a tie cell and the 8 slices) | run top20 |
 | Slice utilization | 52% | 54.2% final with macros | `scripts/check_layout.tcl` |
 | Slice WNS at placement (SS, 5% OCV, ideal clock) | at least -44 ps | -0.9 ps | `build/d2d_slice/place_timing.rpt` |
-| Top WNS at placement | at least -44 ps | -162.1 ps | run top20 |
+| Top WNS at placement | at least -44 ps | -113.4 ps | run top21 |
 | Channels between slices | at most 10 um | 9.776 um | `scripts/check_layout.tcl` on the placed top |
-| SLVT share of cells | at most 28% | slice 1.9%, top 2.6% | flow's reports, runs 18 and top20 |
-| H-tree tap arrivals | within 15 ps | 5.6 ps at the tap buffers' inputs (estimate); 133.9 ps at the slices' clk pins flat on run top17 | runs top20 and top17 |
-| Insertion delay | at most 595 ps | 621.2 ps (estimate at the clock stage), 922.2 ps flat on run top17's routed data | runs top20 and top17 |
-| Skew at registers, both levels | at most 100 ps | 98.3 ps (estimate at the clock stage), 427.8 ps flat on run top17 | runs top20 and top17 |
+| SLVT share of cells | at most 28% | slice 1.9%, top 3.0% | flow's reports, runs 18 and top21 |
+| H-tree tap arrivals | within 15 ps | 5.1 ps at the tap buffers' inputs (estimate); 133.9 ps at the slices' clk pins flat on run top17 | runs top21 and top17 |
+| Insertion delay | at most 595 ps | 640.5 ps (estimate at the clock stage); the top's registers up to 734.8 ps extracted | run top21 |
+| Skew at registers, both levels | at most 100 ps | 97.9 ps (estimate at the clock stage); the top's registers spread over 205.1 ps extracted | run top21 |
 | Port skew at the slice's port registers | within 5% of the period (44.4 ps) of the mean arrival | 17.4 ps SS, 15.4 ps TT, 16.6 ps FF | slice run 18's sign-off run |
-| Clock slew | at most 60 ps | slice 24.0 ps; top 173.6 ps at global route (run top20) | sign-off run; `runs/top_route.rst` |
-| Hold buffers | under 10% of cell area | slice 5.5%, top 3.6% | flow's reports, runs 18 and top20 |
+| Clock slew | at most 60 ps | slice 24.0 ps; top 43.6 ps extracted (run top21) | sign-off run; `runs/top_route.rst` section 29 |
+| Hold buffers | under 10% of cell area | slice 5.5%, top 2.7% | flow's reports, runs 18 and top21 |
 | Slice global route and detailed route | no overflow, no violation | 0 overflow, 0 router markers | `runs/slice_route.rst` section 23 |
 | Slice timing, final (extracted) | no miss | setup +0.9 ps (SS), hold +2.0 ps (FF), both modes, every corner | slice run 18's sign-off run |
 | Slice DRC, LVS, slew | clean | pass (deck on 52 of 256 windows; LVS traced, the macros as black boxes) | slice run 18's sign-off run |
 | Slice GDS and views | delivered | written and signed off | `make slice-final slice-views` |
-| Top global route | no overflow | 1,153,273 (run top20) | `runs/top_route.rst` section 25 |
-| Top detailed route | no violation | 2,001,886 after one pass (run top17) | `runs/top_route.rst` section 18 |
-| Top timing | no miss | setup -1,361.5 ps, hold -348.9 ps at global route (run top20); -728.7 ps and -298.3 ps extracted (run top17) | `runs/top_route.rst` sections 18 and 25 |
+| Top global route | no overflow | 6,392 after three passes, cleared by the detailed router (run top21); 1,153,273 before the lanes (run top20) | `runs/top_route.rst` sections 25 to 29 |
+| Top detailed route | no violation | 0 after eight passes (run top21), 0 after seven (run lane_t3) | `runs/top_route.rst` sections 28 and 29 |
+| Top timing | no miss | setup -165.8 ps at SS, hold -179.1 ps at FF, extracted (run top21) | `runs/top_route.rst` section 29 |
 | Flat timing, both levels | no miss | func setup -653.2 ps, hold -349.3 ps; scan shift setup +195.0 ps, hold -349.3 ps, on run top20's estimate with slice run 18 | `scripts/flat_timing.tcl`, `runs/flat_timing_top20/` |
-| Top GDS | delivered | written with the router's violations (run top17) | `make top-final ROUTE_ALLOW_DRC=1` |
+| Top GDS | delivered | written from a route with no violation, not signed off (run top21) | `make top-final` |
 | IR drop at the assumed bumps | within 2% per rail (top's share 1.4%) | slice 0.51% and 0.39% with supplies at its pins; top VDD 6.08% (42.6 mV) on run top17, VSS not run to the end | sign-off command, ir; `runs/top_ir.rst` |
 
 Figures marked as estimates rest on placement or global-route parasitics.
@@ -193,7 +193,7 @@ the sign-off command builds as `bench/obj/bench` in its output folder, with
 | Target | What it does |
 |---|---|
 | `make slice-place`, `make top-place` | flow of one level up to placement |
-| `make slice-cts`, `slice-route`, `slice-eco`, `slice-final` (`top-` alike) | the stages after placement: clock tree, route, ECO on the routed database, fill and extraction, GDS; the slice's marker stage (`slice-marker`, `flow/eco_marker.tcl`) routes again a net that the ECO stage leaves shorted into an SRAM's pin edge, under an M5 blockage over that edge, and fails on any marker left; its patch stage (`slice-patch`, `flow/eco_patch.tcl`) buffers any input port that meets logic bare and puts a delay cell in front of any pin under the hold margin; `ROUTE_ALLOW_OVERFLOW=1` and `ROUTE_ALLOW_DRC=1` let a route go on past overflow or router violations; the top routes in two stages, `top-grt` (`flow/grt_top.tcl`, global route with its overflow) and `top-route` (`flow/route_top.tcl`, `TOP_DR_PASSES` detailed passes, default 1), and has no ECO round while its route has violations; `slice-views` also writes the slice's typical-corner Liberty, which only the top's sign-off reads |
+| `make slice-cts`, `slice-route`, `slice-eco`, `slice-final` (`top-` alike) | the stages after placement: clock tree, route, ECO on the routed database, fill and extraction, GDS; the slice's marker stage (`slice-marker`, `flow/eco_marker.tcl`) routes again a net that the ECO stage leaves shorted into an SRAM's pin edge, under an M5 blockage over that edge, and fails on any marker left; its patch stage (`slice-patch`, `flow/eco_patch.tcl`) buffers any input port that meets logic bare and puts a delay cell in front of any pin under the hold margin; `ROUTE_ALLOW_OVERFLOW=1` and `ROUTE_ALLOW_DRC=1` let a route go on past overflow or router violations; the top routes in two stages, `top-grt` (`flow/grt_top.tcl`, global route without repair) and `top-route` (`flow/route_top.tcl`, `TOP_DR_PASSES` detailed passes, default 10), and its ECO stage hands the route on unchanged; `slice-views` also writes the slice's typical-corner Liberty, which only the top's sign-off reads |
 | `make slice-synth DEPTH=8` | trial synthesis at another buffer depth |
 | `make model` | the protocol models (outside CI; about 20 minutes) |
 | `make bench` | the testbench through the sign-off command |
