@@ -99,7 +99,7 @@ from the runs named.
 | Top global route | no overflow | 6,392 after three passes, cleared by the detailed router (run top21); 1,153,273 before the lanes (run top20) | `runs/top_route.rst` sections 25 to 29 |
 | Top detailed route | no violation | 0 after eight passes (run top21), 0 after seven (run lane_t3) | `runs/top_route.rst` sections 28 and 29 |
 | Top timing | no miss | setup -165.8 ps at SS, hold -179.1 ps at FF, extracted (run top21) | `runs/top_route.rst` section 29 |
-| Flat timing, both levels | no miss | func setup -653.2 ps, hold -349.3 ps; scan shift setup +195.0 ps, hold -349.3 ps, on run top20's estimate with slice run 18 | `scripts/flat_timing.tcl`, `runs/flat_timing_top20/` |
+| Flat timing, both levels | no miss | func setup -168.9 ps, hold -179.1 ps; scan shift setup +199.0 ps, hold -179.1 ps, on run top21's routed and extracted layout with slice run 18 | `scripts/flat_timing.tcl`, `runs/flat_timing_top21/` |
 | Top GDS | delivered | written from a route with no violation, not signed off (run top21) | `make top-final` |
 | IR drop at the assumed bumps | within 2% per rail (top's share 1.4%) | slice 0.51% and 0.39% with supplies at its pins; top VDD 6.08% (42.6 mV) on run top17, VSS not run to the end | sign-off command, ir; `runs/top_ir.rst` |
 
@@ -122,7 +122,7 @@ input.
 | Utilization, channels, keep-out, SLVT, hold buffers, layers | `scripts/check_layout.tcl` | `check_layout_bad.sh` | both levels, run top21 on slice run 18: pass (slice utilization 54.2%, channels 9.78 um, nothing in the keep-out on M1 to M7, top SLVT 3.0%, top hold buffers 2.7%, die SLVT 2.0%, die hold buffers 5.1% of cell area) |
 | Scan shift through every chain, both levels | `scripts/scan_shift.py` | `scan_shift_bad.sh` | pass on the final database of slice run 18 (4 chains, 7,081 flops), and of slice run 13 with run top17 (36 chains, 62,514 scan flops) |
 | No unknown control output after reset | `scripts/xprop_reset.sh` | `xprop_reset_bad.sh` | pass |
-| Flat timing across both levels | `scripts/flat_timing.tcl` | | fails on run top20's global-route estimate with slice run 18 (func setup -653.2 ps, hold -349.3 ps; shift setup +195.0 ps, hold -349.3 ps), as on runs top15, top17 and top19, whose failure was its first seen failure |
+| Flat timing across both levels | `scripts/flat_timing.tcl` | | fails on run top21's routed layout with slice run 18 (func setup -168.9 ps, hold -179.1 ps; shift setup +199.0 ps, hold -179.1 ps), as on runs top15, top17, top19 and top20, whose failure was its first seen failure |
 | Flat clock arrival, insertion and skew | `scripts/flat_clock.tcl` | `flat_clock_bad.sh` | fails on run top17's routed data (tap spread 133.9 ps, insertion 922.2 ps, skew 427.8 ps, clock slew 179.0 ps); passed on estimated parasitics of the top's clock stage (run topclk) |
 
 ## Tools
