@@ -30,21 +30,23 @@ replay row now comes on all four quarters of `slot_data`, the link sends
 slice reports `sts_ack_hold` (interface specification, section 4).
 
 **Top.** The top now routes in detail without a violation, but its timing
-and clock targets are not met and no sign-off run has been made on a routed
-top, so it is not signed off. Each slice's slot, merge and replay bits run
-the length of their link through the 95 um strip. Placed freely, they
+and clock targets are not met and no sign-off run has been made on the
+routed top, so it is not signed off. Each slice's slot, merge and replay bits
+run the length of their link through the 95 um strip. Placed freely, they
 crowded the slices' north edge, the FDI pins packed into 60 um of their
 300 um, and the global route overflowed by 1,153,273 (run top20). The strip
 is now laid out in lanes (datasheet 11, `flow/lanes.tcl`): each bit path
-stands at its own height and each FDI register under its own pin, spread in
-bit order over the link's 300 um. Run lane_t3, a side run of that layout on
-slice run 18's views, overflowed by 5,182 at global route and routed in
-detail with no violation after seven passes (50 minutes at 8 threads). Its
-extracted timing reads setup -350.1 ps at SS and hold -91.4 ps at FF, where
-the worst setup path runs from a per-slice reset stage of the top, clocked
-330 ps after the slice's clk pin. The clock stage estimates 640.5 ps of
-insertion against 595 ps on the committed floorplan, whose receive pins stand
-between the merge halves (`runs/top_route.rst` sections 26 to 28).
+stands at its own height and each FDI register under its own pin, with the
+pins spread in bit order over the link's 300 um. Run top21, built by `make`
+on slice run 18's views, overflows by 6,392 at global route and routes in
+detail with no violation after eight passes; its GDS is written. Extracted,
+it reads setup -165.8 ps at SS and hold -179.1 ps at FF, and flat timing
+across both levels reads func setup -168.9 ps and hold -179.1 ps, and scan
+shift setup +199.0 ps. The misses lie on the top's broadcasts (the transmit
+registers' input select, the slices' control) and on the per-slice reset
+stages, whose clock arrives up to 405 ps after the slices' clk pins, and no
+repair has yet run on the top's routed parasitics (`runs/top_route.rst`
+sections 26 to 29).
 
 **Function.** RTL freeze is declared at commit 6c5f689. The changes after it
 each have a reason from a report or a failing bench run: the retry timer's
