@@ -122,7 +122,7 @@ input.
 | Floorplan and scan targets of the placed slice | `scripts/check_targets.tcl` | `check_targets_bad.sh` | pass (CI) |
 | Constraints of both modes, macros and supplies at placement (no name that matches nothing, no unconstrained endpoint in func or scan shift) | `flow/check_place.tcl` (`make slice-check`) | `check_place_bad.sh` | pass on the placed slice in both modes; scan shift times the same 16,735 register and output endpoints as func (6,067 with `scan_en` held at the port) |
 | Utilization, channels, keep-out, SLVT, hold buffers, layers | `scripts/check_layout.tcl` | `check_layout_bad.sh` | both levels, run top21 on slice run 18: pass (slice utilization 54.2%, channels 9.78 um, nothing in the keep-out on M1 to M7, top SLVT 3.0%, top hold buffers 2.7%, die SLVT 2.0%, die hold buffers 5.1% of cell area) |
-| Scan shift through every chain, both levels | `scripts/scan_shift.py` | `scan_shift_bad.sh` | pass on the final database of slice run 18 (4 chains, 7,081 flops), and of slice run 13 with run top17 (36 chains, 62,514 scan flops) |
+| Scan shift through every chain, both levels | `scripts/scan_shift.py` | `scan_shift_bad.sh` | pass on the final database of slice run 18 (4 chains, 7,081 flops), and of run top21 with slice run 18 (36 chains, 62,852 scan flops, 1,962 cycles) |
 | No unknown control output after reset | `scripts/xprop_reset.sh` | `xprop_reset_bad.sh` | pass |
 | Flat timing across both levels | `scripts/flat_timing.tcl` | | fails on run top21's routed layout with slice run 18 (func setup -168.9 ps, hold -179.1 ps; shift setup +199.0 ps, hold -179.1 ps), as on runs top15, top17, top19 and top20, whose failure was its first seen failure |
 | Flat clock arrival, insertion and skew | `scripts/flat_clock.tcl` | `flat_clock_bad.sh` | fails on run top17's routed data (tap spread 133.9 ps, insertion 922.2 ps, skew 427.8 ps, clock slew 179.0 ps); passed on estimated parasitics of the top's clock stage (run topclk) |
