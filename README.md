@@ -88,9 +88,9 @@ from the runs named.
 | Top WNS at placement | at least -44 ps | -113.4 ps | run top21 |
 | Channels between slices | at most 10 um | 9.776 um | `scripts/check_layout.tcl` on the placed top |
 | SLVT share of cells | at most 28% | slice 1.9%, top 3.0% | flow's reports, runs 18 and top21 |
-| H-tree tap arrivals | within 15 ps | 5.1 ps at the tap buffers' inputs (estimate); 133.9 ps at the slices' clk pins flat on run top17 | runs top21 and top17 |
-| Insertion delay | at most 595 ps | 640.5 ps (estimate at the clock stage); the top's registers up to 734.8 ps extracted | run top21 |
-| Skew at registers, both levels | at most 100 ps | 97.9 ps (estimate at the clock stage); the top's registers spread over 205.1 ps extracted | run top21 |
+| H-tree tap arrivals | within 15 ps | 15.7 ps at the slices' clk pins, flat on run top21's routed data (5.1 ps at the tap buffers' inputs, estimate) | `scripts/flat_clock.tcl`, run top21 |
+| Insertion delay | at most 595 ps | 783.1 ps flat (the top's registers; the slices' flops 608.0 to 661.5 ps), 640.5 ps estimated at the clock stage | `scripts/flat_clock.tcl`, run top21 |
+| Skew at registers, both levels | at most 100 ps | 222.0 ps flat, 97.9 ps estimated at the clock stage | `scripts/flat_clock.tcl`, run top21 |
 | Port skew at the slice's port registers | within 5% of the period (44.4 ps) of the mean arrival | 17.4 ps SS, 15.4 ps TT, 16.6 ps FF | slice run 18's sign-off run |
 | Clock slew | at most 60 ps | slice 24.0 ps; top 43.6 ps extracted (run top21) | sign-off run; `runs/top_route.rst` section 29 |
 | Hold buffers | under 10% of cell area | slice 5.5%, top 2.7% | flow's reports, runs 18 and top21 |
@@ -125,7 +125,7 @@ input.
 | Scan shift through every chain, both levels | `scripts/scan_shift.py` | `scan_shift_bad.sh` | pass on the final database of slice run 18 (4 chains, 7,081 flops), and of run top21 with slice run 18 (36 chains, 62,852 scan flops, 1,962 cycles) |
 | No unknown control output after reset | `scripts/xprop_reset.sh` | `xprop_reset_bad.sh` | pass |
 | Flat timing across both levels | `scripts/flat_timing.tcl` | | fails on run top21's routed layout with slice run 18 (func setup -168.9 ps, hold -179.1 ps; shift setup +199.0 ps, hold -179.1 ps), as on runs top15, top17, top19 and top20, whose failure was its first seen failure |
-| Flat clock arrival, insertion and skew | `scripts/flat_clock.tcl` | `flat_clock_bad.sh` | fails on run top17's routed data (tap spread 133.9 ps, insertion 922.2 ps, skew 427.8 ps, clock slew 179.0 ps); passed on estimated parasitics of the top's clock stage (run topclk) |
+| Flat clock arrival, insertion and skew | `scripts/flat_clock.tcl` | `flat_clock_bad.sh` | fails on run top21's routed data with slice run 18 (tap spread 15.7 ps, insertion 783.1 ps, skew 222.0 ps; clock slew 43.6 ps passes); passed on estimated parasitics of the top's clock stage (run topclk) |
 
 ## Tools
 
