@@ -699,10 +699,13 @@ The die is 1,360 x 257 um (5.3 to 1). The slices, 160 x 160 um each, stand in
 one row at y = 2.16 um, slice k at x = 5.184 + 169.776k (393 steps of the
 0.432 um placement grid), with channels of 9.776 um. The north
 strip above them, 95 um high, holds the link logic, link A over slices 0 to 3
-and link B over slices 4 to 7. Each link's FDI pins are spread evenly over
-the middle 300 um of its half (x 190 to 490 um for A, 870 to 1,170 um for B)
-in bit order, each transmit bit beside its receive bit and the seven control
-pins in the middle, and each FDI register stands under its own pin. The sideband pins lie on the south edge in the channel between
+and link B over slices 4 to 7. Each link's FDI pins lie over the middle
+300 um of its half (x 190 to 490 um for A, 870 to 1,170 um for B), spread
+evenly in bit order, and each FDI register stands under its own pin. The
+receive pins, with the seven control pins in their middle, take the part
+between the merge pins of the link's two inner slices (x 334 to 446 um for A,
+1,013 to 1,125 um for B), where the merge's two halves meet. The transmit
+pins share the rest of the 300 um. The sideband pins lie on the south edge in the channel between
 slices 1 and 2 (A) or 5 and 6 (B). The process and thermal monitor keep-out
 covers x 650 to 680 um and y 217 to 247 um, with no cell and no M1 to M7
 wire.
