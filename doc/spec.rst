@@ -449,7 +449,7 @@ follows.
    under the window rule of section 4.2 with the new map's N. Flit
    n_e goes to the first live module and later flits take turns from there,
    independent of sequence wrap. Each flit is read from the retry buffer that
-   holds it onto the replay bus, registered in the link's centre column,
+   holds it onto the replay bus, registered near the link's centre,
    written row by row into the destination slice's stage and sent once from
    there through the stamping stage. It stays in its own retry buffer until
    acknowledged.
