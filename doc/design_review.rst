@@ -37,8 +37,9 @@ O3   Every full-rate flit goes through the landing buffer    serious   A row ent
                                                                        presented; two macros per buffer
 B1   The replay path has 88 ps in the top for 590 um         serious   Replay is registered in the source slice, the       placement timing, replay paths
                                                                        centre column and the destination stage
-B2   FDI registers spread along the north edge make slot     serious   FDI pins over the middle 300 um of each half, FDI   placement timing, floorplan check
-     bits of 620 to 690 um                                             registers in a centre column
+B2   FDI registers spread along the north edge make slot     serious   FDI pins over the middle 300 um of each half, each  placement timing, floorplan check,
+     bits of 620 to 690 um                                             FDI register under its pin (a centre column before  flat timing
+                                                                       the lanes of section 5)
 B3   Port budgets seemed to ignore the clock tree            none      Budgets count from the mean clock arrival at the    ``sdc`` and ``slack`` at both levels
                                                                        port registers
 B4   Clock insertion near 635 ps against 595 ps              serious   Root beside the pin, east of the keep-out; slice    flat clock script after the tree
