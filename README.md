@@ -45,8 +45,10 @@ across both levels reads func setup -168.9 ps and hold -179.1 ps, and scan
 shift setup +199.0 ps. The misses lie on the top's broadcasts (the transmit
 registers' input select, the slices' control) and on the per-slice reset
 stages, whose clock arrives up to 405 ps after the slices' clk pins, and no
-repair has yet run on the top's routed parasitics (`runs/top_route.rst`
-sections 26 to 29).
+repair has yet run on the top's routed parasitics. A partial run of the
+sign-off command on top21 passed placement, grid, parasitics and corners and
+found 1,699 slew misses (led by the top chains' scan outputs) and 4,220 ports
+without a buffer (`runs/top_route.rst` sections 26 to 30).
 
 **Function.** RTL freeze is declared at commit 6c5f689. The changes after it
 each have a reason from a report or a failing bench run: the retry timer's
