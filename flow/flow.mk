@@ -203,9 +203,11 @@ $(TOP)/grt.hash: $(TOP)/cts.hash flow/grt_top.tcl flow/corners.tcl flow/stage_re
 $(TOP)/route.hash: $(TOP)/grt.hash flow/route_top.tcl flow/setup.tcl FORCE
 	$(call run_stage,route,TOP_DR_PASSES=$(TOP_DR_PASSES),$(TOP_ENV) $(ROUTED) flow/route_top.tcl)
 
-# The top has no ECO round yet (eco_top.tcl).
-$(TOP)/eco.hash: $(TOP)/route.hash flow/eco_top.tcl FORCE
-	$(call run_stage,eco,,$(TOP_ENV) $(OPENROAD) flow/eco_top.tcl)
+# The top's ECO stage (eco_top.tcl) buffers ports, repairs slew, setup and
+# hold on the extracted route, and routes the changed nets again.
+$(TOP)/eco.hash: $(TOP)/route.hash flow/eco_top.tcl flow/corners.tcl flow/stage_report.tcl \
+                 constraints/d2d_adapter.func.sdc FORCE
+	$(call run_stage,eco,,$(TOP_ENV) $(ROUTED) flow/eco_top.tcl)
 
 $(TOP)/finish.hash: $(TOP)/eco.hash flow/finish.tcl flow/corners.tcl flow/stage_report.tcl flow/layout_image.py \
                     constraints/d2d_adapter.func.sdc FORCE
