@@ -793,6 +793,12 @@ its nearest flops, so the macros are clocked one stage ahead of them. The
 clock gates are ICGx2 in SLVT. Every slice port has a buffer, and the kit's
 HB delay cells are used for hold repair only.
 
+At the top, every port that meets logic, and every output port whose driver
+stands more than 200 um from it, has a buffer beside the port. The RDI ports
+run from the south edge straight to the slice pins above them, where each
+meets the slice's own port buffer: the floorplan has no row under the slices
+for a buffer of the top's.
+
 13 Port budgets
 ===============
 
