@@ -2,7 +2,10 @@
 # eco_top.tcl
 # Port buffers, slew, setup and hold repair on the routed top, extracted
 # ======================================================================
-# One round on the routed database (route.odb), written as eco.odb:
+# Two rounds. The first runs on the routed database (route.odb) and writes
+# eco1.odb; the second, with ECO_ROUND=2, extracts that and repairs again on
+# the clock arrivals that the first round's routed clock nets give (eco.odb).
+# Each round does the following:
 # - a buffer at each port that meets logic with none between (the scan
 #   ports, rst_n and the FDI valid inputs);
 # - slew repair on the extracted nets, which finds the long wires that the
@@ -14,7 +17,11 @@
 # The RDI nets run from a south-edge port straight to a slice pin under
 # which the floorplan has no row, so they are kept out of every repair.
 set build $::env(BUILD_DIR)
-read_db $build/route.odb
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set last_round 2
+set eco_input  [expr {$round == 1 ? "route" : "eco[expr {$round - 1}]"}]
+set eco_output [expr {$round == $last_round ? "eco" : "eco$round"}]
+read_db $build/$eco_input.odb
 source flow/corners.tcl
 source $kit/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQNx1_* SDFL* DHL* DLL*}
@@ -22,7 +29,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.35
 set_global_routing_layer_adjustment M3-M7 0.25
 set block [ord::get_db_block]
-set report $build/eco_timing.rpt
+set report $build/${eco_output}_timing.rpt
 set start [clock seconds]
 
 # Margins in ps (the SDC's unit).
@@ -40,7 +47,7 @@ set port_reach 200.0
 # Extraction, in a session of its own
 # ----------------------------------------------------------------------
 # The extractor drops the router's patches, and this session writes the
-# database, so route.odb is extracted apart. The cuts take the kit's
+# database, so the round's input is extracted apart. The cuts take the kit's
 # resistance in ohms, as in the finish stage.
 if {[info exists ::env(ECO_EXTRACT)]} {
     set cuts {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
@@ -50,17 +57,17 @@ if {[info exists ::env(ECO_EXTRACT)]} {
     }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-    write_spef $build/eco_before.spef
+    write_spef $build/${eco_output}_before.spef
     exit
 }
-file delete $build/eco_before.spef
+file delete $build/${eco_output}_before.spef
 exec env ECO_EXTRACT=1 openroad -no_splash -exit [info script] >@ stdout 2>@ stderr
 puts "eco_top: extracted, [expr {[clock seconds] - $start}] s"
 
 proc read_extracted {} {
-    global build
+    global build eco_output
     foreach corner {SS FF} {
-        read_spef -corner $corner $build/eco_before.spef
+        read_spef -corner $corner $build/${eco_output}_before.spef
     }
 }
 
@@ -198,9 +205,13 @@ puts "eco_top: $port_buffers port buffers, [expr {[clock seconds] - $start}] s"
 # H-tree's buffers stay as built, so their inputs are left out.
 set clock_slew_limit 200.0
 set clock_buffer_cell BUFx12f_ASAP7_75t_SL
+# Only the first round splits, so that the second repairs on the routed
+# arrivals of the split nets: in run top22's first round the top's latest
+# register stood at 670.9 ps on the estimate after the splits and at
+# 732.1 ps once they were routed and extracted.
 set clock_splits 0
 set clock_split_nets {}
-foreach net [$block getNets] {
+foreach net [expr {$round == 1 ? [$block getNets] : {}}] {
     if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} {
         continue
     }
@@ -525,15 +536,15 @@ close $handle
 # Detailed route of the changed nets
 # ----------------------------------------------------------------------
 detailed_route \
-    -output_drc $build/eco_drc.rpt \
+    -output_drc $build/${eco_output}_drc.rpt \
     -droute_end_iter 10 \
     -verbose 1
 puts "eco_top: routed, [expr {[clock seconds] - $start}] s"
-write_db $build/eco.odb
+write_db $build/$eco_output.odb
 
 set violations 0
-if {[file exists $build/eco_drc.rpt]} {
-    set handle [open $build/eco_drc.rpt]
+if {[file exists $build/${eco_output}_drc.rpt]} {
+    set handle [open $build/${eco_output}_drc.rpt]
     set violations [regexp -all -line {^violation type} [read $handle]]
     close $handle
 }

@@ -47,6 +47,8 @@ GDS      := klayout -zz -rd tech=$(KIT)/KLayout/asap7.lyt -rd gds="$(KIT_GDS)"
 VIEWS := sh -c "CORNER=SS $(OPENROAD) flow/views.tcl && CORNER=FF $(OPENROAD) flow/views.tcl"
 # The ECO stage runs three rounds, each on the previous one's routed result.
 ECO   := sh -c "$(ROUTED) flow/eco.tcl && ECO_ROUND=2 $(ROUTED) flow/eco.tcl && ECO_ROUND=3 $(ROUTED) flow/eco.tcl"
+# The top's ECO stage runs two rounds, the second on the first one's result.
+ECO_TOP := sh -c "$(ROUTED) flow/eco_top.tcl && ECO_ROUND=2 $(ROUTED) flow/eco_top.tcl"
 
 # ----------------------------------------------------------------------
 # Stage runner
@@ -204,10 +206,11 @@ $(TOP)/route.hash: $(TOP)/grt.hash flow/route_top.tcl flow/setup.tcl FORCE
 	$(call run_stage,route,TOP_DR_PASSES=$(TOP_DR_PASSES),$(TOP_ENV) $(ROUTED) flow/route_top.tcl)
 
 # The top's ECO stage (eco_top.tcl) buffers ports, repairs slew, setup and
-# hold on the extracted route, and routes the changed nets again.
+# hold on the extracted route, and routes the changed nets again, in two
+# rounds.
 $(TOP)/eco.hash: $(TOP)/route.hash flow/eco_top.tcl flow/corners.tcl flow/stage_report.tcl \
                  constraints/d2d_adapter.func.sdc FORCE
-	$(call run_stage,eco,,$(TOP_ENV) $(ROUTED) flow/eco_top.tcl)
+	$(call run_stage,eco,,$(TOP_ENV) $(ECO_TOP))
 
 $(TOP)/finish.hash: $(TOP)/eco.hash flow/finish.tcl flow/corners.tcl flow/stage_report.tcl flow/layout_image.py \
                     constraints/d2d_adapter.func.sdc FORCE
