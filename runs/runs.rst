@@ -93,6 +93,8 @@ lane_t5b    top   glob. rt. -        -        -         2,717    -     see recor
 lane_t5n    top   glob. rt. -1,169.1 -54.4    -160.2    6,392    -     10,499 (cells)
 lane_t3     top   final     -350.1   -58.0    -91.4     5,182    0     10,753 (cells)
 top21       top   final     -165.8   -50.3    -179.1    6,392    0     10,499 (cells)
+top22       top   ECO rd 1  -141.7   -22.9    -123.9    6,392    0     10,857 (cells)
+top22       top   final     -127.4   -18.4    -50.0     6,392    0     10,979 (cells)
 =========== ===== ========= ======== ======== ========= ======== ===== =================
 
 The row ``slice_run13`` is the slice rebuilt by ``make`` on a new machine
@@ -147,7 +149,8 @@ chain ends, timed with ``scan_mode`` free. The rows ``lane_t5a`` and
 ``lane_t5b`` give the overflow after eight congestion passes; their repair
 on global-route parasitics was stopped. The second row ``lane_t3`` and the
 row ``top21`` are routed and extracted (sections 28 and 29), and their DRC
-column is the detailed router's count. The row ``slice_route`` is taken at global route, after design repair. The
+column is the detailed router's count; so are the rows ``top22``, run top21
+after the first and the second round of the top's ECO stage (section 32). The row ``slice_route`` is taken at global route, after design repair. The
 row ``slice_run5`` gives its setup and hold at global route after every
 repair and the router's violations after ten detailed passes, when the run
 was stopped; ``slice_run6`` and ``slice_run7`` are taken at their first

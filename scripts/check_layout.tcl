@@ -90,7 +90,9 @@ proc overlaps {box west south east north} {
 # ----------------------------------------------------------------------
 # Taps, fillers and decaps are physical only and are left out of every count.
 # Hold buffers are found by the name that repair_timing -hold gives each buffer
-# it inserts, the prefix followed by a number.
+# it inserts, the prefix followed by a number, and by the names of the delay
+# cells that the ECO stages place themselves (prefix_eco_N at the top,
+# prefix_patch_N in the slice's patch stage).
 proc census {block} {
     global hold_prefix
     set census [dict create cells 0 slvt 0 area 0.0 hold 0 hold_area 0.0 macro_area 0.0 blocks {}]
@@ -110,7 +112,7 @@ proc census {block} {
         if {[string match *_SL [$master getName]]} {
             dict incr census slvt
         }
-        if {[regexp "^${hold_prefix}\[0-9\]+\$" [$inst getName]]} {
+        if {[regexp "^${hold_prefix}(_eco_|_patch_)?\[0-9\]+\$" [$inst getName]]} {
             dict incr census hold
             dict set census hold_area [expr {[dict get $census hold_area] + $area}]
         }
