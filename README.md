@@ -9,7 +9,7 @@ hardened once and placed eight times with four `fakeram7_64x256` macros
 each, and the top `d2d_adapter`, which holds the stripe, merge, replay and
 re-stripe logic of both links.
 
-![Routed adapter, run top21 (V7 to M9 hidden)](runs/d2d_adapter_route.png)
+![Routed adapter, run top22 (V7 to M9 hidden)](runs/d2d_adapter_route.png)
 
 ## Status
 
@@ -29,26 +29,26 @@ replay row now comes on all four quarters of `slot_data`, the link sends
 `ctl_merge_shift` (the grant of beat 0) from a register of its own, and the
 slice reports `sts_ack_hold` (interface specification, section 4).
 
-**Top.** The top now routes in detail without a violation, but its timing
-and clock targets are not met and no sign-off run has been made on the
-routed top, so it is not signed off. Each slice's slot, merge and replay bits
-run the length of their link through the 95 um strip. Placed freely, they
-crowded the slices' north edge, the FDI pins packed into 60 um of their
-300 um, and the global route overflowed by 1,153,273 (run top20). The strip
-is now laid out in lanes (datasheet 11, `flow/lanes.tcl`): each bit path
-stands at its own height and each FDI register under its own pin, with the
-pins spread in bit order over the link's 300 um. Run top21, built by `make`
-on slice run 18's views, overflows by 6,392 at global route and routes in
-detail with no violation after eight passes; its GDS is written. Extracted,
-it reads setup -165.8 ps at SS and hold -179.1 ps at FF, and flat timing
-across both levels reads func setup -168.9 ps and hold -179.1 ps, and scan
-shift setup +199.0 ps. The misses lie on the top's broadcasts (the transmit
-registers' input select, the slices' control) and on the per-slice reset
-stages, whose clock arrives up to 405 ps after the slices' clk pins, and no
-repair has yet run on the top's routed parasitics. A partial run of the
-sign-off command on top21 passed placement, grid, parasitics and corners and
-found 1,699 slew misses (led by the top chains' scan outputs) and 4,220 ports
-without a buffer (`runs/top_route.rst` sections 26 to 30).
+**Top.** The top routes in detail without a violation, but its timing, clock
+and deck targets are not met and no full sign-off run has been made on it,
+so it is not signed off. Each slice's slot, merge and replay bits run the
+length of their link through the 95 um strip, which is laid out in lanes
+(datasheet 11, `flow/lanes.tcl`): each bit path stands at its own height and
+each FDI register under its own pin. Run top21, built by `make` on slice run
+18's views, routes with no violation after eight passes. The top's ECO stage
+(`flow/eco_top.tcl`) then runs two rounds on the extracted route: port
+buffers, slew and setup repair, and hold delay cells in front of single load
+pins where setup bears them. Its result, run top22, reads setup -127.4 ps
+(TNS -18.4 ns) at SS and hold -50.0 ps at FF, extracted; flat timing across
+both levels reads func setup -132.2 ps (the slot bus into the slices) and
+hold -42.8 ps, and scan shift setup +164.4 ps. The hold misses left are the
+RDI inputs, which run from the south edge straight to the slice pins with no
+row for a cell between, and whose budgets count from the top's registers,
+about 45 ps before the slices' flops at FF. The top's clock tree misses its
+insertion and skew targets (781.4 ps and 220.3 ps flat), and the sign-off
+deck, on the 77 windows it judged before the machine ran out of memory,
+finds 101,617 markers, most of them at the grid's M8 straps over narrower V7
+cuts (`runs/top_route.rst` sections 26 to 32).
 
 **Function.** RTL freeze is declared at commit 6c5f689. The changes after it
 each have a reason from a report or a failing bench run: the retry timer's
@@ -89,22 +89,22 @@ from the runs named.
 | Slice WNS at placement (SS, 5% OCV, ideal clock) | at least -44 ps | -0.9 ps | `build/d2d_slice/place_timing.rpt` |
 | Top WNS at placement | at least -44 ps | -113.4 ps | run top21 |
 | Channels between slices | at most 10 um | 9.776 um | `scripts/check_layout.tcl` on the placed top |
-| SLVT share of cells | at most 28% | slice 1.9%, top 3.0% | flow's reports, runs 18 and top21 |
-| H-tree tap arrivals | within 15 ps | 15.7 ps at the slices' clk pins, flat on run top21's routed data (5.1 ps at the tap buffers' inputs, estimate) | `scripts/flat_clock.tcl`, run top21 |
-| Insertion delay | at most 595 ps | 783.1 ps flat (the top's registers; the slices' flops 608.0 to 661.5 ps), 640.5 ps estimated at the clock stage | `scripts/flat_clock.tcl`, run top21 |
-| Skew at registers, both levels | at most 100 ps | 222.0 ps flat, 97.9 ps estimated at the clock stage | `scripts/flat_clock.tcl`, run top21 |
+| SLVT share of cells | at most 28% | slice 1.9%, top 3.3% | flow's reports, runs 18 and top22 |
+| H-tree tap arrivals | within 15 ps | 17.2 ps at the slices' clk pins, flat on run top22's routed data (15.7 ps on run top21, whose H-tree the ECO stage's router laid again; 5.1 ps at the tap buffers' inputs, estimate) | `scripts/flat_clock.tcl`, run top22 |
+| Insertion delay | at most 595 ps | 781.4 ps flat (the top's registers; the slices' flops stand up to 664.3 ps), 640.5 ps estimated at the clock stage | `scripts/flat_clock.tcl`, run top22 |
+| Skew at registers, both levels | at most 100 ps | 220.3 ps flat, 97.9 ps estimated at the clock stage | `scripts/flat_clock.tcl`, run top22 |
 | Port skew at the slice's port registers | within 5% of the period (44.4 ps) of the mean arrival | 17.4 ps SS, 15.4 ps TT, 16.6 ps FF | slice run 18's sign-off run |
-| Clock slew | at most 60 ps | slice 24.0 ps; top 43.6 ps extracted (run top21) | sign-off run; `runs/top_route.rst` section 29 |
-| Hold buffers | under 10% of cell area | slice 5.5%, top 2.7% | flow's reports, runs 18 and top21 |
+| Clock slew | at most 60 ps | slice 24.0 ps; top 43.0 ps extracted (run top22) | sign-off run; `runs/top_route.rst` section 32 |
+| Hold buffers | under 10% of cell area | slice 5.5%, top 5.0% (the ECO stage's delay cells included) | `scripts/check_layout.tcl`, runs 18 and top22 |
 | Slice global route and detailed route | no overflow, no violation | 0 overflow, 0 router markers | `runs/slice_route.rst` section 23 |
 | Slice timing, final (extracted) | no miss | setup +0.9 ps (SS), hold +2.0 ps (FF), both modes, every corner | slice run 18's sign-off run |
 | Slice DRC, LVS, slew | clean | pass (deck on 52 of 256 windows; LVS traced, the macros as black boxes) | slice run 18's sign-off run |
 | Slice GDS and views | delivered | written and signed off | `make slice-final slice-views` |
 | Top global route | no overflow | 6,392 after three passes, cleared by the detailed router (run top21); 1,153,273 before the lanes (run top20) | `runs/top_route.rst` sections 25 to 29 |
-| Top detailed route | no violation | 0 after eight passes (run top21), 0 after seven (run lane_t3) | `runs/top_route.rst` sections 28 and 29 |
-| Top timing | no miss | setup -165.8 ps at SS, hold -179.1 ps at FF, extracted (run top21) | `runs/top_route.rst` section 29 |
-| Flat timing, both levels | no miss | func setup -168.9 ps, hold -179.1 ps; scan shift setup +199.0 ps, hold -179.1 ps, on run top21's routed and extracted layout with slice run 18 | `scripts/flat_timing.tcl`, `runs/flat_timing_top21/` |
-| Top GDS | delivered | written from a route with no violation, not signed off (run top21) | `make top-final` |
+| Top detailed route | no violation | 0 after eight passes (run top21), and after each of the ECO stage's two rounds (run top22) | `runs/top_route.rst` sections 28, 29 and 32 |
+| Top timing | no miss | setup -127.4 ps (TNS -18.4 ns) at SS, hold -50.0 ps at FF on the RDI inputs, extracted (run top22); -165.8 ps and -179.1 ps before the ECO stage (run top21) | `runs/top_route.rst` sections 29 and 32 |
+| Flat timing, both levels | no miss | func setup -132.2 ps, hold -42.8 ps; scan shift setup +164.4 ps, hold -42.8 ps, on run top22's routed and extracted layout with slice run 18 | `scripts/flat_timing.tcl`, `runs/flat_timing_top22/` |
+| Top GDS | delivered | written from a route with no violation, not signed off (run top22); the deck finds 101,617 markers on 77 of 708 windows of run top21's | `make top-final`; `runs/top_route.rst` section 31 |
 | IR drop at the assumed bumps | within 2% per rail (top's share 1.4%) | slice 0.51% and 0.39% with supplies at its pins; top VDD 6.08% (42.6 mV) on run top17, VSS not run to the end | sign-off command, ir; `runs/top_ir.rst` |
 
 Figures marked as estimates rest on placement or global-route parasitics.
@@ -123,11 +123,11 @@ input.
 |---|---|---|---|
 | Floorplan and scan targets of the placed slice | `scripts/check_targets.tcl` | `check_targets_bad.sh` | pass (CI) |
 | Constraints of both modes, macros and supplies at placement (no name that matches nothing, no unconstrained endpoint in func or scan shift) | `flow/check_place.tcl` (`make slice-check`) | `check_place_bad.sh` | pass on the placed slice in both modes; scan shift times the same 16,735 register and output endpoints as func (6,067 with `scan_en` held at the port) |
-| Utilization, channels, keep-out, SLVT, hold buffers, layers | `scripts/check_layout.tcl` | `check_layout_bad.sh` | both levels, run top21 on slice run 18: pass (slice utilization 54.2%, channels 9.78 um, nothing in the keep-out on M1 to M7, top SLVT 3.0%, top hold buffers 2.7%, die SLVT 2.0%, die hold buffers 5.1% of cell area) |
+| Utilization, channels, keep-out, SLVT, hold buffers, layers | `scripts/check_layout.tcl` | `check_layout_bad.sh` | both levels, run top22 on slice run 18: pass (slice utilization 54.2%, channels 9.78 um, nothing in the keep-out on M1 to M7, top SLVT 3.3%, top hold buffers 5.0% with the ECO stage's delay cells, die SLVT 2.1%, die hold buffers 5.4% of cell area) |
 | Scan shift through every chain, both levels | `scripts/scan_shift.py` | `scan_shift_bad.sh` | pass on the final database of slice run 18 (4 chains, 7,081 flops), and of run top21 with slice run 18 (36 chains, 62,852 scan flops, 1,962 cycles) |
 | No unknown control output after reset | `scripts/xprop_reset.sh` | `xprop_reset_bad.sh` | pass |
-| Flat timing across both levels | `scripts/flat_timing.tcl` | | fails on run top21's routed layout with slice run 18 (func setup -168.9 ps, hold -179.1 ps; shift setup +199.0 ps, hold -179.1 ps), as on runs top15, top17, top19 and top20, whose failure was its first seen failure |
-| Flat clock arrival, insertion and skew | `scripts/flat_clock.tcl` | `flat_clock_bad.sh` | fails on run top21's routed data with slice run 18 (tap spread 15.7 ps, insertion 783.1 ps, skew 222.0 ps; clock slew 43.6 ps passes); passed on estimated parasitics of the top's clock stage (run topclk) |
+| Flat timing across both levels | `scripts/flat_timing.tcl` | | fails on run top22's routed layout with slice run 18 (func setup -132.2 ps, hold -42.8 ps; shift setup +164.4 ps, hold -42.8 ps), as on runs top15, top17, top19, top20 and top21, whose failure was its first seen failure |
+| Flat clock arrival, insertion and skew | `scripts/flat_clock.tcl` | `flat_clock_bad.sh` | fails on run top22's routed data with slice run 18 (tap spread 17.2 ps, insertion 781.4 ps, skew 220.3 ps; clock slew 43.0 ps passes); passed on estimated parasitics of the top's clock stage (run topclk) |
 
 ## Tools
 
