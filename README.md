@@ -41,14 +41,18 @@ buffers, slew and setup repair, and hold delay cells in front of single load
 pins where setup bears them. Its result, run top22, reads setup -127.4 ps
 (TNS -18.4 ns) at SS and hold -50.0 ps at FF, extracted; flat timing across
 both levels reads func setup -132.2 ps (the slot bus into the slices) and
-hold -42.8 ps, and scan shift setup +164.4 ps. The hold misses left are the
-RDI inputs, which run from the south edge straight to the slice pins with no
-row for a cell between, and whose budgets count from the top's registers,
-about 45 ps before the slices' flops at FF. The top's clock tree misses its
+hold -42.8 ps, and scan shift setup +164.4 ps. The worst hold misses left
+are the RDI inputs, which run from the south edge straight to the slice pins
+with no row for a cell between, and whose budgets count from the top's
+registers, about 45 ps before the slices' flops at FF; 64 transmit registers
+behind the FDI inputs miss by up to 18.3 ps at FF. A partial run of the
+sign-off command on top22 passes placement, grid, parasitics and corners and
+leaves slack and electrical open (51 slew misses, and the 4,152 RDI ports
+without a top buffer). The top's clock tree misses its
 insertion and skew targets (781.4 ps and 220.3 ps flat), and the sign-off
 deck, on the 77 windows it judged before the machine ran out of memory,
 finds 101,617 markers, most of them at the grid's M8 straps over narrower V7
-cuts (`runs/top_route.rst` sections 26 to 32).
+cuts (`runs/top_route.rst` sections 26 to 33).
 
 **Function.** RTL freeze is declared at commit 6c5f689. The changes after it
 each have a reason from a report or a failing bench run: the retry timer's
@@ -102,7 +106,7 @@ from the runs named.
 | Slice GDS and views | delivered | written and signed off | `make slice-final slice-views` |
 | Top global route | no overflow | 6,392 after three passes, cleared by the detailed router (run top21); 1,153,273 before the lanes (run top20) | `runs/top_route.rst` sections 25 to 29 |
 | Top detailed route | no violation | 0 after eight passes (run top21), and after each of the ECO stage's two rounds (run top22) | `runs/top_route.rst` sections 28, 29 and 32 |
-| Top timing | no miss | setup -127.4 ps (TNS -18.4 ns) at SS, hold -50.0 ps at FF on the RDI inputs, extracted (run top22); -165.8 ps and -179.1 ps before the ECO stage (run top21) | `runs/top_route.rst` sections 29 and 32 |
+| Top timing | no miss | setup -127.4 ps (TNS -18.4 ns) at SS, hold -50.0 ps at FF, led by the RDI inputs, extracted (run top22); -165.8 ps and -179.1 ps before the ECO stage (run top21) | `runs/top_route.rst` sections 29 and 32 |
 | Flat timing, both levels | no miss | func setup -132.2 ps, hold -42.8 ps; scan shift setup +164.4 ps, hold -42.8 ps, on run top22's routed and extracted layout with slice run 18 | `scripts/flat_timing.tcl`, `runs/flat_timing_top22/` |
 | Top GDS | delivered | written from a route with no violation, not signed off (run top22); the deck finds 101,617 markers on 77 of 708 windows of run top21's | `make top-final`; `runs/top_route.rst` section 31 |
 | IR drop at the assumed bumps | within 2% per rail (top's share 1.4%) | slice 0.51% and 0.39% with supplies at its pins; top VDD 6.08% (42.6 mV) on run top17, VSS not run to the end | sign-off command, ir; `runs/top_ir.rst` |
@@ -124,7 +128,7 @@ input.
 | Floorplan and scan targets of the placed slice | `scripts/check_targets.tcl` | `check_targets_bad.sh` | pass (CI) |
 | Constraints of both modes, macros and supplies at placement (no name that matches nothing, no unconstrained endpoint in func or scan shift) | `flow/check_place.tcl` (`make slice-check`) | `check_place_bad.sh` | pass on the placed slice in both modes; scan shift times the same 16,735 register and output endpoints as func (6,067 with `scan_en` held at the port) |
 | Utilization, channels, keep-out, SLVT, hold buffers, layers | `scripts/check_layout.tcl` | `check_layout_bad.sh` | both levels, run top22 on slice run 18: pass (slice utilization 54.2%, channels 9.78 um, nothing in the keep-out on M1 to M7, top SLVT 3.3%, top hold buffers 5.0% with the ECO stage's delay cells, die SLVT 2.1%, die hold buffers 5.4% of cell area) |
-| Scan shift through every chain, both levels | `scripts/scan_shift.py` | `scan_shift_bad.sh` | pass on the final database of slice run 18 (4 chains, 7,081 flops), and of run top21 with slice run 18 (36 chains, 62,852 scan flops, 1,962 cycles) |
+| Scan shift through every chain, both levels | `scripts/scan_shift.py` | `scan_shift_bad.sh` | pass on the final database of slice run 18 (4 chains, 7,081 flops), and of run top22 with slice run 18 (36 chains, 62,852 scan flops, 1,962 cycles) |
 | No unknown control output after reset | `scripts/xprop_reset.sh` | `xprop_reset_bad.sh` | pass |
 | Flat timing across both levels | `scripts/flat_timing.tcl` | | fails on run top22's routed layout with slice run 18 (func setup -132.2 ps, hold -42.8 ps; shift setup +164.4 ps, hold -42.8 ps), as on runs top15, top17, top19, top20 and top21, whose failure was its first seen failure |
 | Flat clock arrival, insertion and skew | `scripts/flat_clock.tcl` | `flat_clock_bad.sh` | fails on run top22's routed data with slice run 18 (tap spread 17.2 ps, insertion 781.4 ps, skew 220.3 ps; clock slew 43.0 ps passes); passed on estimated parasitics of the top's clock stage (run topclk) |
