@@ -785,7 +785,12 @@ north edge (x = 85.2 + 169.8k, y = 162). Its levels branch at x = 340 and 1,020,
 then 170, 510, 850 and 1,190. The root stands east of the keep-out, and the
 longer west arm is matched by delay on the east arm so that tap arrivals agree
 within 15 ps. Insertion delay is at most 595 ps and skew at registers at most
-100 ps over both levels.
+100 ps over both levels. Beside each tap a second buffer on the same pair net
+feeds the top's registers nearest that tap: the clock gates there and one root
+for the ungated registers, each with a tree of its own and a delay chain that
+brings its mean arrival to the slices' mean flop arrival at SS. The top's
+registers thus start their tree where the slices start theirs, so that the two
+keep step from corner to corner.
 
 Inside the slice the tree is built by OpenROAD from the clk pin. Each SRAM
 clock pin is driven by a buffer of its own, hung two levels above the leaf of
@@ -794,10 +799,15 @@ clock gates are ICGx2 in SLVT. Every slice port has a buffer, and the kit's
 HB delay cells are used for hold repair only.
 
 At the top, every port that meets logic, and every output port whose driver
-stands more than 200 um from it, has a buffer beside the port. The RDI ports
-run from the south edge straight to the slice pins above them, where each
-meets the slice's own port buffer: the floorplan has no row under the slices
-for a buffer of the top's.
+stands more than 200 um from it, has a buffer beside the port. Each RDI port
+has a cell of its own in the four rows between the core's south edge and the
+slices, under its slice pin: a buffer (BUFx2 in LVT) for each output, control
+input and upper data bit, and a delay cell (HB4xp67) for each of the lower 192
+data bits. The RDI budgets count from the top's registers, which the tree
+reaches before the slices' flops at FF, and the lower data bits, which go
+straight to the slice's receive register, have over 300 ps of setup slack for
+the delay. The upper data bits also feed the receive CRC, whose setup stands
+within a few ps of its limit at SS, and take no delay.
 
 13 Port budgets
 ===============

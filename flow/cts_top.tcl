@@ -76,17 +76,14 @@ source flow/htree.tcl
 # ----------------------------------------------------------------------
 # Top registers, grouped for balancing
 # ----------------------------------------------------------------------
-# Each link's branch feeds its clock gates and one root for the ungated
-# registers, so that every group can be delayed on its own. Flops keep their
-# names through the tree builder, so groups are kept as instance names.
-# Ungated registers near the root, such as the reset synchronizer by the
-# rst_n pin, are 340 um from either link's branch. They get a root of their
-# own on the root net, since the tree builder hung them on long nets.
-set centre_radius 60.0
+# Each tap's branch (htree.tcl) feeds the clock gates nearest that tap and
+# one root for the ungated registers nearest it, so that every group can be
+# delayed on its own. Flops keep their names through the tree builder, so
+# groups are kept as instance names.
 set groups   {}
 set cts_nets {}
-set centre   {}
-foreach link {a b} top_net $top_nets {
+set k 0
+foreach top_net $top_nets {
     set free {}
     foreach iterm [$top_net getITerms] {
         set inst [$iterm getInst]
@@ -103,47 +100,35 @@ foreach link {a b} top_net $top_nets {
             }
             dict set groups [$inst getName] [list $iterm $members]
             lappend cts_nets [$gated_net getName]
-        } elseif {abs([um [lindex [$inst getLocation] 0]] - $root_x) < $centre_radius} {
-            lappend centre $iterm
         } else {
             lappend free $iterm
         }
     }
-    dict set free_sinks $link $free
-}
-dict set free_sinks centre $centre
-
-foreach link {a b centre} {
-    set free [dict get $free_sinks $link]
-    if {![llength $free]} {
-        continue
+    if {[llength $free]} {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $free {
+            lassign [[$iterm getInst] getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set count [llength $free]
+        set root [place_buffer htree_free_$k BUFx16f_ASAP7_75t_SL \
+                      [um [expr {$sum_x / $count}]] [um [expr {$sum_y / $count}]]]
+        connect_input $root $top_net
+        set free_net [make_net clk_top_${k}_free]
+        connect_output $root $free_net
+        set members {}
+        foreach iterm $free {
+            $iterm disconnect
+            $iterm connect $free_net
+            lappend members [[$iterm getInst] getName]
+        }
+        dict set groups htree_free_$k [list [$root findITerm A] $members]
+        lappend cts_nets [$free_net getName]
+        puts "cts: group htree_free_$k, $count registers"
     }
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $free {
-        lassign [[$iterm getInst] getLocation] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-    }
-    set count [llength $free]
-    set root [place_buffer htree_free_$link BUFx16f_ASAP7_75t_SL \
-                  [um [expr {$sum_x / $count}]] [um [expr {$sum_y / $count}]]]
-    if {$link eq "centre"} {
-        connect_input $root $root_net
-    } else {
-        connect_input $root [lindex $top_nets [lsearch {a b} $link]]
-    }
-    set free_net [make_net clk_top_${link}_free]
-    connect_output $root $free_net
-    set members {}
-    foreach iterm $free {
-        $iterm disconnect
-        $iterm connect $free_net
-        lappend members [[$iterm getInst] getName]
-    }
-    dict set groups htree_free_$link [list [$root findITerm A] $members]
-    lappend cts_nets [$free_net getName]
-    puts "cts: group htree_free_$link, $count registers"
+    incr k
 }
 
 global_connect
@@ -529,16 +514,46 @@ puts $handle [format "  slice flops        %6d pins  %8.1f to %8.1f, mean %.1f" 
 puts $handle [format "  insertion          %8.1f   (limit 595)" $latest]
 puts $handle [format "  skew               %8.1f   (limit 100)" [expr {$latest - $earliest}]]
 puts $handle [format "  top clock slew     %8.1f   (limit 60)" $worst_slew]
+
+# With both corners loaded a pin's early arrival is the one at FF. The
+# slices' flops stand behind their clk pins by the FF view's mean, a late
+# arrival, so the comparison is an estimate.
+set ff_top {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne "d2d_slice"} {
+        lappend ff_top [get_property $pin arrival_min_rise]
+    }
+}
+set ff_taps {}
+foreach k {0 1 2 3 4 5 6 7} {
+    foreach sink [[$block findNet clk_htree_tap_$k] getITerms] {
+        if {[[[$sink getInst] getMaster] isBlock]} {
+            lappend ff_taps [get_property [get_pins [[$sink getInst] getName]/clk] arrival_min_rise]
+        }
+    }
+}
+set ff_slice [expr {[mean $ff_taps] + [dict get $slice_clock FF mean]}]
+puts $handle "\nTop registers against the slices' flops at FF, early arrivals (ps)"
+puts $handle [format "  top registers mean %8.1f" [mean $ff_top]]
+puts $handle [format "  slice flops mean   %8.1f   (clk pins %.1f + %.1f)" $ff_slice [mean $ff_taps] [dict get $slice_clock FF mean]]
+puts $handle [format "  top minus slices   %8.1f   (at SS %.1f)" [expr {[mean $ff_top] - $ff_slice}] \
+                  [expr {[mean $arrivals] - [mean $taps] - $slice_mean}]]
 close $handle
 
 # ----------------------------------------------------------------------
 # Tree placement check
 # ----------------------------------------------------------------------
-# No clock buffer may stand in the keep-out or on a slice.
+# No clock buffer may stand in the keep-out or on a slice. The rows under
+# the slices hold the RDI port cells and some logic, so only buffers that
+# drive a clock net count.
 set misplaced 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![string match BUF* [$master getName]]} {
+        continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
         continue
     }
     set box [$inst getBBox]

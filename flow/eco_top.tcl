@@ -14,8 +14,10 @@
 #   and scan_mode free), on the extracted parasitics;
 # - the cells added or resized are legalised around the others, which stay,
 #   and the nets whose pins changed are routed again.
-# The RDI nets run from a south-edge port straight to a slice pin under
-# which the floorplan has no row, so they are kept out of every repair.
+# The RDI nets run from a south-edge port through the port's own cell in the
+# rows under the slices (floorplan_top.tcl) to a slice pin. The slice holds
+# their hold allowance in front of its flops, so they are kept out of every
+# repair here.
 set build $::env(BUILD_DIR)
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set last_round 2
@@ -125,11 +127,19 @@ foreach net [$block getNets] {
 global_route -start_incremental
 puts "eco_top: incremental global route opened, [expr {[clock seconds] - $start}] s"
 
-# The clock tree, the slices and the RDI nets stay as they are.
+# The clock tree, the slices and the RDI nets on both sides of the port
+# cells stay as they are.
 set_dont_touch [get_cells htree_*]
 foreach bterm [$block getBTerms] {
     if {[string match rdi_* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
         set_dont_touch [get_nets [[$bterm getNet] getName]]
+        foreach iterm [[$bterm getNet] getITerms] {
+            foreach other [[$iterm getInst] getITerms] {
+                if {[$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
+                    set_dont_touch [get_nets [[$other getNet] getName]]
+                }
+            }
+        }
     }
 }
 
@@ -139,8 +149,8 @@ foreach bterm [$block getBTerms] {
 # A load counts as buffered when its cell is a buffer, an inverter or a delay
 # cell. An input port that meets other loads gets one buffer in front of
 # them, beside the port; an output port driven by another cell gets one
-# buffer beside the port, between the driver and every load. RDI ports,
-# which meet a slice pin, are left to the floorplan (see above).
+# buffer beside the port, between the driver and every load. RDI ports
+# have their cells from the floorplan (see above).
 proc buffer_master {master} {
     return [regexp {^(BUF|INV|HB)} [$master getName]]
 }

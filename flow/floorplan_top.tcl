@@ -121,9 +121,40 @@ foreach row [$block getRows] {
 # ----------------------------------------------------------------------
 # Rows and taps
 # ----------------------------------------------------------------------
+# Rows are cut around each slice and its halo on the west, east and north.
+# The four rows between the core's south edge and the slices run on under
+# them, for the RDI port cells (below).
+proc cut_rows {block west south east north} {
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $south || [$box yMin] >= $north || [$box xMax] <= $west || [$box xMin] >= $east} {
+            continue
+        }
+        set site   [$row getSite]
+        set width  [$site getWidth]
+        lassign [$row getOrigin] x y
+        set name   [$row getName]
+        set orient [$row getOrient]
+        set last   [expr {$x + [$row getSiteCount] * $width}]
+        set left   [expr {max(0, ($west - $x) / $width)}]
+        set right  [expr {$x + (($east - $x + $width - 1) / $width) * $width}]
+        odb::dbRow_destroy $row
+        if {$left > 0} {
+            odb::dbRow_create $block ${name}_w $site $x $y $orient HORIZONTAL $left $width
+        }
+        if {$right < $last} {
+            odb::dbRow_create $block ${name}_e $site $right $y $orient HORIZONTAL [expr {($last - $right) / $width}] $width
+        }
+    }
+}
+set halo [expr {round($macro_halo * $dbu)}]
+foreach k [array names slices] {
+    set box [$slices($k) getBBox]
+    cut_rows $block [expr {[$box xMin] - $halo}] [$box yMin] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
 tapcell -distance $tap_distance \
     -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo
+    -halo_width_x 0 -halo_width_y 0
 
 # ----------------------------------------------------------------------
 # Pins
@@ -220,6 +251,128 @@ place_pin -pin_name clk   -layer M5 -location [list $clock_x $die_height] -pin_s
 place_pin -pin_name rst_n -layer M5 -location [list $reset_x $die_height] -pin_size {0.024 0.4} -force_to_die_boundary
 
 place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 1 -min_distance_in_tracks
+
+# ----------------------------------------------------------------------
+# RDI port cells
+# ----------------------------------------------------------------------
+# Every RDI port meets a slice pin straight above it. Each gets a buffer of
+# its own between port and pin, in the four rows under the slice, placed on
+# the rows nearest its port, around the taps, and fixed; the grid stage keeps
+# them out of repair once their supplies are joined. The RDI budgets count
+# from the top's registers, which the tree reaches before the slices' flops
+# at FF, so the lower data bits, which go straight to the receive register,
+# take a delay cell (HB4xp67, about 55 ps at FF and 125 at SS, against over
+# 300 ps of setup slack). The upper data bits also feed the receive CRC,
+# whose setup stands within a few ps of its limit, and take a plain buffer,
+# as do the control inputs.
+set rdi_output_cell BUFx2_ASAP7_75t_L
+set rdi_input_cell  BUFx2_ASAP7_75t_L
+set rdi_delay_cell  HB4xp67_ASAP7_75t_R
+set rdi_delay_bits  192
+set rdi_rows {}
+foreach row [$block getRows] {
+    lassign [$row getOrigin] x y
+    if {$y < [lindex [[$slices(0) getBBox] yMin]]} {
+        lappend rdi_rows $row
+    }
+}
+set rdi_rows [lsort -command {apply {{a b} {expr {[lindex [$a getOrigin] 1] - [lindex [$b getOrigin] 1]}}}} $rdi_rows]
+# Occupied site spans of each row, in dbu: {row_index {x_min x_max ...}}.
+set occupied [dict create]
+foreach row $rdi_rows {
+    dict set occupied [$row getName] {}
+}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach row $rdi_rows {
+        set rbox [$row getBBox]
+        if {[$box yMin] < [$rbox yMax] && [$box yMax] > [$rbox yMin]} {
+            dict lappend occupied [$row getName] [list [$box xMin] [$box xMax]]
+        }
+    }
+}
+proc free_span {spans west east} {
+    foreach span $spans {
+        lassign $span a b
+        if {$west < $b && $east > $a} {
+            return 0
+        }
+    }
+    return 1
+}
+# The nearest legal site to x in any of the rows, nearest rows first.
+proc place_rdi_cell {inst x} {
+    global rdi_rows occupied
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    foreach row $rdi_rows {
+        set site [[$row getSite] getWidth]
+        lassign [$row getOrigin] row_x row_y
+        set row_end [expr {$row_x + [$row getSiteCount] * $site}]
+        set spans [dict get $occupied [$row getName]]
+        set start [expr {$row_x + round(double($x - $width / 2 - $row_x) / $site) * $site}]
+        for {set step 0} {$step < 200} {incr step} {
+            foreach west [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+                set east [expr {$west + $width}]
+                if {$west < $row_x || $east > $row_end || ![free_span $spans $west $east]} {
+                    continue
+                }
+                set cost [expr {abs($west + $width / 2 - $x)}]
+                if {$best eq "" || $cost < [lindex $best 0]} {
+                    set best [list $cost $row $west $row_y]
+                }
+                break
+            }
+            if {$best ne "" && $step * $site > [lindex $best 0]} {
+                break
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "no free site for [$inst getName] near x = [ord::dbu_to_microns $x] um"
+    }
+    lassign $best cost row west y
+    $inst setOrient [$row getOrient]
+    $inst setLocation $west $y
+    $inst setPlacementStatus FIRM
+    dict lappend occupied [$row getName] [list $west [expr {$west + $width}]]
+}
+set rdi_cells 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match rdi_* $name]} {
+        continue
+    }
+    set net [$bterm getNet]
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {[$bterm getIoType] eq "INPUT"} {
+        set cell $rdi_input_cell
+        if {[regexp {_pl_data\[([0-9]+)\]$} $name -> bit] && $bit < $rdi_delay_bits} {
+            set cell $rdi_delay_cell
+        }
+        set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+        insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $loads \
+            -buffer_name rdi_cell_$rdi_cells -net_name rdi_cell_net_$rdi_cells
+    } else {
+        set cell $rdi_output_cell
+        insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+            -buffer_name rdi_cell_$rdi_cells -net_name rdi_cell_net_$rdi_cells
+    }
+    # The tool appends a number to the given name, so the new cell is found
+    # as the one cell left on the port's net.
+    set iterms [[$bterm getNet] getITerms]
+    if {[llength $iterms] != 1} {
+        error "no port cell for $name"
+    }
+    set inst [[lindex $iterms 0] getInst]
+    place_rdi_cell $inst $x
+    incr rdi_cells
+}
+puts "floorplan: $rdi_cells RDI port cells under the slices"
 
 # ----------------------------------------------------------------------
 # Scan flops

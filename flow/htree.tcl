@@ -8,12 +8,14 @@ set dbu   [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------
 # Plan in um
 # ----------------------------------------------------------------------
-# Buffer rows: root under the pin, arms and links on the trunk, pairs and
-# the top's branch on the link level, taps just above the slices' edge.
+# Buffer rows: root under the pin, arms and links on the trunk, pairs on
+# the link level, taps just above the slices' edge and the top's branches
+# beside them.
 set root_y          251.0
 set trunk_y         210.0
 set link_y          196.0
 set tap_y           166.0
+set side_y          169.0
 set keep_out        {650 217 680 247}
 set keep_out_margin 3.0
 set slice_halo      2.0
@@ -25,7 +27,7 @@ set arm_cell   BUFx16f_ASAP7_75t_SL
 set link_cell  BUFx24_ASAP7_75t_SL
 set pair_cell  BUFx16f_ASAP7_75t_SL
 set tap_cell   BUFx24_ASAP7_75t_SL
-set top_cell   BUFx16f_ASAP7_75t_SL
+set side_cell  BUFx24_ASAP7_75t_SL
 
 set htree_layers M6-M7
 
@@ -216,14 +218,6 @@ foreach side {0 1} link {a b} {
     connect_output $link_buffer $link_net
     lappend htree_nets $arm_net $link_net
 
-    # The top's own registers branch off at the link's centre, where the
-    # link net is symmetric about the branch.
-    set top [place_buffer htree_top_$link $top_cell [lindex $link_x $side] $link_y]
-    connect_input $top $link_net
-    set top_net [make_net clk_top_$link]
-    connect_output $top $top_net
-    lappend top_nets $top_net
-
     foreach pair [list [expr {2 * $side}] [expr {2 * $side + 1}]] {
         set pair_buffer [place_buffer htree_pair_$pair $pair_cell [lindex $pair_x $pair] $link_y]
         connect_input $pair_buffer $link_net
@@ -239,15 +233,30 @@ foreach side {0 1} link {a b} {
             connect_output $tap $tap_net
             $iterm connect $tap_net
             lappend htree_nets $tap_net
+
+            # The top's own registers above the slice branch off beside its
+            # tap, on the same pair net, so that their tree starts where the
+            # slice's does and follows it from corner to corner.
+            set side_buffer [place_buffer htree_side_$k $side_cell $x $side_y]
+            connect_input $side_buffer $pair_net
+            set top_net [make_net clk_top_$k]
+            connect_output $side_buffer $top_net
+            lappend top_nets $top_net
         }
     }
 }
 
-# Top sinks join the branch of their own link.
+# Top sinks join the branch of the nearest tap.
 foreach iterm $top_sinks {
     set box [$iterm getBBox]
-    set side [expr {[um [$box xMin]] < $root_x ? 0 : 1}]
-    $iterm connect [lindex $top_nets $side]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set nearest 0
+    foreach k {1 2 3 4 5 6 7} {
+        if {abs($x - [lindex $tap_x $k]) < abs($x - [lindex $tap_x $nearest])} {
+            set nearest $k
+        }
+    }
+    $iterm connect [lindex $top_nets $nearest]
 }
 
 # ----------------------------------------------------------------------

@@ -11,6 +11,14 @@ source flow/setup.tcl
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+
+# The RDI port cells (floorplan_top.tcl) are kept out of every repair from
+# here on. global_connect skips such a cell, so their supplies are joined first.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match rdi_cell_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ----------------------------------------------------------------------
