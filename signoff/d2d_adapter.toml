@@ -121,12 +121,6 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after placement"
 
-# ----------------------------------------------------------------------
-# Supply feed points
-# ----------------------------------------------------------------------
-# Until the package's bump map is given, VDD and VSS bumps alternate every
-# 50 um along the M9 straps (each rail on a 100 um pitch), in rows at y = 28.5,
-# 128.5 and 228.5 um. Each bump feeds the M9 strap under it.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
@@ -155,6 +149,12 @@ names  = [
 ]
 reason = "a received sideband message has no field in bits 15:8 (the adapter's specification, section 7); bits 31:28 are read, since an unknown opcode is dropped and counted in SBERR"
 
+# ----------------------------------------------------------------------
+# Supply feed points
+# ----------------------------------------------------------------------
+# Until the package's bump map is given, VDD and VSS bumps alternate every
+# 50 um along the M9 straps (each rail on a 100 um pitch), in rows at y = 28.5,
+# 128.5 and 228.5 um. Each bump feeds the M9 strap under it.
 [power]
 sources.VDD = [
     ["M9", 75.864, 28.5], ["M9", 175.864, 28.5], ["M9", 275.864, 28.5], ["M9", 375.864, 28.5],
