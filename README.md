@@ -50,9 +50,12 @@ sign-off command on top22 passes placement, grid, parasitics and corners and
 leaves slack and electrical open (51 slew misses, and the 4,152 RDI ports
 without a top buffer). The top's clock tree misses its
 insertion and skew targets (781.4 ps and 220.3 ps flat), and the sign-off
-deck, on the 77 windows it judged before the machine ran out of memory,
-finds 101,617 markers, most of them at the grid's M8 straps over narrower V7
-cuts (`runs/top_route.rst` sections 26 to 33).
+deck's run on run top21 stopped without a verdict when the machine ran out of
+memory: the 77 windows it had judged hold 101,617 markers, of which 98,393
+lie in rules that the sign-off command counts as the kit's stock and does
+not judge (the grid's via arrays, wires on adjacent tracks and the cells'
+own layers) and 3,224 in rules that were not tabulated (`runs/top_route.rst`
+sections 26 to 34).
 
 **Function.** RTL freeze is declared at commit 6c5f689. The changes after it
 each have a reason from a report or a failing bench run: the retry timer's
@@ -108,7 +111,7 @@ from the runs named.
 | Top detailed route | no violation | 0 after eight passes (run top21), and after each of the ECO stage's two rounds (run top22) | `runs/top_route.rst` sections 28, 29 and 32 |
 | Top timing | no miss | setup -127.4 ps (TNS -18.4 ns) at SS, hold -50.0 ps at FF, led by the RDI inputs, extracted (run top22); -165.8 ps and -179.1 ps before the ECO stage (run top21) | `runs/top_route.rst` sections 29 and 32 |
 | Flat timing, both levels | no miss | func setup -132.2 ps, hold -42.8 ps; scan shift setup +164.4 ps, hold -42.8 ps, on run top22's routed and extracted layout with slice run 18 | `scripts/flat_timing.tcl`, `runs/flat_timing_top22/` |
-| Top GDS | delivered | written from a route with no violation, not signed off (run top22); the deck finds 101,617 markers on 77 of 708 windows of run top21's | `make top-final`; `runs/top_route.rst` section 31 |
+| Top GDS | delivered | written from a route with no violation, not signed off (run top22); the deck's run on run top21's GDS stopped after 77 of 708 windows with no verdict: 98,393 of its 101,617 markers lie in rules that the sign-off command does not judge, 3,224 in rules not tabulated | `make top-final`; `runs/top_route.rst` sections 31 and 34 |
 | IR drop at the assumed bumps | within 2% per rail (top's share 1.4%) | slice 0.51% and 0.39% with supplies at its pins; top VDD 6.08% (42.6 mV) on run top17, VSS not run to the end | sign-off command, ir; `runs/top_ir.rst` |
 
 Figures marked as estimates rest on placement or global-route parasitics.
