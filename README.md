@@ -204,7 +204,7 @@ the sign-off command builds as `bench/obj/bench` in its output folder, with
 | Target | What it does |
 |---|---|
 | `make slice-place`, `make top-place` | flow of one level up to placement |
-| `make slice-cts`, `slice-route`, `slice-eco`, `slice-final` (`top-` alike) | the stages after placement: clock tree, route, ECO on the routed database, fill and extraction, GDS; the slice's marker stage (`slice-marker`, `flow/eco_marker.tcl`) routes again a net that the ECO stage leaves shorted into an SRAM's pin edge, under an M5 blockage over that edge, and fails on any marker left; its patch stage (`slice-patch`, `flow/eco_patch.tcl`) buffers any input port that meets logic bare and puts a delay cell in front of any pin under the hold margin; `ROUTE_ALLOW_OVERFLOW=1` and `ROUTE_ALLOW_DRC=1` let a route go on past overflow or router violations; the top routes in two stages, `top-grt` (`flow/grt_top.tcl`, global route without repair) and `top-route` (`flow/route_top.tcl`, `TOP_DR_PASSES` detailed passes, default 10), and its ECO stage (`top-eco`, `flow/eco_top.tcl`) extracts the route, buffers each port that meets logic bare or far from its driver, splits clock nets at slow loads, repairs slew and setup, puts hold delay cells in front of single load pins where setup bears them, and routes the changed nets again, in two rounds (about 110 minutes at 8 threads); `slice-views` also writes the slice's typical-corner Liberty, which only the top's sign-off reads |
+| `make slice-cts`, `slice-route`, `slice-eco`, `slice-final` (`top-` alike) | the stages after placement: clock tree, route, ECO on the routed database, fill and extraction, GDS; the slice's marker stage (`slice-marker`, `flow/eco_marker.tcl`) routes again a net that the ECO stage leaves shorted into an SRAM's pin edge, under an M5 blockage over that edge, and fails on any marker left; its patch stage (`slice-patch`, `flow/eco_patch.tcl`) buffers any input port that meets logic bare, puts a delay cell in front of any pin under the hold margin (the RDI hold allowance in front of the flops behind the RDI inputs is set to 0 ps), and routes in sessions of its own, each of which lays again the net of a pin that the router found without an access point; `ROUTE_ALLOW_OVERFLOW=1` and `ROUTE_ALLOW_DRC=1` let a route go on past overflow or router violations; the top routes in two stages, `top-grt` (`flow/grt_top.tcl`, global route without repair) and `top-route` (`flow/route_top.tcl`, `TOP_DR_PASSES` detailed passes, default 10), and its ECO stage (`top-eco`, `flow/eco_top.tcl`) extracts the route, buffers each port that meets logic bare or far from its driver, splits clock nets at slow loads, repairs slew and setup, puts hold delay cells in front of single load pins where setup bears them, and routes the changed nets again, in two rounds (about 110 minutes at 8 threads); `slice-views` also writes the slice's typical-corner Liberty, which only the top's sign-off reads |
 | `make slice-synth DEPTH=8` | trial synthesis at another buffer depth |
 | `make model` | the protocol models (outside CI; about 20 minutes) |
 | `make bench` | the testbench through the sign-off command |
