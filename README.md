@@ -27,7 +27,11 @@ deck clean on 52 of 256 windows and LVS traced (`runs/slice_route.rst`
 section 23, `runs/signoff.csv`). The slice's boundary changed for it: a
 replay row now comes on all four quarters of `slot_data`, the link sends
 `ctl_merge_shift` (the grant of beat 0) from a register of its own, and the
-slice reports `sts_ack_hold` (interface specification, section 4).
+slice reports `sts_ack_hold` (interface specification, section 4). On a
+new machine `make` rebuilt slice run 18 from its synthesis with the same
+figures, and the sign-off command's full run on that build (without
+`--record`) again ended in SIGNOFF PASS with 28 checks passed
+(`runs/top_route.rst` section 35).
 
 **Top.** The top routes in detail without a violation, but its timing, clock
 and deck targets are not met and no full sign-off run has been made on it,
@@ -49,7 +53,20 @@ behind the FDI inputs miss by up to 18.3 ps at FF. A partial run of the
 sign-off command on top22 passes placement, grid, parasitics and corners and
 leaves slack and electrical open (51 slew misses, and the 4,152 RDI ports
 without a top buffer). The top's clock tree misses its
-insertion and skew targets (781.4 ps and 220.3 ps flat), and the sign-off
+insertion and skew targets (781.4 ps and 220.3 ps flat on run top22).
+
+Run top23, the build of main's flow (commit 9fc4b30) on slice run 18, gives
+each of the 4,152 RDI ports a cell of its own in four rows under the slices
+and feeds the top's register groups beside the H-tree taps. It is worse than
+run top22: routed, it reads setup -217.1 ps at SS and the top's registers
+reach 881.9 ps; the top's ECO stage then stops after its first round on one
+router violation that neither the route nor that round clears (M3 spacing
+against slice 5's metal on its north edge), and that round's database reads
+setup -447.6 ps flat, hold -304.8 ps flat at FF, insertion 1,057.8 ps and
+skew 384.2 ps, taps spread over 44.9 ps. `make top-final` on main therefore
+stops in the ECO stage, and the last top layout taken to GDS is run top22,
+from the flow of commit 4684266 (`runs/top_route.rst` section 35). The
+sign-off
 deck's run on run top21 stopped without a verdict when the machine ran out of
 memory: the 77 windows it had judged hold 101,617 markers, of which 98,393
 lie in rules that the sign-off command counts as the kit's stock and does
@@ -94,12 +111,12 @@ from the runs named.
 | Top cells at synthesis (own logic) | 18,000 planned, 54,000 limit | 27,642 (Yosys's 29,641 without 1,990 buffers, a tie cell and the 8 slices) | run top20 |
 | Slice utilization | 52% | 54.2% final with macros | `scripts/check_layout.tcl` |
 | Slice WNS at placement (SS, 5% OCV, ideal clock) | at least -44 ps | -0.9 ps | `build/d2d_slice/place_timing.rpt` |
-| Top WNS at placement | at least -44 ps | -113.4 ps | run top21 |
+| Top WNS at placement | at least -44 ps | -113.4 ps (run top21); -116.2 ps (run top23) | `build/d2d_adapter/place_timing.rpt` |
 | Channels between slices | at most 10 um | 9.776 um | `scripts/check_layout.tcl` on the placed top |
 | SLVT share of cells | at most 28% | slice 1.9%, top 3.3% | flow's reports, runs 18 and top22 |
-| H-tree tap arrivals | within 15 ps | 17.2 ps at the slices' clk pins, flat on run top22's routed data (15.7 ps on run top21, whose H-tree the ECO stage's router laid again; 5.1 ps at the tap buffers' inputs, estimate) | `scripts/flat_clock.tcl`, run top22 |
-| Insertion delay | at most 595 ps | 781.4 ps flat (the top's registers; the slices' flops stand up to 664.3 ps), 640.5 ps estimated at the clock stage | `scripts/flat_clock.tcl`, run top22 |
-| Skew at registers, both levels | at most 100 ps | 220.3 ps flat, 97.9 ps estimated at the clock stage | `scripts/flat_clock.tcl`, run top22 |
+| H-tree tap arrivals | within 15 ps | 17.2 ps at the slices' clk pins, flat on run top22's routed data (15.7 ps on run top21, whose H-tree the ECO stage's router laid again; 5.1 ps at the tap buffers' inputs, estimate); 44.9 ps on run top23 after the ECO stage's first round | `scripts/flat_clock.tcl`, runs top22 and top23 |
+| Insertion delay | at most 595 ps | 781.4 ps flat on run top22 (the top's registers; the slices' flops stand up to 664.3 ps), 640.5 ps estimated at the clock stage; run top23: 1,057.8 ps flat after the ECO stage's first round, 613.1 ps estimated | `scripts/flat_clock.tcl`, runs top22 and top23 |
+| Skew at registers, both levels | at most 100 ps | 220.3 ps flat on run top22, 97.9 ps estimated at the clock stage; run top23: 384.2 ps flat after the ECO stage's first round, 70.8 ps estimated | `scripts/flat_clock.tcl`, runs top22 and top23 |
 | Port skew at the slice's port registers | within 5% of the period (44.4 ps) of the mean arrival | 17.4 ps SS, 15.4 ps TT, 16.6 ps FF | slice run 18's sign-off run |
 | Clock slew | at most 60 ps | slice 24.0 ps; top 43.0 ps extracted (run top22) | sign-off run; `runs/top_route.rst` section 32 |
 | Hold buffers | under 10% of cell area | slice 5.5%, top 5.0% (the ECO stage's delay cells included) | `scripts/check_layout.tcl`, runs 18 and top22 |
@@ -108,9 +125,9 @@ from the runs named.
 | Slice DRC, LVS, slew | clean | pass (deck on 52 of 256 windows; LVS traced, the macros as black boxes) | slice run 18's sign-off run |
 | Slice GDS and views | delivered | written and signed off | `make slice-final slice-views` |
 | Top global route | no overflow | 6,392 after three passes, cleared by the detailed router (run top21); 1,153,273 before the lanes (run top20) | `runs/top_route.rst` sections 25 to 29 |
-| Top detailed route | no violation | 0 after eight passes (run top21), and after each of the ECO stage's two rounds (run top22) | `runs/top_route.rst` sections 28, 29 and 32 |
-| Top timing | no miss | setup -127.4 ps (TNS -18.4 ns) at SS, hold -50.0 ps at FF, led by the RDI inputs, extracted (run top22); -165.8 ps and -179.1 ps before the ECO stage (run top21) | `runs/top_route.rst` sections 29 and 32 |
-| Flat timing, both levels | no miss | func setup -132.2 ps, hold -42.8 ps; scan shift setup +164.4 ps, hold -42.8 ps, on run top22's routed and extracted layout with slice run 18 | `scripts/flat_timing.tcl`, `runs/flat_timing_top22/` |
+| Top detailed route | no violation | 0 after eight passes (run top21), and after each of the ECO stage's two rounds (run top22); 1 after the route and after the ECO stage's first round of run top23 | `runs/top_route.rst` sections 28, 29, 32 and 35 |
+| Top timing | no miss | setup -127.4 ps (TNS -18.4 ns) at SS, hold -50.0 ps at FF, led by the RDI inputs, extracted (run top22); -165.8 ps and -179.1 ps before the ECO stage (run top21); run top23: -217.1 ps and -183.6 ps routed, -447.6 ps and -266.4 ps after the ECO stage's first round | `runs/top_route.rst` sections 29, 32 and 35 |
+| Flat timing, both levels | no miss | func setup -132.2 ps, hold -42.8 ps; scan shift setup +164.4 ps, hold -42.8 ps, on run top22's routed and extracted layout with slice run 18; run top23 after the ECO stage's first round: func setup -447.6 ps, hold -304.8 ps | `scripts/flat_timing.tcl`, `runs/flat_timing_top22/`, `runs/flat_timing_top23/` |
 | Top GDS | delivered | written from a route with no violation, not signed off (run top22); the deck's run on run top21's GDS stopped after 77 of 708 windows with no verdict: 98,393 of its 101,617 markers lie in rules that the sign-off command does not judge, 3,224 in rules not tabulated | `make top-final`; `runs/top_route.rst` sections 31 and 34 |
 | IR drop at the assumed bumps | within 2% per rail (top's share 1.4%) | slice 0.51% and 0.39% with supplies at its pins; top VDD 6.08% (42.6 mV) on run top17, VSS not run to the end | sign-off command, ir; `runs/top_ir.rst` |
 
@@ -133,8 +150,8 @@ input.
 | Utilization, channels, keep-out, SLVT, hold buffers, layers | `scripts/check_layout.tcl` | `check_layout_bad.sh` | both levels, run top22 on slice run 18: pass (slice utilization 54.2%, channels 9.78 um, nothing in the keep-out on M1 to M7, top SLVT 3.3%, top hold buffers 5.0% with the ECO stage's delay cells, die SLVT 2.1%, die hold buffers 5.4% of cell area) |
 | Scan shift through every chain, both levels | `scripts/scan_shift.py` | `scan_shift_bad.sh` | pass on the final database of slice run 18 (4 chains, 7,081 flops), and of run top22 with slice run 18 (36 chains, 62,852 scan flops, 1,962 cycles) |
 | No unknown control output after reset | `scripts/xprop_reset.sh` | `xprop_reset_bad.sh` | pass |
-| Flat timing across both levels | `scripts/flat_timing.tcl` | | fails on run top22's routed layout with slice run 18 (func setup -132.2 ps, hold -42.8 ps; shift setup +164.4 ps, hold -42.8 ps), as on runs top15, top17, top19, top20 and top21, whose failure was its first seen failure |
-| Flat clock arrival, insertion and skew | `scripts/flat_clock.tcl` | `flat_clock_bad.sh` | fails on run top22's routed data with slice run 18 (tap spread 17.2 ps, insertion 781.4 ps, skew 220.3 ps; clock slew 43.0 ps passes); passed on estimated parasitics of the top's clock stage (run topclk) |
+| Flat timing across both levels | `scripts/flat_timing.tcl` | | fails on run top22's routed layout with slice run 18 (func setup -132.2 ps, hold -42.8 ps; shift setup +164.4 ps, hold -42.8 ps), as on runs top15, top17, top19, top20 and top21, whose failure was its first seen failure; fails on run top23 after the ECO stage's first round (func setup -447.6 ps, hold -304.8 ps; shift setup +77.7 ps) |
+| Flat clock arrival, insertion and skew | `scripts/flat_clock.tcl` | `flat_clock_bad.sh` | fails on run top22's routed data with slice run 18 (tap spread 17.2 ps, insertion 781.4 ps, skew 220.3 ps; clock slew 43.0 ps passes); passed on estimated parasitics of the top's clock stage (run topclk); fails on run top23 after the ECO stage's first round (tap spread 44.9 ps, insertion 1,057.8 ps, skew 384.2 ps) |
 
 ## Tools
 
