@@ -33,8 +33,8 @@ figures, and the sign-off command's full run on that build (without
 `--record`) again ended in SIGNOFF PASS with 28 checks passed
 (`runs/top_route.rst` section 35).
 
-**Top.** The top routes in detail without a violation, but its timing, clock
-and deck targets are not met and no full sign-off run has been made on it,
+**Top.** Run top22 routes in detail without a violation, but its timing,
+clock and deck targets are not met and no full sign-off run has been made on it,
 so it is not signed off. Each slice's slot, merge and replay bits run the
 length of their link through the 95 um strip, which is laid out in lanes
 (datasheet 11, `flow/lanes.tcl`): each bit path stands at its own height and
@@ -65,9 +65,9 @@ against slice 5's metal on its north edge), and that round's database reads
 setup -447.6 ps flat, hold -304.8 ps flat at FF, insertion 1,057.8 ps and
 skew 384.2 ps, taps spread over 44.9 ps. `make top-final` on main therefore
 stops in the ECO stage, and the last top layout taken to GDS is run top22,
-from the flow of commit 4684266 (`runs/top_route.rst` section 35). The
-sign-off
-deck's run on run top21 stopped without a verdict when the machine ran out of
+from the flow of commit 4684266 (`runs/top_route.rst` section 35).
+
+The sign-off deck's run on run top21 stopped without a verdict when the machine ran out of
 memory: the 77 windows it had judged hold 101,617 markers, of which 98,393
 lie in rules that the sign-off command counts as the kit's stock and does
 not judge (the grid's via arrays, wires on adjacent tracks and the cells'
