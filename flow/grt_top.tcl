@@ -22,8 +22,12 @@ set gr_passes 3
 # ----------------------------------------------------------------------
 # Layers
 # ----------------------------------------------------------------------
-# Signals up to M7; M8 and M9 carry only the grid.
-set_routing_layers -signal M2-M7 -clock M4-M7
+# Signals up to M7; M8 and M9 carry only the grid. Clock nets keep to M6 and
+# M7, where the H-tree is planned (specification, section 12) and where the
+# clock stage estimates its wires: with M4 to M7 open, the global route laid
+# the H-tree's segments mostly on M4 and M5 and the taps came about 100 ps
+# later (top route record, section 36).
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2 0.35
 set_global_routing_layer_adjustment M3-M7 0.25
 

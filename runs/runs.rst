@@ -98,6 +98,7 @@ top22       top   final     -127.4   -18.4    -50.0     6,392    0     10,979 (c
 top23       top   glob. rt. -948.4   -105.1   -151.4    6,356    -     10,846 (cells)
 top23       top   det. rt.  -217.1   -144.1   -183.6    6,356    1     10,846 (cells)
 top23       top   ECO rd 1  -447.6   -234.4   -266.4    6,356    1     11,405 (cells)
+top23_m67   top   glob. rt. -975.1   -72.0    -104.0    6,270    -     see record
 =========== ===== ========= ======== ======== ========= ======== ===== =================
 
 The row ``slice_run13`` is the slice rebuilt by ``make`` on a new machine
@@ -153,7 +154,7 @@ chain ends, timed with ``scan_mode`` free. The rows ``lane_t5a`` and
 on global-route parasitics was stopped. The second row ``lane_t3`` and the
 row ``top21`` are routed and extracted (sections 28 and 29), and their DRC
 column is the detailed router's count; so are the rows ``top22``, run top21
-after the first and the second round of the top's ECO stage (section 32). The rows ``top23`` are the top with the RDI port cells in rows under the slices and the register groups fed beside the H-tree taps, at global route before repair, after its detailed route, extracted before the ECO stage, and after the ECO stage's first round, on which the stage stopped with one router violation (section 35). The row ``slice_route`` is taken at global route, after design repair. The
+after the first and the second round of the top's ECO stage (section 32). The rows ``top23`` are the top with the RDI port cells in rows under the slices and the register groups fed beside the H-tree taps, at global route before repair, after its detailed route, extracted before the ECO stage, and after the ECO stage's first round, on which the stage stopped with one router violation (section 35). The row ``top23_m67`` is run top23's clock database through the global-route stage with clock nets held to M6 and M7, a side run (section 36). The row ``slice_route`` is taken at global route, after design repair. The
 row ``slice_run5`` gives its setup and hold at global route after every
 repair and the router's violations after ten detailed passes, when the run
 was stopped; ``slice_run6`` and ``slice_run7`` are taken at their first

@@ -65,7 +65,12 @@ against slice 5's metal on its north edge), and that round's database reads
 setup -447.6 ps flat, hold -304.8 ps flat at FF, insertion 1,057.8 ps and
 skew 384.2 ps, taps spread over 44.9 ps. `make top-final` on main therefore
 stops in the ECO stage, and the last top layout taken to GDS is run top22,
-from the flow of commit 4684266 (`runs/top_route.rst` section 35).
+from the flow of commit 4684266 (`runs/top_route.rst` section 35). The
+global-route stage now holds the clock nets to M6 and M7, where the H-tree
+is planned: at global route that brings the taps about 100 ps earlier and
+cuts the flat insertion from 903.9 to 717.8 ps and the skew from 206.7 to
+135.9 ps, with the tap spread at 37.8 ps against 23.5 (side run top23_m67,
+section 36); it has not been routed in detail.
 
 The sign-off deck's run on run top21 stopped without a verdict when the machine ran out of
 memory: the 77 windows it had judged hold 101,617 markers, of which 98,393
