@@ -63,8 +63,8 @@ reach 881.9 ps; the top's ECO stage then stops after its first round on one
 router violation that neither the route nor that round clears (M3 spacing
 against slice 5's metal on its north edge), and that round's database reads
 setup -447.6 ps flat, hold -304.8 ps flat at FF, insertion 1,057.8 ps and
-skew 384.2 ps, taps spread over 44.9 ps. `make top-final` on main therefore
-stops in the ECO stage, and the last top layout taken to GDS is run top22,
+skew 384.2 ps, taps spread over 44.9 ps. `make top-final` on the flow of that
+commit therefore stops in the ECO stage, and the last top layout taken to GDS is run top22,
 from the flow of commit 4684266 (`runs/top_route.rst` section 35). The
 global-route stage now holds the clock nets to M6 and M7, where the H-tree
 is planned: at global route that brings the taps about 100 ps earlier and
